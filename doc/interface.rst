@@ -149,7 +149,9 @@ A frame runs when CONTROL.run is 1 in its intake slot. Only running frames
 take a gradient, update the eddy states, the phase accumulators and the LFSR,
 step the waveform address and give an output sample. Running frames are
 numbered k = 0, 1, 2 ... from the last start (the first running frame after
-an idle one). W = k mod 512, and frame 0 of every start has R = 1.
+an idle one). W = k mod 512, and frame 0 of every start has R = 1. A start
+reloads the phases, while the eddy states, the LFSR and the last gradient
+carry on from before the stop.
 
 .. list-table:: Port and memory events of one running frame (LANES = 8)
    :header-rows: 1
@@ -239,7 +241,8 @@ Phasor
       {s,c} = sine[i]                 (bits 31..16 and 15..0)
 
    The sine word at i holds sin and cos of (i + 1/2) * pi / 512 as fractions
-   of 2^15. The quadrant folds them into the phasor (P_I, P_Q):
+   of 2^15, rounded to nearest, with 32768 written as 32767. The table is
+   loaded by refill like every other memory. The quadrant folds them into the phasor (P_I, P_Q):
    q = 0 gives (c, s), 1 gives (-s, c), 2 gives (-c, -s), 3 gives (s, -c).
    Negation is 16-bit two's complement (-(-32768) = -32768).
 
@@ -360,8 +363,9 @@ to this node never meets the busy error.
 Registers
 ---------
 
-Registers are 16 bits and live in the core domain. Unlisted addresses read
-0 and ignore writes. All reset to 0 unless stated.
+Registers are 16 bits and live in the core domain. Unlisted addresses and
+unused bits read 0 and ignore writes, and writes to read-only registers are
+ignored. All reset to 0.
 
 .. list-table::
    :header-rows: 1
