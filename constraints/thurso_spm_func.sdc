@@ -47,6 +47,18 @@ set rf_outputs [get_ports {rf_valid rf_data[*]}]
 set_output_delay {*}$outside -max 4.3 $rf_outputs
 set_output_delay {*}$outside -min 0.0 $rf_outputs
 
+# CORE_CLK: SCAN
+# The tester's shift budget stands here too, so that the false path below has timed paths to cover.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 20.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+
+# The chains are stitched after global placement, and only from then on does scan_in reach a flop.
+if {[llength [get_fanout -from $scan_inputs -endpoints_only -flat]]} {
+    # Scan data reaches only the scan inputs of flops whose enable is held low here, so it is never captured.
+    set_false_path -from $scan_inputs
+}
+
 # RX_CLK: PASS-THROUGH
 set outside [at_mean_arrival rx_clk]
 
@@ -84,10 +96,6 @@ set_false_path -hold -from [get_ports rx_rst_n]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports ring_rst_n]
 # The release synchroniser takes ring_rst_n at any time, so its hold check has no meaning.
 set_false_path -hold -from [get_ports ring_rst_n]
-
-# SCAN
-# Scan data reaches only the scan inputs of flops whose enable is held low here, so it is never captured.
-set_false_path -from [get_ports {scan_in[*]}]
 
 # RING TO CORE REGISTER HANDSHAKE
 # The request toggle and reset flag cross through two-flop synchronisers, and the held request is read only after them, so one core period bounds every path.
