@@ -47,16 +47,20 @@ set rf_outputs [get_ports {rf_valid rf_data[*]}]
 set_output_delay {*}$outside -max 4.3 $rf_outputs
 set_output_delay {*}$outside -min 0.0 $rf_outputs
 
-# CORE_CLK: SCAN
-# The tester's shift budget stands here too, so that the false path below has timed paths to cover.
-set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max 20.0 $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
+# CORE_CLK: RESET
+# core_rst_n is sampled by its two-flop synchroniser alone here, so it is bounded by one core period rather than timed.
+set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports core_rst_n]
+# The synchroniser takes core_rst_n at any time, so its hold check has no meaning.
+set_false_path -hold -from [get_ports core_rst_n]
 
+# CORE_CLK: SCAN
 # The chains are stitched after global placement, and only from then on does scan_in reach a flop.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside 0.0 $scan_inputs
 if {[llength [get_fanout -from $scan_inputs -endpoints_only -flat]]} {
-    # Scan data reaches only the scan inputs of flops whose enable is held low here, so it is never captured.
-    set_false_path -from $scan_inputs
+    # Scan data is captured only while scan_en is high, so here one core period bounds it and no budget applies.
+    set_max_delay 8.51 -from $scan_inputs
 }
 
 # RX_CLK: PASS-THROUGH
@@ -70,6 +74,13 @@ set rx_outputs [get_ports {rx_out_valid rx_out_data[*]}]
 set_output_delay {*}$outside -max 5.0 $rx_outputs
 set_output_delay {*}$outside -min 0.0 $rx_outputs
 
+# RX_CLK: RESET
+# rx_rst_n asserts the pass-through's release synchroniser asynchronously, so it is bounded by one core period rather than timed.
+set_input_delay {*}$outside 0.0 [get_ports rx_rst_n]
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports rx_rst_n]
+# The release synchroniser takes rx_rst_n at any time, so its hold check has no meaning.
+set_false_path -hold -from [get_ports rx_rst_n]
+
 # RING_CLK: REGISTER RING
 set outside [at_mean_arrival ring_clk]
 
@@ -81,18 +92,9 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$outside -max 20.0 $ring_outputs
 set_output_delay {*}$outside -min 0.0 $ring_outputs
 
-# RESETS
-# core_rst_n is asynchronous and reaches only its two-flop synchroniser here, so one core period bounds it.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports core_rst_n]
-# The synchroniser takes core_rst_n at any time, so its hold check has no meaning.
-set_false_path -hold -from [get_ports core_rst_n]
-
-# rx_rst_n asserts the pass-through's release synchroniser asynchronously, so one core period bounds it.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rx_rst_n]
-# The release synchroniser takes rx_rst_n at any time, so its hold check has no meaning.
-set_false_path -hold -from [get_ports rx_rst_n]
-
-# ring_rst_n asserts the ring's release synchroniser asynchronously, so one core period bounds it.
+# RING_CLK: RESET
+# ring_rst_n asserts the ring's release synchroniser asynchronously, so it is bounded by one core period rather than timed.
+set_input_delay {*}$outside 0.0 [get_ports ring_rst_n]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports ring_rst_n]
 # The release synchroniser takes ring_rst_n at any time, so its hold check has no meaning.
 set_false_path -hold -from [get_ports ring_rst_n]
