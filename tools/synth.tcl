@@ -1,0 +1,5 @@
+# REGISTERS
+# Keep every register of the source, constant and duplicate ones too, so
+# that the sign-off's RTL check and the equivalence checker can pair them.
+set_register_policy keep
+set_keep_registers
