@@ -14,8 +14,8 @@ FLOW_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYPNR)) PNR_TOOL=laypnr
 SYNTH_GATESYN_TCL ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/synth.tcl
 export SYNTH_GATESYN_TCL
 
-.PHONY: gatesyn-netlist
-gatesyn-netlist:
+.PHONY: synth-netlist
+synth-netlist:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	rm -f $(RESULTS_DIR)/1_* $(REPORTS_DIR)/synth_* $(LOG_DIR)/1_*
 	set -o pipefail; $(GATESYN) --orfs 2>&1 | tee $(LOG_DIR)/1_2_yosys.log
