@@ -1,0 +1,50 @@
+export DESIGN_NAME = thurso_spm
+export PLATFORM    = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# SOURCES
+LANES ?= 8
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export VERILOG_TOP_PARAMS ?= LANES $(LANES)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/thurso_spm_func.sdc
+
+# MACROS
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN ?= 0.1
+
+# FLOORPLAN
+# Core 2320.32 x 1451.52 um (4834 sites, 384 rows) with margins of about
+# 20 um for the supply ring.
+export DIE_AREA  ?= 0 0 2360.64 1496.88
+export CORE_AREA ?= 20.16 22.68 2340.48 1474.20
+export MAKE_TRACKS    = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL  = $(FLOW_DIR)/fastroute.tcl
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# MACRO AND PIN PLACEMENT
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export CORRIDOR_WIDTH ?= 70
+export MACRO_PLACE_HALO ?= 10 10
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER ?= $(WORK_HOME)/pin_order.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
