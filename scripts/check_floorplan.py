@@ -149,14 +149,17 @@ def read_def(path):
         elif section == "NETS":
             head = text.split(" + ")[0]
             layout["nets"][unescape(words[1])] = [tuple(unescape(part) for part in pair) for pair in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
-        elif section == "BLOCKAGES" and words[1] == "PLACEMENT" and "+ PARTIAL" not in text and "+ SOFT" not in text:
+        elif section == "BLOCKAGES" and words[1] == "PLACEMENT" and "+ PARTIAL" not in text:
             numbers = [float(value) for value in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text) for value in value]
             layout["blockages"] += [tuple(numbers[index:index + 4]) for index in range(0, len(numbers), 4)]
     return layout
 
 
 # GEOMETRY
-def core_box(layout, sites):
+def core_box(layout, sites, settings):
+    """The core from the flow's CORE_AREA, else the rows' extent."""
+    if len(numbers := settings.get("CORE_AREA", "").split()) == 4:
+        return tuple(float(number) * layout["scale"] for number in numbers)
     boxes = []
     for words in layout["rows"]:
         width, height = sites.get(words[2], (0.0, 0.0))
@@ -208,10 +211,9 @@ class Report:
             self.failed.append(name)
 
 
-def check_utilisation(report, layout, masters, sites, source):
-    core = core_box(layout, sites)
+def check_utilisation(report, layout, masters, core, source):
     if core is None:
-        return report.item("utilisation", False, f"{source} has no rows, so the core is unknown")
+        return report.item("utilisation", False, f"neither CORE_AREA nor the rows of {source} give the core")
     cells = [component for component in layout["components"].values() if component["master"] in masters]
     unknown = sorted({component["master"] for component in layout["components"].values() if component["master"] not in masters})
     if unknown:
@@ -264,12 +266,17 @@ def check_pins(report, layout):
 
 
 def macro_name(name):
-    """u_wave[3] from names such as u_wave[3].u_macro or u_wave_3_/u_macro."""
-    found = re.match(r"(u_[a-z]+)(?:\[(\d+)\]|_(\d+)_)?(?=[./]|$)", name)
-    if not found:
-        return None
-    index = found[2] or found[3]
-    return found[1] + (f"[{index}]" if index is not None else "")
+    """The table's key for an instance name: u_wave[3] from u_wave[3].u_sram.u_macro or gen_wave[3].u_wave."""
+    for family in ("u_wave", "u_weight", "u_geometry", "u_sine"):
+        at = name.find(family)
+        if at < 0:
+            continue
+        if family in ("u_geometry", "u_sine"):
+            return family
+        after, before = re.match(r"\D*?(\d+)", name[at:]), re.search(r"(\d+)\D*$", name[:at])
+        index = after or before
+        return f"{family}[{index[1]}]" if index else family
+    return None
 
 
 def check_macros(report, layout, masters):
@@ -295,8 +302,8 @@ def check_macros(report, layout, masters):
     report.item("macros", not wrong, "; ".join(wrong) if wrong else f"{len(MACROS)} macros placed with their orientations")
 
 
-def check_halos(report, layout, masters, sites):
-    core, scale = core_box(layout, sites), layout["scale"]
+def check_halos(report, layout, masters, core):
+    scale = layout["scale"]
     macros = [(name, outline(component, masters, scale)) for name, component in layout["components"].items()
               if component["at"] and masters.get(component["master"], {}).get("class", "").startswith("BLOCK")]
     covers = layout["blockages"] + [box for _, box in macros]
@@ -315,8 +322,8 @@ def check_halos(report, layout, masters, sites):
     bare = [f"{name} {side}" for name, box in macros for side in ("west", "east", "south", "north") if open_side(box, side)]
     if not macros:
         return report.item("halos", False, "no placed macro")
-    report.item("halos", not bare, "; ".join(bare[:6]) + (f" and {len(bare) - 6} more" if len(bare) > 6 else "") + " lack a hard placement blockage"
-                if bare else f"hard placement blockages {HALO_UM:g} um deep on every side of {len(macros)} macros")
+    report.item("halos", not bare, "; ".join(bare[:6]) + (f" and {len(bare) - 6} more" if len(bare) > 6 else "") + " lack a placement blockage"
+                if bare else f"placement blockages {HALO_UM:g} um deep on every side of {len(macros)} macros")
 
 
 def check_scan(report, layout, masters):
@@ -393,28 +400,28 @@ def check_layers(report, settings, source):
 
 def run(def_path, floorplan_path, config_path, lefs):
     masters, sites = read_lef(lefs)
-    layout = read_def(def_path)
-    report = Report()
-    print(f"note layout: {def_path}")
-
-    placed_cells = any(component["at"] and masters.get(component["master"], {}).get("class", "").startswith("CORE")
-                       for component in layout["components"].values())
-    if floorplan_path:
-        check_utilisation(report, read_def(floorplan_path), masters, sites, Path(floorplan_path).name)
-    elif placed_cells:
-        report.item("utilisation", False, "the layout's cells are placed, so it holds cells added after the floorplan; give --floorplan with the scan-swapped floorplan DEF")
-    else:
-        check_utilisation(report, layout, masters, sites, Path(def_path).name)
-    check_aspect(report, layout)
-    check_pins(report, layout)
-    check_macros(report, layout, masters)
-    check_halos(report, layout, masters, sites)
-    check_scan(report, layout, masters)
-
     settings = read_make(config_path, {"FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow")})
     platform = Path(settings["FLOW_HOME"]) / "platforms" / settings.get("PLATFORM", "ihp-sg13g2") / "config.mk"
     if platform.exists():
         settings = read_make(platform, settings)
+    layout = read_def(def_path)
+    core = core_box(layout, sites, settings)
+    report = Report()
+    print(f"note layout: {def_path}, settings: {config_path}")
+
+    placed_cells = any(component["at"] and masters.get(component["master"], {}).get("class", "").startswith("CORE")
+                       for component in layout["components"].values())
+    if floorplan_path:
+        check_utilisation(report, read_def(floorplan_path), masters, core, Path(floorplan_path).name)
+    elif placed_cells:
+        report.item("utilisation", False, "the layout's cells are placed, so it holds cells added after the floorplan; give --floorplan with the scan-swapped floorplan DEF")
+    else:
+        check_utilisation(report, layout, masters, core, Path(def_path).name)
+    check_aspect(report, layout)
+    check_pins(report, layout)
+    check_macros(report, layout, masters)
+    check_halos(report, layout, masters, core)
+    check_scan(report, layout, masters)
     check_layers(report, settings, config_path)
 
     print(f"floorplan: {report.passed} passed, {len(report.failed)} failed")
