@@ -31,6 +31,8 @@ module spm_eddy (
   logic        rate;
   logic [2:0]  error_term_q;
   logic [2:0]  product_term;
+  logic        error_first;
+  logic        product_first;
   logic [2:0]  update_term;
   logic        update_enable;
   logic        sum_restart;
@@ -59,16 +61,21 @@ module spm_eddy (
   assign error_enable = running && slot >= 6'(FIRST) && slot < 6'(FIRST + 2 * TERMS);
   assign error_term = product_index < 4'(TERMS) ? product_index[2:0] : 3'(product_index - 4'(TERMS));
   assign sum_enable = running && slot >= 6'(SUM) && slot < 6'(SUM + TERMS);
-  assign sum_restart = slot == 6'(SUM) || slot == 6'(CORRECTED);
   assign update_enable = running && slot >= 6'(UPDATE) && slot < 6'(UPDATE + TERMS);
   assign update_term = 3'(slot - 6'(UPDATE));
 
-  // the term travels with its product, so the state select does not hang on the slot counter
-  always_ff @(posedge error_clock)
+  // the term travels with its product, so the selects behind the multiplier do not hang on the slot counter
+  always_ff @(posedge error_clock) begin
     error_term_q <= error_term;
+    error_first <= product_index == 4'd0 || product_index == 4'(CORRECTED - SUM);
+  end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     product_term <= error_term_q;
+    product_first <= error_first;
+  end
+
+  assign sum_restart = product_first;
 
   spm_clock_gate u_error_gate (
     .clk(clk),
