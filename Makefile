@@ -31,9 +31,11 @@ KEEP      := $(addprefix -o ,$(NETLIST))
 HOOKS_2_1_floorplan       := flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl
 HOOKS_2_2_floorplan_macro := flow/pins.tcl
 HOOKS_3_3_place_gp        := flow/scan_stitch.tcl
+HOOKS_3_4_place_resized   := flow/scan_enable.tcl flow/constraints.tcl
+HOOKS_3_5_place_dp        := flow/constraints.tcl
 
 stale:
-	@for stage in 2_1_floorplan 2_2_floorplan_macro 3_3_place_gp; do \
+	@for stage in 2_1_floorplan 2_2_floorplan_macro 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
 	  eval hooks=\"\$$HOOKS_$$stage\"; \
 	  for hook in $$hooks; do \
 	    if [ -e $(RESULTS)/$$stage.odb ] && [ $$hook -nt $(RESULTS)/$$stage.odb ]; then \
@@ -41,7 +43,7 @@ stale:
 	    fi; \
 	  done; \
 	done
-export HOOKS_2_1_floorplan HOOKS_2_2_floorplan_macro HOOKS_3_3_place_gp
+export HOOKS_2_1_floorplan HOOKS_2_2_floorplan_macro HOOKS_3_3_place_gp HOOKS_3_4_place_resized HOOKS_3_5_place_dp
 
 # SYNTHESIS
 synth: $(WORK)/synth/$(DESIGN).v
@@ -52,15 +54,21 @@ $(WORK)/synth/$(DESIGN).v: $(RTL) $(SDC) design.json flow/config.mk tools/flow.m
 	cp $(RESULTS)/1_2_yosys.v $@
 
 # FLOORPLAN
-floorplan: synth stale
-	$(FLOW) $(KEEP) floorplan
+# The scan-swapped floorplan is also written as DEF, for the utilisation.
+define floorplan_def
 	mkdir -p $(WORK_HOME)/floorplan
 	$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_def \
 	  ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(WORK_HOME)/floorplan/$(DESIGN).def
+endef
+
+floorplan: synth stale
+	$(FLOW) $(KEEP) floorplan
+	$(floorplan_def)
 
 # PLACEMENT
 place: synth stale
 	$(FLOW) $(KEEP) place
+	$(floorplan_def)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 	  STAGE_DB=3_place.odb STAGE_SDC=3_place.sdc DEF_OUT=$(WORK_HOME)/place/$(DESIGN).def
 

@@ -9,6 +9,7 @@ LANES ?= 8
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 export VERILOG_TOP_PARAMS ?= LANES $(LANES)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/thurso_spm_func.sdc
+export FUNC_SDC = $(SDC_FILE)
 
 # MACROS
 PDK_ROOT ?= /opt/pdk
@@ -25,13 +26,18 @@ export CORNERS = slow fast
 export HOLD_SLACK_MARGIN ?= 0.1
 
 # FLOORPLAN
-# Core 2320.32 x 1451.52 um (4834 sites, 384 rows) with margins of about
+# Core 2649.12 x 1655.64 um (5519 sites, 438 rows) with margins of about
 # 20 um for the supply ring.
-export DIE_AREA  ?= 0 0 2360.64 1496.88
-export CORE_AREA ?= 20.16 22.68 2340.48 1474.20
+export DIE_AREA  ?= 0 0 2689.44 1701.00
+export CORE_AREA ?= 20.16 22.68 2669.28 1678.32
 export MAKE_TRACKS    = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL  = $(FLOW_DIR)/fastroute.tcl
 export MAX_ROUTING_LAYER = Metal5
+# Every flop has a reset pin, and those without a reset have it tied high.
+# Splitting the tie at the floorplan gives each of some 9,000 flops a tie
+# cell of its own; left whole, the tie is shared out by place in the
+# placement's repair.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # MACRO AND PIN PLACEMENT
@@ -48,3 +54,5 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/constraints.tcl

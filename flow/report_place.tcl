@@ -3,6 +3,7 @@
 # the constraints.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB) $::env(STAGE_SDC)
+source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -20,9 +21,12 @@ both $stream "setup violations at [sta::endpoint_violation_count max] endpoints"
 both $stream "worst hold slack [format %.3f [worst_slack -min]] ns (before the clock tree)"
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -clock $name -data_pins]]
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 \
+    -from [all_registers -clock $name] -to [all_registers -clock $name -data_pins]]
   if { [llength $paths] > 0 } {
-    both $stream "  $name: worst setup slack to its registers [format %.3f [get_property [lindex $paths 0] slack]] ns"
+    set path [lindex $paths 0]
+    both $stream [format "  %s register to register: %.3f ns, %s to %s" $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
 

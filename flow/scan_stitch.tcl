@@ -80,10 +80,15 @@ foreach inst [$block getInsts] {
 }
 
 # A first stage of a synchroniser takes its data from a flop of another
-# domain or from a constant (a reset synchroniser).
+# domain, from a constant (a reset synchroniser) or from an input port.
+# Other flops fed straight from a port are caught too, which only keeps
+# them from the end of a chain.
 proc is_first_stage { inst domain_of } {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8 && $net != "NULL"} {incr depth} {
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
     set driver [driver_of $net]
     if { $driver == "NULL" } {
       return 0
