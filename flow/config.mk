@@ -27,7 +27,7 @@ export HOLD_SLACK_MARGIN ?= 0.1
 
 # FLOORPLAN
 # Core 2649.12 x 1655.64 um (5519 sites, 438 rows) with margins of about
-# 20 um for the supply ring.
+# 20 um for the supply ring; the derivation is in flow/README.rst.
 export DIE_AREA  ?= 0 0 2689.44 1701.00
 export CORE_AREA ?= 20.16 22.68 2669.28 1678.32
 export MAKE_TRACKS    = $(FLOW_DIR)/make_tracks.tcl
