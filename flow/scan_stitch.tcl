@@ -186,7 +186,7 @@ dict for {domain count} $chains {
     $gate setLocation [$core xMin] [$pin_box yMin]
     $gate setPlacementStatus PLACED
 
-    puts $chain_file "$index $domain [llength $chain] [lmap inst $chain { $inst getName }]"
+    puts $chain_file "$index $domain [llength $chain] [join [lmap inst $chain { $inst getName }] { }]"
     utl::report "Scan chain $index ($domain): [llength $chain] flops"
     incr index
   }
