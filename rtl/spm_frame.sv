@@ -20,6 +20,7 @@ module spm_frame #(
   output logic        weight_request,   // cycles 14 to 21, two before each weight read
   output logic [2:0]  weight_channel,
   output logic        wave_request,     // cycle 18, two before the waveform read
+  output logic        wave_capture,     // cycle 21, one before the waveform word appears
   output logic        rf_load           // cycle 13 of the next frame
 );
 
@@ -47,7 +48,8 @@ module spm_frame #(
   assign intake = slot == '0;
 
   // GRADIENT HANDSHAKE
-  assign grad_ready = intake & run;
+  // The reset gates grad_ready, because run is cleared only at the end of the first reset cycle.
+  assign grad_ready = intake & run & ~reset;
   assign grad_load = grad_ready & grad_valid;
 
   // GROUP SWITCH
@@ -97,11 +99,13 @@ module spm_frame #(
       weight_request <= 1'b0;
       weight_channel <= '0;
       wave_request <= 1'b0;
+      wave_capture <= 1'b0;
       rf_load <= 1'b0;
     end else begin
       weight_request <= running && slot >= 6'(WEIGHT_READ - 3) && slot < 6'(WEIGHT_READ + 5);
       weight_channel <= 3'(slot - 6'(WEIGHT_READ - 3));
       wave_request <= running && slot == 6'(WAVE_READ - 3);
+      wave_capture <= running && slot == 6'(WAVE_READ);
       rf_load <= last_running && slot == 6'(RF_VALID - 3);
     end
   end

@@ -59,6 +59,7 @@ module thurso_spm #(
   logic           weight_request;
   logic [2:0]     weight_channel;
   logic           wave_request;
+  logic           wave_capture;
   logic           rf_load;
 
   logic [47:0]    gradient;
@@ -74,11 +75,13 @@ module thurso_spm #(
   logic           phasor_start;
 
   logic [31:0]    wave_dout [8];
+  logic [31:0]    wave_word [8];
   logic [31:0]    weight_dout [4];
   logic [31:0]    weight_far [4];
   logic [3:0]     weight_tag [1:6];
   logic [32*PASSES-1:0] sample [LANES];
   logic           rf_load_q;
+  logic           rf_valid_q;
   logic           rf_clock;
 
   assign test_enable = scan_mode | scan_en;
@@ -151,6 +154,7 @@ module thurso_spm #(
     .weight_request(weight_request),
     .weight_channel(weight_channel),
     .wave_request(wave_request),
+    .wave_capture(wave_capture),
     .rf_load(rf_load)
   );
 
@@ -203,10 +207,14 @@ module thurso_spm #(
   );
 
   // WAVEFORM MEMORIES
-  // The read request is registered beside each memory, because the row spans the die.
+  // The read request is registered beside each memory, because the row spans the die. The
+  // word is taken as soon as it appears, because a debug read in a free cycle replaces it.
   for (genvar c = 0; c < 8; c++) begin : u_wave
-    logic       request_q;
-    logic [8:0] address_q;
+    logic        request_q;
+    logic [8:0]  address_q;
+    logic        capture_q;
+    logic        word_clock;
+    logic [31:0] word_q;
 
     always_ff @(posedge core_clk) begin
       if (core_reset)
@@ -234,6 +242,25 @@ module thurso_spm #(
     );
 
     assign mem_dout[c*32 +: 32] = wave_dout[c];
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset)
+        capture_q <= 1'b0;
+      else
+        capture_q <= wave_capture;
+    end
+
+    spm_clock_gate u_word_gate (
+      .clk(core_clk),
+      .enable(capture_q),
+      .test_enable(test_enable),
+      .gclk(word_clock)
+    );
+
+    always_ff @(posedge word_clock)
+      word_q <= wave_dout[c];
+
+    assign wave_word[c] = word_q;
   end
 
   // WEIGHT MEMORIES
@@ -324,7 +351,7 @@ module thurso_spm #(
     logic [127:0]         weight;
 
     for (genvar p = 0; p < PASSES; p++) begin : u_channel
-      assign wave[p*32 +: 32] = wave_dout[l + p * LANES];
+      assign wave[p*32 +: 32] = wave_word[l + p * LANES];
     end
 
     for (genvar b = 0; b < 4; b++) begin : u_band
@@ -349,15 +376,18 @@ module thurso_spm #(
   end
 
   // RF OUTPUT
+  // rf_valid is gated by the reset as well, so it is low from the first cycle of a reset on.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       rf_load_q <= 1'b0;
-      rf_valid <= 1'b0;
+      rf_valid_q <= 1'b0;
     end else begin
       rf_load_q <= rf_load;
-      rf_valid <= rf_load_q;
+      rf_valid_q <= rf_load_q;
     end
   end
+
+  assign rf_valid = rf_valid_q & ~core_reset;
 
   spm_clock_gate u_rf_gate (
     .clk(core_clk),
