@@ -1,7 +1,6 @@
 # FLOW CHECKS
-# Four checks on a placed database: constraints that match nothing,
-# unconstrained endpoints, illegal macros and unconnected supplies. Each
-# finding is listed, and any finding, or a check that cannot run, fails.
+# Any finding fails the script at its end, and so does a check that cannot
+# run, by its own error.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set ::findings 0

@@ -1,18 +1,6 @@
 # MACRO PLACEMENT
-# Four columns of SRAMs flush with the core's east, north and south edges,
-# with corridors between the columns for north-south wiring. Rows A and D
-# face the north and south channels, rows B and C stand back to back in the
-# middle and face the same channels. West of the columns is the front end.
-#
-#   row A  wave0     wave1     wave2    wave3      pins down (R0)
-#          north channel: lanes 0-3
-#   row B  geometry (cols 0-1)  weight0  weight1   pins up (MX)
-#   row C  sine      cells     weight2  weight3    pins down (R0)
-#          south channel: lanes 4-7
-#   row D  wave4     wave5     wave6    wave7      pins up (MX)
-#
-# The kit's SRAMs have every pin on their bottom edge (R0).
-
+# The kit's SRAMs have every pin on their bottom edge, so R0 faces the pins
+# south and MX north. The plan of rows and columns is in flow/README.rst.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48

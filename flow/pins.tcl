@@ -1,13 +1,4 @@
 # PIN PLACEMENT
-# Every port gets a fixed place, evenly spread over the stretch of its edge
-# that faces the logic behind it. The places follow from the core box and
-# the placed SRAMs, and are written out for the neighbouring blocks.
-#
-#   west   gradient, refill, ring, core and ring clocks and resets, scan
-#   east   rf_* of channels 0-3 at the north channel, 4-7 at the south one
-#   south  rx_clk, rx_rst_n, rx_in_* below the front end
-#   north  rx_out_* above the front end
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,12 +1,6 @@
-# SCAN STITCH
-# Chains by clock domain, 14 for core_clk and one each for rx_clk and
-# ring_clk, each a run of flops in snake order over the placement: bands
-# of BAND um from south to north, alternately west-to-east and back.
-# A chain never ends on the first stage of a synchroniser. Its last flop
-# reaches scan_out through an AND with scan_mode, which keeps the port at
-# 0 in functional use.
-set chains {core_clk 14 rx_clk 1 ring_clk 1}
-set band 40.0
+# CHAINS
+set chains {core_clk 14 rx_clk 1 ring_clk 1}  ;# per clock port, scan_in/scan_out in this order
+set band 40.0                                 ;# um, height of the snake's rows
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -166,7 +160,8 @@ dict for {domain count} $chains {
       incr position
     }
 
-    # Replace whatever drives scan_out (a tie cell in the netlist) by the gate.
+    # Replace whatever drives scan_out (a tie cell in the netlist) by an AND
+    # with scan_mode, which keeps the port at 0 in functional use.
     set out_net [net_of_port "scan_out\[$index\]"]
     foreach iterm [$out_net getITerms] {
       if { [$iterm isOutputSignal] } {

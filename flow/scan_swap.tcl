@@ -1,7 +1,6 @@
 # SCAN FLOP SWAP
-# Every flop becomes its scan twin here, before the power grid is built.
-# The data, clock and reset keep their nets, SCE takes scan_en, and SCD
-# stays open until the chains are stitched after global placement.
+# This must run before the power grid is built. SCD stays open until the
+# chains are stitched after global placement.
 set scan_twins {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
