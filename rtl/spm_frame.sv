@@ -21,13 +21,15 @@ module spm_frame #(
   output logic [2:0]  weight_channel,
   output logic        wave_request,     // cycle 18, two before the waveform read
   output logic        wave_capture,     // cycle 21, one before the waveform word appears
-  output logic        rf_load           // cycle 13 of the next frame
+  output logic        rf_load           // three cycles ahead of rf_valid
 );
 
   localparam int FRAME = 24 * 8 / LANES;
   localparam int WEIGHT_READ = 16;
   localparam int WAVE_READ = 20;
-  localparam int RF_VALID = 15;
+  localparam int RF_VALID = 39 + 8 * (8 / LANES - 1);
+  localparam int RF_SLOT = RF_VALID % FRAME;
+  localparam bit RF_LATE = RF_VALID >= FRAME;
 
   logic        intake;
   logic        start;
@@ -106,7 +108,7 @@ module spm_frame #(
       weight_channel <= 3'(slot - 6'(WEIGHT_READ - 3));
       wave_request <= running && slot == 6'(WAVE_READ - 3);
       wave_capture <= running && slot == 6'(WAVE_READ);
-      rf_load <= last_running && slot == 6'(RF_VALID - 3);
+      rf_load <= (RF_LATE ? last_running : running) && slot == 6'(RF_SLOT - 3);
     end
   end
 

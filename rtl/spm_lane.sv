@@ -8,7 +8,7 @@ module spm_lane #(
   input  logic                    test_enable,
   input  logic [31:0]             phasor,
   input  logic                    phasor_start,
-  input  logic [32*8/LANES-1:0]   wave,              // waveform words of channels INDEX + p * LANES
+  input  logic [32*8/LANES-1:0]   wave,              // waveform words of channels INDEX * 8 / LANES + p
   input  logic [127:0]            weight,            // weight memory outputs, bands 0 to 3
   input  logic [3:0]              weight_tag_near,   // {valid, channel} of the words straight from the memories
   input  logic [3:0]              weight_tag_far,    // the same for the words that crossed the middle
@@ -94,7 +94,7 @@ module spm_lane #(
   logic [31:0] weight_q [PASSES][4];
 
   for (genvar p = 0; p < PASSES; p++) begin : u_pass
-    localparam logic [2:0] CHANNEL = 3'(INDEX + p * LANES);
+    localparam logic [2:0] CHANNEL = 3'(INDEX * PASSES + p);
     logic near_clock;
     logic far_clock;
 

@@ -351,7 +351,7 @@ module thurso_spm #(
     logic [127:0]         weight;
 
     for (genvar p = 0; p < PASSES; p++) begin : u_channel
-      assign wave[p*32 +: 32] = wave_word[l + p * LANES];
+      assign wave[p*32 +: 32] = wave_word[l * PASSES + p];
     end
 
     for (genvar b = 0; b < 4; b++) begin : u_band
@@ -398,7 +398,7 @@ module thurso_spm #(
 
   for (genvar c = 0; c < 8; c++) begin : u_rf
     always_ff @(posedge rf_clock)
-      rf_data[c*32 +: 32] <= sample[c % LANES][(c / LANES)*32 +: 32];
+      rf_data[c*32 +: 32] <= sample[c / PASSES][(c % PASSES)*32 +: 32];
   end
 
 endmodule
