@@ -1,0 +1,63 @@
+// 256-word by 32-bit single-port SRAM with registered pins and a registered read port.
+module spm_sram_256x32 (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_mode,
+  input  logic        men,
+  input  logic        wen,
+  input  logic [7:0]  addr,
+  input  logic [31:0] din,
+  output logic [31:0] dout
+);
+
+  logic        men_q;
+  logic        wen_q;
+  logic [7:0]  addr_q;
+  logic [31:0] din_q;
+  logic [31:0] macro_dout;
+
+  // PIN REGISTERS
+  // These have no asynchronous reset, so the macro pins only change on a clock edge.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      men_q <= 1'b0;
+      wen_q <= 1'b0;
+    end else begin
+      men_q <= men;
+      wen_q <= wen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
+    din_q <= din;
+  end
+
+  // MACRO
+  // A_MEN is held low in scan mode so that shifting never writes the array.
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(men_q & ~scan_mode),
+    .A_WEN(wen_q),
+    .A_REN(men_q & ~wen_q),
+    .A_ADDR(addr_q),
+    .A_DIN(din_q),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_dout),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR('0),
+    .A_BIST_DIN('0),
+    .A_BIST_BM('0)
+  );
+
+  // READ REGISTER
+  always_ff @(posedge clk) begin
+    dout <= macro_dout;
+  end
+
+endmodule
