@@ -117,6 +117,9 @@ module thurso_spm_tb;
     forever #(25.0) ring_clk = ~ring_clk;
   end
 
+  // scan mode pauses every monitor until the resets that follow it have acted
+  bit scan_active = 0;
+
   // FAILURES
   int errors = 0;
   bit trace = 0;
@@ -557,12 +560,13 @@ module thurso_spm_tb;
     return out;
   endfunction
 
-  function automatic string rf_diff(input logic [255:0] got, input logic [255:0] want);
+  function automatic string rf_diff(input logic [255:0] got, input logic [255:0] want, input string first = "got",
+                                    input string second = "want");
     string text;
     text = "";
     for (int c = 7; c >= 0; c--) begin
       if (got[32 * c +: 32] !== want[32 * c +: 32])
-        text = {text, $sformatf(" ch%0d got %h want %h", c, got[32 * c +: 32], want[32 * c +: 32])};
+        text = {text, $sformatf(" ch%0d %s %h %s %h", c, first, got[32 * c +: 32], second, want[32 * c +: 32])};
     end
     return text;
   endfunction
@@ -632,9 +636,9 @@ module thurso_spm_tb;
       wl_compared++;
       if (wl_rf[k] !== want)
         fail($sformatf("workload frame %0d: the bench's model and the reference model disagree:%s",
-                       k, rf_diff(wl_rf[k], want)));
+                       k, rf_diff(wl_rf[k], want, "file", "bench")));
       else if (got !== wl_rf[k])
-        fail($sformatf("workload frame %0d: rf_data differs from workload_rf.hex:%s", k, rf_diff(got, wl_rf[k])));
+        fail($sformatf("workload frame %0d: rf_data differs from workload_rf.hex:%s", k, rf_diff(got, wl_rf[k], "got", "file")));
     end else if (got !== want) begin
       fail($sformatf("frame %0d (intake at core stamp %0d, group %0d, reload %0d): rf_data wrong:%s",
                      k, t0, group_id, reload, rf_diff(got, want)));
@@ -715,9 +719,11 @@ module thurso_spm_tb;
 
     // nothing is judged until the reset has had time to act on every register
     core_low = core_rst_n ? 0 : core_low + 1;
-    if (core_low >= 4) core_seen = 1;
+    if (core_low >= 4 && !scan_active) core_seen = 1;
+    if (scan_active) core_seen = 0;
 
-    if (scan_out !== 16'h0000) fail($sformatf("scan_out is %h with scan_mode low", scan_out));
+    if (!scan_active && scan_out !== 16'h0000) fail($sformatf("scan_out is %h with scan_mode low", scan_out));
+    scan_in <= 16'($urandom);
 
     if (core_seen) begin
       // RESET QUIET
@@ -866,7 +872,7 @@ module thurso_spm_tb;
     end
 
     // DRIVE REFILL
-    if (!drive_refill && refill_queue.size() > 0 && refill_at[0] <= cyc + 1) begin
+    if (!drive_refill && refill_queue.size() > 0 && refill_at[0] <= cyc + 1 && !scan_active) begin
       drive_refill = 1;
       drive_word = refill_queue.pop_front();
       void'(refill_at.pop_front());
@@ -922,7 +928,10 @@ module thurso_spm_tb;
     in_data = rx_in_data;
     out_valid = rx_out_valid;
     out_data = rx_out_data;
-    if (!rx_rst_n) begin
+    if (scan_active) begin
+      rx_known = 0;
+      rx_low = 0;
+    end else if (!rx_rst_n) begin
       rx_low++;
       if (rx_low >= 2) rx_known = 1;
       rx_since = 0;
@@ -1001,7 +1010,9 @@ module thurso_spm_tb;
                tag_driven, tag_driven_pos);
 
     // byte taken at the last edge leaves now
-    if (!ring_rst_n || ring_cut) begin
+    if (scan_active) begin
+      ring_quiet = 1;
+    end else if (!ring_rst_n || ring_cut) begin
       if (out_valid !== 1'b0 && (rcyc > 2)) fail("ring_out_valid high during a ring reset");
     end else if (out_valid !== (prev_valid && prev_forward)) begin
       fail($sformatf("ring_out_valid %b, expected %b one ring_clk after the byte", out_valid, prev_valid && prev_forward));
@@ -1020,7 +1031,7 @@ module thurso_spm_tb;
     if (!ring_rst_n) ring_since = 0;
     else if (ring_cut) ring_since = 1;
     else ring_since++;
-    if (!ring_rst_n || ring_cut) ring_quiet = 1;
+    if (!ring_rst_n || ring_cut || scan_active) ring_quiet = 1;
     else if (ring_quiet && ring_since >= 3 && !in_valid) ring_quiet = 0;
     ring_cut = 0;
 
@@ -1831,7 +1842,9 @@ module thurso_spm_tb;
       // a write in flight when the ring resets
       earlier = reg_val[MEM_SELECT];
       bytes = {NODE, WRITE, MEM_SELECT, 8'h02, 8'(round), 8'h00};
-      ring_submit(bytes, 6, 1, last_request_r4 + 5, 0, id);
+      memsel_memory = 1;
+      memsel_until = FOREVER;
+      ring_submit(bytes, 6, 1, last_request_r4 + 5, 2, id);
       while (txn_r4[id] < 0) @(negedge ring_clk);
       ring_rst_n = 0;
       repeat (3) @(negedge ring_clk);
@@ -1921,7 +1934,11 @@ module thurso_spm_tb;
 
       // a request whose byte 4 comes just after core_rst_n falls
       bytes = {NODE, round < 2 ? READ : WRITE, round < 2 ? FREQ_SCALE : MEM_SELECT, 8'h03, 8'h33, 8'h00};
-      ring_submit(bytes, 6, 1, last_request_r4 + 5, 0, id);
+      if (round >= 2) begin
+        memsel_memory = 1;
+        memsel_until = FOREVER;
+      end
+      ring_submit(bytes, 6, 1, last_request_r4 + 5, round < 2 ? 0 : 2, id);
       while (txn_r0[id] < 0) @(negedge ring_clk);
       repeat (3) @(posedge ring_clk);
       #(25.0);
@@ -1980,6 +1997,30 @@ module thurso_spm_tb;
       for (int index = 0; index < 3; index++) reg_check(CONTROL, 16'h0000);
       reg_check_all(0);
     end
+    // a reply that waits while the core resets is not delivered, and the fetch changes no data byte
+    for (int round = 0; round < 2; round++) begin
+      bytes = {NODE, READ, FREQ_SCALE, 8'h00, 8'h00, 8'h00};
+      ring_packet(bytes, 1, last_request_r4 + 5, id);
+      if (status_of(id) != DONE) fail("read request refused");
+      last_request_r4 = txn_r4[id];
+      ring_idle(16);
+      @(negedge core_clk);
+      core_rst_n = 0;
+      ring_idle(6);
+      bytes = {NODE, FETCH, FREQ_SCALE, 8'hC3, 8'h3C, 8'h00};
+      ring_packet(bytes, 1, 0, fetch);
+      if (status_of(fetch) != ERROR) fail($sformatf("a fetch during a core reset ended with status %0d", status_of(fetch)));
+      if (txn_out[fetch][3] !== 8'hC3 || txn_out[fetch][4] !== 8'h3C)
+        fail("a fetch during a core reset changed its data bytes");
+      ring_idle(round);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      ring_idle(4);
+      fetch_final(FREQ_SCALE, status, value);
+      if (status == DONE) fail("a reply was delivered after the core reset that refused it");
+      reg_read_recover(CONTROL, value);
+    end
+
     refill_background = 0;
     $display("reset_core: %0d core resets, %0d frames checked, requests refused for up to %0d ring cycles",
              core_resets, frames_checked, recover_cycles);
@@ -2092,6 +2133,97 @@ module thurso_spm_tb;
     $display("ring_timing: %0d of 8 immediate fetches found the reply ready", ready_early);
   endtask
 
+  // TEST: REGISTER MAP
+  task automatic test_registers();
+    logic [7:0] address;
+    logic [7:0] unlisted [8];
+    logic [7:0] fixed [6];
+    unlisted = '{8'h0A, 8'h0F, 8'h16, 8'h1E, 8'h3E, 8'h40, 8'h8F, 8'hFF};
+    fixed = '{FRAME_COUNT, SWITCH_FRAME, 8'h06, 8'h07, 8'h08, 8'h09};
+
+    // unused bits read 0
+    reg_write_ok(CONTROL, 16'hFFFC);
+    reg_write_ok(GROUP, 16'hFFC0 | 16'(group_now));
+    reg_write_ok(MEM_SELECT, 16'hE000 | 16'({4'd9, 9'd300}));
+    reg_write_ok(FREQ_SCALE, 16'hA5C3);
+    for (int a = 0; a < 3; a++) begin
+      reg_write_ok(alpha_address(a, 5 - 2 * a), 16'(16'h8421 << a));
+      reg_write_ok(amp_address(a, 2 * a), 16'(16'h1248 >> a));
+    end
+
+    // writes to unlisted and read-only addresses are ignored
+    for (int index = 0; index < 8; index++) reg_write_ok(unlisted[index], 16'($urandom));
+    for (int index = 0; index < 6; index++) reg_write_ok(fixed[index], 16'($urandom));
+    reg_check_all(0);
+    for (int index = 0; index < 8; index++) reg_check(unlisted[index], 16'h0000);
+
+    // a geometry low half in MEM_SELECT reads the whole word
+    address = 8'($urandom_range(0, 255));
+    mem_check(12, address);
+    reg_check(MEM_DATA0 + 3, mem_data[63:48]);
+    mem_check(13, address + 1);
+    mem_check(14, $urandom_range(0, 255));
+  endtask
+
+  // TEST: SCAN MODE
+  // Shift must leave every macro as it was, and scan_mode must take each reset
+  // port around its synchroniser.
+  task automatic test_scan();
+    packet_t bytes;
+    int id;
+    logic [15:0] value;
+    play_stop();
+    scan_active = 1;
+    @(negedge core_clk);
+    scan_mode = 1;
+    scan_en = 1;
+    core_wait(300);
+    scan_en = 0;
+
+    // every reset acts at once through its bypass
+    bytes = {8'h33, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05};
+    ring_submit(bytes, 6, 1, 0, 0, id);
+    while (txn_r0[id] < 0) @(negedge ring_clk);
+    ring_rst_n = 0;
+    rx_steady = 1;
+    rx_rst_n = 0;
+    core_rst_n = 0;
+    #(1.0);
+    for (int edges = 0; edges < 4; edges++) begin
+      @(posedge ring_clk);
+      #(1.0);
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid high while ring_rst_n is low in scan mode");
+      if (rx_out_valid !== 1'b0) fail("rx_out_valid high while rx_rst_n is low in scan mode");
+      if (grad_ready !== 1'b0 || refill_ready !== 1'b0 || rf_valid !== 1'b0)
+        fail("a core handshake output high while core_rst_n is low in scan mode");
+    end
+
+    // back to functional use through ordinary resets
+    @(negedge core_clk);
+    scan_mode = 0;
+    ring_idle(4);
+    scan_active = 0;
+    ring_idle(4);
+    rx_steady = 0;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    @(negedge rx_clk);
+    rx_rst_n = 1;
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_idle(6);
+    reg_read_recover(CONTROL, value);
+    reg_check_all(0);
+
+    // the memories kept their words
+    learn_phase();
+    for (int index = 0; index < 6; index++) mem_check(index < 2 ? index * 5 : 8 + index, $urandom_range(0, 255));
+    restart_playback();
+    wait_frames(12);
+    play_stop();
+    $display("scan: %0d frames checked after the shift", frames_checked);
+  endtask
+
   // TEST: FREQUENCY SCALE
   task automatic test_freq();
     logic [15:0] scales [5];
@@ -2145,6 +2277,8 @@ module thurso_spm_tb;
         else if (name == "passthrough") test_passthrough();
         else if (name == "ring_timing") test_ring_timing();
         else if (name == "freq") test_freq();
+        else if (name == "registers") test_registers();
+        else if (name == "scan") test_scan();
         else fail($sformatf("unknown test %s", name));
       end
     end
