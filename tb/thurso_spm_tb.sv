@@ -1606,6 +1606,23 @@ module thurso_spm_tb;
     end
     refill_drain();
 
+    // MEM_SELECT reads of a memory that a refill stream is writing, at other addresses
+    for (int round = 0; round < 6; round++) begin
+      c = round < 3 ? round * 3 : round == 3 ? 10 : round == 4 ? 13 : 14;
+      for (int index = 0; index < 160; index++) begin
+        if (c == 13) geometry_push(index, {pick16(), pick16(), pick16(), pick16()});
+        else refill_push(c, index, pick_pair(), 0);
+      end
+      core_wait(round * 5);
+      k = 200 + $urandom_range(0, 50) + (c < 12 ? 200 : 0);
+      mem_check(c, k);
+      mem_check(c, k + 1);
+      refill_drain();
+      mem_check(c, k);
+      mem_check(c, k + 1);
+      for (int index = 0; index < 2; index++) mem_check(c, $urandom_range(0, 159));
+    end
+
     // one staged low half feeds two high halves
     refill_push(12, 0, pick_pair(), 0);
     refill_push(13, $urandom_range(0, 255), pick_pair(), 0);
