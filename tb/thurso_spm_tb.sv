@@ -355,6 +355,7 @@ module thurso_spm_tb;
   longint refill_at [$];
   bit drive_refill = 0;
   bit refill_background = 0;
+  logic [63:0] scan_words [$];               // offered in scan mode, never to be written
   logic [63:0] drive_word = '0;
   bit buffer_full = 0;
   logic [63:0] buffer_word = '0;
@@ -879,6 +880,10 @@ module thurso_spm_tb;
     end
     refill_valid <= drive_refill;
     refill_data <= drive_refill ? drive_word : {$urandom, $urandom};
+    if (scan_active && scan_words.size() > 0) begin
+      refill_valid <= 1'b1;
+      refill_data <= scan_words.pop_front();
+    end
 
     // DRIVE GRADIENT
     if (!drive_grad && grad_queue.size() > 0 && !core_in_reset) begin
@@ -967,6 +972,7 @@ module thurso_spm_tb;
   longint txn_e4 [TXNS];                     // core edge count at the ring edge that takes byte 4
   longint txn_r0 [TXNS];                     // ring edge that takes byte 0
   longint txn_r4 [TXNS];
+  realtime txn_t4 [TXNS];
   longint txn_rlast [TXNS];
   int txn_next = 0;
   int drive_id = -1;
@@ -1056,6 +1062,7 @@ module thurso_spm_tb;
       if (tag_taken_pos == 4) begin
         txn_e4[tag_taken] = cyc;
         txn_r4[tag_taken] = rcyc;
+        txn_t4[tag_taken] = $realtime;
         if (txn_kind[tag_taken] == 1) ctl_e4 = cyc;
         if (txn_kind[tag_taken] == 2) memsel_until = cyc + 40;
       end
@@ -1520,7 +1527,7 @@ module thurso_spm_tb;
     for (int k = 0; k < wl_frames; k++) begin
       if (wl_grad[k][48]) begin
         grad_queue.push_back(wl_grad[k][47:0]);
-        grad_after.push_back(k);
+        grad_after.push_back(int'(frames_total) + k);
         grad_delay.push_back(k == 0 ? 0 : (k * 7) % FRAME + 1);
       end
     end
@@ -1825,6 +1832,7 @@ module thurso_spm_tb;
     packet_t bytes;
     int id;
     int fetch;
+    int status;
     longint released;
     logic [15:0] value;
     logic [15:0] earlier;
@@ -1846,15 +1854,35 @@ module thurso_spm_tb;
       released = rcyc;
       request_count = 0;
 
-      // the first packet the node may take has byte 0 at the fourth edge after the release
-      bytes = {NODE, FETCH, FREQ_SCALE, 8'h11, 8'h22, 8'h00};
-      ring_submit(bytes, 6, 1, released + 3, 0, fetch);
-      ring_wait(fetch);
+      // The first packet the node may take has byte 0 at the fourth edge after the
+      // release. A write there may be refused while the handshake recovers, but if it
+      // is answered done it must be performed.
+      if (round < 2) begin
+        bytes = {NODE, FETCH, FREQ_SCALE, 8'h11, 8'h22, 8'h00};
+        ring_submit(bytes, 6, 1, released + 3, 0, fetch);
+        ring_wait(fetch);
+        if (status_of(fetch) != ERROR)
+          fail($sformatf("a read dropped by a ring reset was fetched with status %0d", status_of(fetch)));
+        reg_write_recover(MEM_SELECT, 16'(13'(16'h0100 + round)));
+      end else begin
+        bytes = {NODE, WRITE, MEM_SELECT, 8'h01, 8'(round), 8'h00};
+        memsel_memory = 0;
+        memsel_until = FOREVER;
+        ring_submit(bytes, 6, 1, released + 3, 2, fetch);
+        ring_wait(fetch);
+        if (status_of(fetch) == DONE) begin
+          reg_val[MEM_SELECT] = 16'h0100 + round;
+          mem_data = memsel_word(16'h0100 + round);
+          last_request_r4 = txn_r4[fetch];
+        end else if (status_of(fetch) != ERROR) begin
+          fail($sformatf("a write in the first cycle after a ring reset ended with status %0d", status_of(fetch)));
+        end
+        reg_check(MEM_SELECT, reg_val[MEM_SELECT]);
+        fetch_final(FREQ_SCALE, status, value);
+        if (status == DONE) fail("a read dropped by a ring reset was answered");
+      end
       if (txn_r0[fetch] != released + 4) fail("the bench missed the first ring cycle after the reset");
       if (status_of(fetch) == MISSING) fail("the node did not take a packet in the first cycle allowed after a ring reset");
-      else if (status_of(fetch) != ERROR)
-        fail($sformatf("a read dropped by a ring reset was fetched with status %0d", status_of(fetch)));
-      reg_write_recover(MEM_SELECT, 16'(13'(16'h0100 + round)));
 
       // a write in flight when the ring resets
       earlier = reg_val[MEM_SELECT];
@@ -2108,10 +2136,12 @@ module thurso_spm_tb;
     int fetch;
     int early;
     int ready_early;
+    bit [7:0] phases;
     logic [15:0] value;
     reg_write_ok(FREQ_SCALE, 16'hC35A);
     reg_write_ok(amp_address(2, 5), 16'h8001);
     ready_early = 0;
+    phases = '0;
     for (int round = 0; round < 16; round++) begin
       while (rcyc < last_request_r4 + 5) @(posedge ring_clk);
       ring_idle(round % 8);
@@ -2126,6 +2156,7 @@ module thurso_spm_tb;
       ring_packet(bytes, 1, last_request_r4 + 5, request);
       if (status_of(request) != DONE) fail("read request refused");
       last_request_r4 = txn_r4[request];
+      phases[int'($floor((txn_t4[request] - core_first) / (2.0 * core_half) * 8.0)) % 8] = 1'b1;
 
       // straight away, then exactly 16 cycles after the request's last byte
       if (round < 8) begin
@@ -2147,7 +2178,8 @@ module thurso_spm_tb;
       ring_packet(bytes, 1, 0, fetch);
       if (status_of(fetch) == DONE) fail("a reply was delivered twice");
     end
-    $display("ring_timing: %0d of 8 immediate fetches found the reply ready", ready_early);
+    if (phases != '1) fail($sformatf("read requests met only core clock phases %b", phases));
+    $display("ring_timing: %0d of 8 immediate fetches found the reply ready, core clock eighths covered %b", ready_early, phases);
   endtask
 
   // TEST: REGISTER MAP
@@ -2189,13 +2221,27 @@ module thurso_spm_tb;
     packet_t bytes;
     int id;
     logic [15:0] value;
+    logic [5:0] group_id;
     play_stop();
+
+    // new words for everything that the frames after the shift will read
+    group_id = 6'($urandom_range(0, 63));
+    for (int address = 0; address < 12; address++)
+      for (int c = 0; c < 8; c++) scan_words.push_back({4'(c), 19'h0, 9'(address), ~shadow_now(mem_key(c, address))[31:0]});
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 8; c++) scan_words.push_back({4'(8 + b), 19'h0, {group_id, 3'(c)}, pick_pair()});
+      scan_words.push_back({4'd12, 28'h0, pick_pair()});
+      scan_words.push_back({4'd13, 19'h0, 1'b0, group_id, 2'(b), pick_pair()});
+    end
+    for (int address = 0; address < 256; address++) scan_words.push_back({4'd14, 19'h0, 9'(address), pick_pair()});
+
     scan_active = 1;
     @(negedge core_clk);
     scan_mode = 1;
     scan_en = 1;
-    core_wait(300);
+    core_wait(500);
     scan_en = 0;
+    if (scan_words.size() > 0) fail("the bench did not offer every word in scan mode");
 
     // every reset acts at once through its bypass
     bytes = {8'h33, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05};
@@ -2234,8 +2280,11 @@ module thurso_spm_tb;
 
     // the memories kept their words
     learn_phase();
-    for (int index = 0; index < 6; index++) mem_check(index < 2 ? index * 5 : 8 + index, $urandom_range(0, 255));
-    restart_playback();
+    for (int index = 0; index < 6; index++) mem_check(index < 2 ? index * 5 : 8 + index, $urandom_range(0, 11));
+    set_eddy(2);
+    reg_write_ok(FREQ_SCALE, 16'($urandom));
+    reg_write_ok(GROUP, {10'h0, group_id});
+    play_start(1);
     wait_frames(12);
     play_stop();
     $display("scan: %0d frames checked after the shift", frames_checked);
