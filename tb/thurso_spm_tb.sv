@@ -2195,9 +2195,16 @@ module thurso_spm_tb;
     reg_write_ok(GROUP, 16'hFFC0 | 16'(group_now));
     reg_write_ok(MEM_SELECT, 16'hE000 | 16'({4'd9, 9'd300}));
     reg_write_ok(FREQ_SCALE, 16'hA5C3);
-    for (int a = 0; a < 3; a++) begin
-      reg_write_ok(alpha_address(a, 5 - 2 * a), 16'(16'h8421 << a));
-      reg_write_ok(amp_address(a, 2 * a), 16'(16'h1248 >> a));
+
+    // every coefficient bit both ways
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int a = 0; a < 3; a++) begin
+        for (int j = 0; j < 6; j++) begin
+          reg_write_ok(alpha_address(a, j), pass == 0 ? 16'($urandom) : ~reg_val[alpha_address(a, j)]);
+          reg_write_ok(amp_address(a, j), pass == 0 ? 16'($urandom) : ~reg_val[amp_address(a, j)]);
+        end
+      end
+      if (pass == 0) reg_check_all(0);
     end
 
     // writes to unlisted and read-only addresses are ignored
@@ -2298,6 +2305,7 @@ module thurso_spm_tb;
     for (int round = 0; round < 5; round++) begin
       reg_write_ok(FREQ_SCALE, scales[round]);
       reg_write_ok(GROUP, 6'($urandom_range(0, 63)));
+      if (round == 1) set_eddy(1);
       if (round == 3) set_eddy(2);
       play_start(round % 2);
       wait_frames(12);
