@@ -138,8 +138,10 @@ functional use.
 Frame schedule
 --------------
 
-The core runs a fixed frame of ``F = 24 * 8 / LANES`` core_clk cycles
-(24 at LANES = 8, 48 at LANES = 4). The slot counter counts 0 to F - 1 from
+The core runs a fixed frame of ``F = 24 * 8 / LANES`` core_clk cycles. The
+block is built with LANES = 4 (48 cycles a frame, each lane serving channels
+2l and 2l + 1); LANES = 8 (24 cycles, a lane a channel) is kept as a
+parameter setting. The slot counter counts 0 to F - 1 from
 reset and never stops. Cycle n of a frame below means slot n, counted from
 the frame's intake slot 0. Work for one frame extends into the next, so every
 frame carries a tag taken at its intake: its group G, its reload flag R, its
@@ -153,7 +155,7 @@ an idle one). W = k mod 512, and frame 0 of every start has R = 1. A start
 reloads the phases, while the eddy states, the LFSR and the last gradient
 carry on from before the stop.
 
-.. list-table:: Port and memory events of one running frame (LANES = 8)
+.. list-table:: Port and memory events of one running frame
    :header-rows: 1
 
    * - cycle
@@ -168,15 +170,15 @@ carry on from before the stop.
      - sine table read, band b = 0..3
    * - 20
      - waveform read, all eight waveform memories, address W
-   * - 39
-     - ``rf_valid`` high (cycle 15 of the next frame)
+   * - 47
+     - ``rf_valid`` high (39 at LANES = 8, cycle 15 of the next frame)
 
 A read in cycle n means that the macro samples its address on the core_clk
-edge that ends cycle n. At LANES = 4 the reads keep these cycles and
-``rf_valid`` comes in cycle 39 + 24 = 63 (the lanes take twice as long).
-With LANES = 8, ``rf_valid`` pulses every 24 cycles while playback runs. The
-worst-case gradient latency, from the transfer to the ``rf_valid`` of the
-frame that first uses it, is 39 cycles.
+edge that ends cycle n. The read cycles are the same at both settings, and
+the slots from 24 to 47 of a 48-cycle frame have no scheduled read. While
+playback runs, ``rf_valid`` pulses every F cycles. The gradient latency, from
+the transfer to the ``rf_valid`` of the frame that first uses it, is 47
+cycles (39 at LANES = 8).
 
 Gradient
 --------
@@ -291,8 +293,8 @@ reserved in frames that do not run) nor taken by a MEM_SELECT read of that
 memory. A read in an earlier cycle returns the old word and a read in a later
 cycle the new one.
 ``refill_ready`` is high when the refill buffer is empty or is written in
-the same cycle. A word is written no more than five cycles after it is
-accepted.
+the same cycle. A word is written no more than ten cycles after it is
+accepted (eight weight reads stand in a row).
 
 Playback and refill pacing: CONTROL.run resets to 0. While it is 0 no frame
 runs, ``grad_ready`` and ``rf_valid`` stay low and the waveform address is

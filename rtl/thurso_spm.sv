@@ -1,6 +1,6 @@
 // Thurso-SPM multiband slice-phase modulator: control, memories, front end and lanes.
 module thurso_spm #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic           core_clk,
   input  logic           core_rst_n,

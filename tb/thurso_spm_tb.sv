@@ -4,8 +4,8 @@ module thurso_spm_tb;
 
   // CONSTANTS
   localparam logic [7:0] NODE = 8'h5A;
-  localparam int FRAME = 24;
-  localparam int RF_DELAY = 39;
+  localparam int FRAME = 48;                // LANES = 4: two channels a lane
+  localparam int RF_DELAY = 47;
   localparam int ARRIVAL = 17;               // a register write has landed by this core edge after its byte 4
   localparam int KEYS = 6656;
   localparam int DEPTH = 8;
@@ -425,7 +425,7 @@ module thurso_spm_tb;
   // A low half goes into the staging register at once; only memory writes wait for a free slot.
   function automatic bit read_slot(input int target, input int slot);
     if (target < 8) return slot == 20;
-    if (target < 12) return slot >= 16;
+    if (target < 12) return slot >= 16 && slot <= 23;
     if (target == 12) return 0;
     if (target == 13) return slot >= 8 && slot <= 11;
     if (target == 14) return slot >= 18 && slot <= 21;
@@ -1576,7 +1576,7 @@ module thurso_spm_tb;
     $display("workload: %0d frames, %0d compared with workload_rf.hex, %0d refill words, %0d ring bytes, %0d rx samples",
              frames_checked, wl_compared, refill_accepts, ring_bytes, rx_passed);
     $display("FIGURE sample_cycles %0d", sample_cycles);
-    $display("FIGURE lanes %0d", sample_cycles > 0 ? FRAME * 8 / sample_cycles : 0);
+    $display("FIGURE lanes %0d", sample_cycles > 0 ? 24 * 8 / sample_cycles : 0);
     $display("FIGURE grad_latency_cycles %0d", grad_latency);
     grad_strict = 0;
     wl_active = 0;
@@ -1725,7 +1725,7 @@ module thurso_spm_tb;
   task automatic test_group();
     logic [5:0] groups [6];
     logic [5:0] value;
-    bit [23:0] covered;
+    bit [FRAME-1:0] covered;
     int status;
     int slot;
     groups = '{6'd0, 6'd7, 6'd19, 6'd33, 6'd50, 6'd63};
@@ -1737,7 +1737,7 @@ module thurso_spm_tb;
     covered = '0;
 
     // one write aimed at every slot of the frame
-    for (int round = 0; round < 30; round++) begin
+    for (int round = 0; round < FRAME + 6; round++) begin
       slot = round % FRAME;
       value = groups[$urandom_range(0, 5)];
       if (value == group_now) value = groups[(round % 5) + 1] == group_now ? groups[0] : groups[(round % 5) + 1];
