@@ -1,0 +1,226 @@
+Thurso-SPM design plan
+======================
+
+Thurso-SPM is the multiband slice-phase modulator of a parallel-transmit MRI
+spectrometer. It corrects the gradient sequencer's stream for eddy currents,
+forms a phase for each of four simultaneously excited slices (bands), and
+drives eight transmit channels with stored waveform samples rotated and
+weighted by the band phasors. It is one flat block in IHP SG13G2 with 14 SRAM
+macros and about 32,000 standard cells, closed at 117.5 MHz (8.51 ns) at the
+slow corner (1.08 V, 125 C, 5% OCV). What is seen at the ports and registers
+is specified in the interface note (Thurso-SPM interface). This note gives
+the structure behind it, the floorplan, the clocks and the main sizes and
+margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - frame
+     - ``spm_frame``
+     - slot counter, intake, frame tag, group switch, FRAME_COUNT
+   * - eddy-current model
+     - ``spm_eddy``
+     - six first-order terms per axis, one multiply-accumulate engine per
+       axis, corrected gradient and the B0 term
+   * - slice phase
+     - ``spm_slice_phase``
+     - band offsets from the corrected gradient and the geometry word, four
+       32-bit phase accumulators
+   * - phasor
+     - ``spm_phasor``
+     - LFSR dither, quarter-wave table read, quadrant fold
+   * - channel lanes
+     - ``spm_lane`` (LANES copies)
+     - rotate, weight and sum four bands on one complex multiplier
+   * - control
+     - ``spm_control`` with ``spm_ring``, ``spm_regs``, ``spm_refill``
+     - register ring, register file, refill and free-slot SRAM access
+   * - pass-through
+     - ``spm_passthrough``
+     - two rx_clk stages on the 129-bit receive sample bus
+
+Memories, clock gates and synchronisers sit behind wrappers
+(``spm_sram_512x32``, ``spm_sram_256x64``, ``spm_sram_256x32``,
+``spm_clock_gate``, ``spm_sync``, ``spm_reset_sync``).
+
+Frame and pipeline
+------------------
+
+Everything in the core domain follows one fixed frame of ``24 * 8 / LANES``
+cycles, 48 as built. There is no back-pressure inside the datapath, only at the gradient,
+refill and ring ports. A frame's work spans more than one frame period, so
+each frame is tagged at intake with its group, reload flag and waveform
+address, and every read and update made for its output sample uses the tag.
+A group change or a reload therefore always applies to whole output samples.
+
+The latency budget at eight lanes, from the gradient transfer to
+``rf_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - intake
+     - 1
+   * - eddy model (six terms in turn, two-stage multipliers)
+     - 10
+   * - band offsets and accumulators
+     - 6
+   * - phasor (dither, table read, capture, fold)
+     - 5
+   * - broadcast to the lanes, registered once
+     - 2
+   * - lane (four bands rotated, weighted and summed)
+     - 14
+   * - RF output register at the east edge
+     - 1
+   * - total, against the sequencer's 48
+     - 39
+
+LANES is 8 or 4. At four lanes lane l serves channels 2l and 2l + 1 in a
+48-cycle frame. Its one complex multiplier takes the 16 products of the two
+channels back to back, so the second channel's sum comes eight cycles after
+the first and the latency is 47 cycles, within the sequencer's 48.
+
+Size
+----
+
+The first synthesis (run s01) gave 71,363 cells at eight lanes and 49,328 at
+four, against the requirements' estimate of 32,000. The kit has no
+full-adder cell, so each of the 16 x 16 multipliers maps to about 1,000
+cells, and the lanes hold most of the area. Following the rule of choosing
+the lane count nearest the estimate, the block is built with LANES = 4. A
+sample then takes 48 cycles, which the requirements accept.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+     - reads a frame
+   * - ``u_wave[0..7]``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - one per channel, circular, common address W
+     - 1
+   * - ``u_weight[0..3]``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - one per band, address {group, channel}
+     - 8
+   * - ``u_geometry``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - address {group, band}, word {x, y, z, p0}
+     - 4
+   * - ``u_sine``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - quarter-wave {sin, cos}
+     - 4
+
+Reads have fixed slots in the frame (the interface note's schedule), and
+refill writes and debug reads take the free ones. The 512-word access is 6.4
+to 6.6 ns at the slow corner, so A_DOUT goes straight into a register in the
+wrapper, and the macro clock pins are planned to arrive a few hundred
+picoseconds ahead of those registers. At the tree's real slew the macro
+address and data pins need 0.94 to 1.1 ns of hold at the slow corner (1.1 ns
+on the 256x64 data pins). The clock offset and the hold-buffer allowance are
+sized per macro type from those rows.
+
+The core reset's assertion is synchronised as well as its release, and every
+core register is reset synchronously, so no register that feeds a macro pin
+changes between clock edges. The wrapper holds A_MEN low while scan_mode is
+high, so scan shift never writes a macro.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - serves
+   * - ``core_clk``
+     - 8.51 ns
+     - everything but the ring and the pass-through; about 7,500 flops and
+       14 macro clock pins
+   * - ``rx_clk``
+     - 10 ns
+     - the two pass-through stages only
+   * - ``ring_clk``
+     - 50 ns
+     - the ring receiver and its half of the register handshake
+
+The three clocks are asynchronous. The only crossings are the register
+handshake between ring and core (toggles, reset flags and held data behind
+them) and the reset inputs, all through two-flop synchronisers and bounded by
+one core period. core_clk enters on the west edge at mid-height, rx_clk on
+the south edge, ring_clk on the west. The core tree uses leaf clusters of at
+most eight (the library's fanout limit), and the macro clock pins get their
+own offset.
+
+Floorplan
+---------
+
+Every macro brings its pins out on one long edge on Metal2 and blocks Metal1
+to Metal4. Metal5 (horizontal) is the only layer over them, so north-south
+traffic uses the corridors between macro columns.
+
+::
+
+   north edge: rx_out_* (over the front-end column)
+   +-------------+----------------------------------------------+
+   |             | wave0     | wave1     | wave2     | wave3    |  row A, pins down
+   |  FRONT END  |      north channel: lanes 0, 1    -> rf 0-3  |
+   | eddy, slice |   geometry            | weight0   | weight1  |  row B, pins up
+   | phase,      | sine      |  (cells)  | weight2   | weight3  |  row C, pins down
+   | phasor,     |      south channel: lanes 2, 3    -> rf 4-7  |
+   | control     | wave4     | wave5     | wave6     | wave7    |  row D, pins up
+   +-------------+----------------------------------------------+
+   south edge: rx_in_*          east edge: rf_*          west edge: grad, refill, ring, clocks, scan
+
+- The macro block is four columns of 416.64 um with vertical corridors
+  between them, flush with the core's east, north and south edges. Rows B and
+  C are back to back.
+- Each lane sits in its channel against its waveform SRAM's pin edge.
+  Phasors and the refill write bus run east along both channels.
+- The front-end column holds the eddy model, slice phase beside the geometry
+  pins, the phasor beside the sine pins, and control. The pass-through runs
+  on its Metal2 and Metal4 tracks from the south stage to the north stage.
+- RF output registers stand at the east end of each channel.
+- The address selects of the weight and geometry SRAMs are placed beside
+  their pins with local density kept low, and the clock leaves there keep
+  fanout headroom for the ECO's new flops.
+
+Power and scan
+--------------
+
+- Metal1 rails, TopMetal1 vertical straps that are also the block's supply
+  pins, and Metal5 horizontal straps over every SRAM to reach VDD!,
+  VDDARRAY! and VSS! on Metal4. Metal5 straps leave tracks for the signals
+  that cross the macros. TopMetal2 belongs to the chip.
+- Static IR drop is held to 3% per rail, fed where the chip's TopMetal2
+  straps land on our TopMetal1 straps.
+- Every flop is a scan flop, in 16 chains by clock domain (core 14, rx 1,
+  ring 1), stitched by location after global placement. scan_mode bypasses
+  the reset synchronisers, turns on the clock gates' test enable and gates
+  scan_out. No chain ends on a synchroniser's first stage.
+
+ECO
+---
+
+The base revision gives a group written over the ring to the first frame
+whose intake follows the write's arrival in the core. The ECO revision holds
+it in a pending register (6 flops) with an armed bit, and the running frame
+whose waveform address is 0 takes it at its intake and reloads. Both change
+only how the tag's group and reload flag are chosen at intake, which feeds
+the weight and geometry address selects and the accumulator reload.
