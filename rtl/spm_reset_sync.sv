@@ -30,7 +30,14 @@ module spm_reset_sync #(
     end
   end
 
-  // scan bypass
-  assign rst_n_sync = scan_mode ? rst_n : held;
+  // SCAN BYPASS
+  // A library mux keeps the raw reset off the functional path: built from
+  // gates, the bypass gets a consensus term that joins rst_n and held.
+  sg13g2_mux2_1 u_bypass (
+    .A0(held),
+    .A1(rst_n),
+    .S(scan_mode),
+    .X(rst_n_sync)
+  );
 
 endmodule
