@@ -236,7 +236,7 @@ module thurso_spm #(
       .scan_mode(scan_mode),
       .men(request_q | acc_men[c]),
       .wen(acc_wen[c]),
-      .addr(acc_men[c] ? acc_addr[c*9 +: 9] : address_q),
+      .addr(request_q ? address_q : acc_addr[c*9 +: 9]),
       .din(acc_din[c*32 +: 32]),
       .dout(wave_dout[c])
     );
@@ -292,7 +292,7 @@ module thurso_spm #(
       .scan_mode(scan_mode),
       .men(request_q | acc_men[M]),
       .wen(acc_wen[M]),
-      .addr(acc_men[M] ? acc_addr[M*9 +: 9] : address_q),
+      .addr(request_q ? address_q : acc_addr[M*9 +: 9]),
       .din(acc_din[M*32 +: 32]),
       .dout(weight_dout[b])
     );
@@ -323,7 +323,7 @@ module thurso_spm #(
     .scan_mode(scan_mode),
     .men(geometry_men | acc_men[12]),
     .wen(acc_wen[12]),
-    .addr(acc_men[12] ? acc_addr[12*9 +: 8] : geometry_address),
+    .addr(geometry_men ? geometry_address : acc_addr[12*9 +: 8]),
     .din(acc_din_geometry),
     .dout(geometry_dout)
   );
@@ -336,7 +336,7 @@ module thurso_spm #(
     .scan_mode(scan_mode),
     .men(sine_men | acc_men[13]),
     .wen(acc_wen[13]),
-    .addr(acc_men[13] ? acc_addr[13*9 +: 8] : sine_address),
+    .addr(sine_men ? sine_address : acc_addr[13*9 +: 8]),
     .din(acc_din[13*32 +: 32]),
     .dout(sine_dout)
   );
