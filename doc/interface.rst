@@ -282,7 +282,8 @@ Each refill word is one write. Its fields:
 
 Waveform and weight words are {I, Q}, sine words {sin, cos}. The geometry
 word is {x, y, z, p0} (bits 63..48, 47..32, 31..16, 15..0). Its low half
-(target 12, address ignored) is held in a staging register. The high half
+(target 12, address ignored) is taken into a staging register at its
+acceptance, with no memory access, and a core reset clears it. The high half
 (target 13) writes the whole 64-bit word, {high, staged low}, at its
 address in one access, so a read sees the old word or the new one and never
 a mix. The staging register is not cleared by the write.
@@ -334,13 +335,17 @@ data and status bytes as they pass.
 
 The status byte this node returns: bit 0 done, bit 1 error. A write is
 handed to the core when its byte 4 arrives, and its status says done when the
-handshake was free and the core was out of reset, otherwise error (the write
-is then dropped). A read request does the same and starts the read. The
-read data is fetched by a later fetch packet: if the reply has arrived when
-its byte 3 passes, bytes 3 and 4 are replaced by the data and the status is
-done; if the read was dropped by a reset the status is error; otherwise the
-bytes pass unchanged with status 0 (not ready) and the master fetches again.
-A reply is delivered to one fetch only. A fetch sent 16 ring_clk cycles or
+handshake was free and no reset of either side was seen, otherwise error
+(the write is then dropped). Done means handed over: a core reset that
+follows clears the written register with all the others. A read request
+does the same and starts the read, and discards a reply that was never
+fetched. The read data is fetched by a later fetch packet. If the reply has
+arrived when its byte 3 passes, bytes 3 and 4 are replaced by the data and
+the status is done. If the read is still outstanding, the bytes pass
+unchanged with status 0 (not ready) and the master fetches again. With no
+read outstanding (none was asked, the reply was delivered already, or a
+reset dropped the read) the status is error. A reply is delivered to one
+fetch only. A fetch sent 16 ring_clk cycles or
 more after the read request's last byte finds the reply ready while both
 sides are out of reset.
 
@@ -354,7 +359,9 @@ outstanding is answered with the error flag. Each side's reset is held in a
 flag that is synchronised to the other side and stays set until that side
 has reloaded its last-seen toggle. While the other side's flag is set, a
 side ignores toggle edges and errors its own requests. A request that is
-outstanding when either side resets ends with the error flag.
+outstanding when either side resets ends with the error flag. Requests are
+answered with the error flag until both flags have crossed back, at most 12
+ring_clk cycles after the later reset ends, and the master retries them.
 
 When both sides are out of reset, a write reaches the core register within
 16 core_clk cycles after the ring_clk edge that takes its byte 4 into the
@@ -415,7 +422,8 @@ ignored. All reset to 0.
      - amp[a][j]
 
 A geometry low half (target 12) in MEM_SELECT reads the geometry word at
-its address, like target 13. A MEM_SELECT read takes the first free cycle of
+its address, like target 13, and target 15 sets MEM_DATA0..3 to 0 at once.
+A MEM_SELECT read takes the first free cycle of
 its memory, ahead of a waiting refill word, and is done before the next
 register access is acknowledged.
 
