@@ -9,8 +9,8 @@ FLOW_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYPNR)) PNR_TOOL=laypnr
 # SYNTHESIS STEP
 # This file is also read as a second makefile by the stock flow, whose
 # variables (RESULTS_DIR, LOG_DIR, the libraries) the recipe below needs.
-# The flow's own Yosys step is never run: its outputs come from here and
-# are passed to make with -o.
+# The flow's own Yosys step is never run: its outputs come from here, and
+# the top Makefile runs the later steps through their do- targets.
 SYNTH_GATESYN_TCL ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/synth.tcl
 export SYNTH_GATESYN_TCL
 
