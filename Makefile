@@ -1,14 +1,24 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK      ?= build/flow
-NUM_CORES ?= 4
-LANES     ?= 8
+LANES     ?= 4
+
+# Threads are pinned, so that runs repeat exactly: NUM_CORES for synthesis,
+# floorplan and placement, ROUTE_CORES from the clock trees on.
+NUM_CORES   ?= 4
+ROUTE_CORES ?= 8
 
 include tools/flow.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := final
 
 DESIGN    := thurso_spm
 WORK_HOME := $(abspath $(WORK))
 RESULTS   := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS   := $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
+FINAL     := $(WORK_HOME)/final
+HANDOFF   := $(WORK_HOME)/handoff
 RTL       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC       ?= constraints/thurso_spm_func.sdc
 
@@ -17,76 +27,124 @@ SDC       ?= constraints/thurso_spm_func.sdc
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/flow.mk \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
   LANES=$(LANES) VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(SDC)) $(FLOW_TOOLS) $(FLOW_ARGS)
+ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
-# The synthesis outputs are made here, so the stock flow must not remake them.
-NETLIST   := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
-KEEP      := $(addprefix -o ,$(NETLIST))
+.PHONY: synth floorplan place cts grt route final handoff ci-flow image clean
 
-.PHONY: synth floorplan place ci-flow image clean stale
+# STAGE STAMPS
+# A stage is made again when the content of its inputs changes, and never
+# for a file's date alone, so a build folder reused under a fresh checkout
+# keeps its stages. Each stage's stamp holds one hash of its input files,
+# the settings below and the stamp of the stage before it, so a change
+# also makes every later stage again. The stock flow's own steps are run
+# by their do- targets, which look at no dates.
+STAMPS   := $(WORK_HOME)/stamps
+SETTINGS  = LANES=$(LANES) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) RTL=$(RTL) SDC=$(SDC) FLOW_ARGS=$(FLOW_ARGS)
 
-# STAGE HOOKS
-# The stock flow does not follow the hooks that its stages source, so a
-# hook newer than its stage's database removes that database, and the
-# stage and all after it are made again.
-HOOKS_2_1_floorplan       := flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl
-HOOKS_2_2_floorplan_macro := flow/pins.tcl
-HOOKS_3_3_place_gp        := flow/scan_stitch.tcl
-HOOKS_3_4_place_resized   := flow/scan_enable.tcl flow/constraints.tcl
-HOOKS_3_5_place_dp        := flow/constraints.tcl
-
-stale:
-	@for stage in 2_1_floorplan 2_2_floorplan_macro 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
-	  eval hooks=\"\$$HOOKS_$$stage\"; \
-	  for hook in $$hooks; do \
-	    if [ -e $(RESULTS)/$$stage.odb ] && [ $$hook -nt $(RESULTS)/$$stage.odb ]; then \
-	      echo "$$hook is newer than $$stage.odb, which is made again"; rm -f $(RESULTS)/$$stage.odb; \
-	    fi; \
-	  done; \
-	done
-export HOOKS_2_1_floorplan HOOKS_2_2_floorplan_macro HOOKS_3_3_place_gp HOOKS_3_4_place_resized HOOKS_3_5_place_dp
+# $(call stage,NAME,STAGE BEFORE,INPUT FILES,OUTPUT,COMMAND)
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { echo '$(SETTINGS)'; cat $(addprefix $(STAMPS)/,$(2)) $(3); } | sha256sum | cut -d ' ' -f 1 ) && \
+	if [ -e $(4) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1) && \
+	  $(5) && \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
 
 # SYNTHESIS
-synth: $(WORK)/synth/$(DESIGN).v
+SYNTH_INPUTS := $(RTL) $(SDC) design.json flow/config.mk tools/flow.mk tools/synth.tcl
 
-$(WORK)/synth/$(DESIGN).v: $(RTL) $(SDC) design.json flow/config.mk tools/flow.mk tools/synth.tcl
-	$(FLOW) synth-netlist
-	mkdir -p $(@D)
-	cp $(RESULTS)/1_2_yosys.v $@
+synth:
+	$(call stage,synth,,$(SYNTH_INPUTS),$(WORK)/synth/$(DESIGN).v, \
+	  $(FLOW) synth-netlist && mkdir -p $(WORK)/synth && cp $(RESULTS)/1_2_yosys.v $(WORK)/synth/$(DESIGN).v)
 
 # FLOORPLAN
 # The scan-swapped floorplan is also written as DEF, for the utilisation.
-define floorplan_def
-	mkdir -p $(WORK_HOME)/floorplan
-	$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_def \
-	  ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(WORK_HOME)/floorplan/$(DESIGN).def
-endef
+FLOORPLAN_INPUTS := flow/config.mk flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl \
+  flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 
-floorplan: synth stale
-	$(FLOW) $(KEEP) floorplan
-	$(floorplan_def)
+floorplan: synth
+	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb, \
+	  $(FLOW) do-1_synth do-floorplan && mkdir -p $(WORK_HOME)/floorplan && \
+	  $(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_def \
+	    ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(WORK_HOME)/floorplan/$(DESIGN).def)
 
 # PLACEMENT
-place: synth stale
-	$(FLOW) $(KEEP) place
-	$(floorplan_def)
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
-	  STAGE_DB=3_place.odb STAGE_SDC=3_place.sdc DEF_OUT=$(WORK_HOME)/place/$(DESIGN).def
+PLACE_INPUTS := flow/scan_stitch.tcl flow/scan_enable.tcl flow/constraints.tcl flow/report_place.tcl
+
+place: floorplan
+	$(call stage,place,floorplan,$(PLACE_INPUTS),$(RESULTS)/3_place.odb, \
+	  $(FLOW) do-place && \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+	    STAGE_DB=3_place.odb STAGE_SDC=3_place.sdc DEF_OUT=$(WORK_HOME)/place/$(DESIGN).def)
+
+# CLOCK TREES
+CTS_INPUTS := flow/route.mk flow/clock_offset.tcl flow/clock_repair.tcl flow/report_clocks.tcl
+
+cts: place
+	$(call stage,cts,place,$(CTS_INPUTS),$(RESULTS)/4_cts.odb, \
+	  $(ROUTE_FLOW) do-cts)
+
+# GLOBAL ROUTING
+# The stock step, then one whole route of the repaired netlist.
+GRT_INPUTS := flow/route.mk flow/fastroute.tcl flow/macro_antennas.tcl flow/route_again.tcl
+
+grt: cts
+	$(call stage,grt,cts,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb, \
+	  $(ROUTE_FLOW) do-5_1_grt && \
+	  $(ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again)
+
+# DETAILED ROUTING AND FILL
+route: grt
+	$(call stage,route,grt,flow/route.mk,$(RESULTS)/5_route.odb, \
+	  $(ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINAL LAYOUT
+# The sign-off reads the DEF and GDS from build/flow/final.
+final: route
+	$(call stage,final,route,flow/route.mk flow/report_clocks.tcl flow/final_report.tcl,$(FINAL)/$(DESIGN).gds, \
+	  $(ROUTE_FLOW) do-finish do-gds && mkdir -p $(FINAL) && \
+	  cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def && cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds)
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, constraints, pin order, and for each corner a timing
+# view and parasitics, each corner written in a session of its own with
+# only its libraries loaded.
+HANDOFF_CORNERS := slow fast
+
+handoff: final
+	$(call stage,handoff,final,flow/handoff.tcl,$(HANDOFF)/$(DESIGN).lef, \
+	  mkdir -p $(HANDOFF) && \
+	  sed -e '/^set_driving_cell/d' $(SDC) > $(HANDOFF)/$(DESIGN).sdc && \
+	  $(foreach corner,$(HANDOFF_CORNERS), \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
+	      CORNERS=$(corner) HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/$(DESIGN).sdc &&) \
+	  cp $(FINAL)/$(DESIGN).gds $(WORK_HOME)/pin_order.tcl $(HANDOFF)/ && \
+	  cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v)
 
 # CHECKS
 # Through global placement, then the checks on constraints, macros and
 # supplies; any finding fails the target.
-ci-flow: synth stale
-	$(FLOW) $(KEEP) 3_3_place_gp
+ci-flow: floorplan
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=3_checks \
 	  STAGE_DB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc
 
 # PICTURE
-# Drawn by OpenROAD itself from the placed DEF.
+# Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
+# another, at IMAGE_RESOLUTION um a pixel.
+IMAGE_DEF        ?= $(WORK_HOME)/place/$(DESIGN).def
+IMAGE_PNG        ?= $(WORK_HOME)/place.png
+IMAGE_RESOLUTION ?= 1.0
+
 image:
-	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_image \
-	  OPENROAD_EXE=$(shell command -v openroad) IMAGE_DEF=$(WORK_HOME)/place/$(DESIGN).def \
-	  IMAGE_PNG=$(WORK_HOME)/place.png
+	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image \
+	  OPENROAD_EXE=$(shell command -v openroad) IMAGE_DEF=$(abspath $(IMAGE_DEF)) IMAGE_PNG=$(abspath $(IMAGE_PNG)) \
+	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION)
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects \
-	  $(WORK_HOME)/synth $(WORK_HOME)/place
+	  $(WORK_HOME)/synth $(WORK_HOME)/floorplan $(WORK_HOME)/place $(FINAL) $(HANDOFF) $(STAMPS)

@@ -5,7 +5,7 @@ PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
 FLOW_DIR    := $(PROJECT_DIR)/flow
 
 # SOURCES
-LANES ?= 8
+LANES ?= 4
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 export VERILOG_TOP_PARAMS ?= LANES $(LANES)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/thurso_spm_func.sdc
@@ -26,10 +26,10 @@ export CORNERS = slow fast
 export HOLD_SLACK_MARGIN ?= 0.1
 
 # FLOORPLAN
-# Core 2649.12 x 1655.64 um (5519 sites, 438 rows) with margins of about
+# Core 2494.56 x 1538.46 um (5197 sites, 407 rows) with margins of about
 # 20 um for the supply ring; the derivation is in flow/README.rst.
-export DIE_AREA  ?= 0 0 2689.44 1701.00
-export CORE_AREA ?= 20.16 22.68 2669.28 1678.32
+export DIE_AREA  ?= 0 0 2534.88 1583.82
+export CORE_AREA ?= 20.16 22.68 2514.72 1561.14
 export MAKE_TRACKS    = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL  = $(FLOW_DIR)/fastroute.tcl
 export MAX_ROUTING_LAYER = Metal5
@@ -43,6 +43,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # MACRO AND PIN PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export CORRIDOR_WIDTH ?= 70
+export POCKET_DENSITY ?= 25
 export MACRO_PLACE_HALO ?= 10 10
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER ?= $(WORK_HOME)/pin_order.tcl
@@ -52,7 +53,11 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY ?= 0.60
+export PLACE_DENSITY ?= 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/constraints.tcl
+
+# CLOCK TREES, ROUTING AND FINISH
+# Kept apart, so that their changes make only those stages again.
+include $(FLOW_DIR)/route.mk

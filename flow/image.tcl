@@ -5,5 +5,4 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-gui::set_display_controls "Nets/*" visible false
-save_image -resolution 1.0 $::env(IMAGE_PNG)
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)

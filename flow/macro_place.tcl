@@ -115,6 +115,19 @@ utl::report [format "Macro columns at x = %.2f %.2f %.2f %.2f um, corridors %.2f
 utl::report [format "Rows at y = %.2f %.2f %.2f %.2f um, channels %.2f um high" \
   $row_a $row_b $row_c $row_d $channel_height]
 
+# POCKET BETWEEN THE GEOMETRY AND WEIGHT SRAMS
+# Row B opens only between the geometry SRAM and weight0, and in the
+# corridor east of weight0, so the weight, address and phasor wires between
+# the channels all cross there. Cells in the pocket took its Metal2 tracks
+# for their own pins and global routing overflowed, so the pocket is held to
+# a low density.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set pocket_left [expr { double([[$geometry getBBox] xMax]) / $dbu + $halo_x }]
+set pocket_right [expr { double([[[dict get $weight 0] getBBox] xMin]) / $dbu - $halo_x }]
+create_blockage -region [list $pocket_left $row_b $pocket_right [expr { $row_b + $row_height }]] \
+  -max_density $::env(POCKET_DENSITY)
+utl::report [format "Pocket from x = %.2f to %.2f um held to %s%% density" $pocket_left $pocket_right $::env(POCKET_DENSITY)]
+
 # ECO ROOM
 # The address-select registers of the weight and geometry SRAMs sit in
 # front of their control pins. Keep the density low there, so that a

@@ -137,15 +137,15 @@ dict for {domain count} $chains {
     set last [expr { ($part + 1) * $total / $count - 1 }]
     set chain [lrange $ordered $first $last]
 
-    # Move a synchroniser's first stage off the end of the chain.
+    # End the chain on its last flop that is no synchroniser's first stage.
     set end [expr { [llength $chain] - 1 }]
-    while { $end > 0 && [is_first_stage [lindex $chain $end] $domain_of] } {
-      set chain [lreplace $chain [expr { $end - 1 }] $end [lindex $chain $end] [lindex $chain [expr { $end - 1 }]]]
+    while { $end >= 0 && [is_first_stage [lindex $chain $end] $domain_of] } {
       incr end -1
     }
-    if { [is_first_stage [lindex $chain end] $domain_of] } {
-      utl::error FLW 932 "Chain $index has only synchroniser stages at its end."
+    if { $end < 0 } {
+      utl::error FLW 932 "Chain $index holds only synchroniser first stages."
     }
+    set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
 
     set previous [net_of_port "scan_in\[$index\]"]
     set position 0

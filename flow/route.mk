@@ -1,0 +1,29 @@
+# CLOCK TREES
+# The library's fanout limit of 8 binds the tree, so leaf clusters hold 8
+# sinks at most. The SRAM clock pins get their own latency ahead of the
+# registers, by type (ns, derived in flow/README.rst), built as skew on
+# purpose by flow/clock_offset.tcl.
+export MACRO_CLOCK_OFFSETS ?= RM_IHPSG13_1P_512x32_c2_bm_bist 0.6 RM_IHPSG13_1P_256x32_c2_bm_bist 0.6 \
+  RM_IHPSG13_1P_256x64_c2_bm_bist 0.7
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -repair_clock_nets \
+  -latency_as_skew -max_skew 0.15
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_offset.tcl
+
+# Port budgets follow the tree, so the functional constraints are read
+# again once it stands, and timing is repaired only then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+
+# GLOBAL ROUTING
+# The stock flow drops MACRO_PLACE_HALO after placement, so the diodes in
+# front of the SRAM pins read it under a name of the project's own.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_antennas.tcl
+export SRAM_HALO = $(MACRO_PLACE_HALO)
+
+# FILL
+# Decap cells break the kit's rule M1.b, so the rows get fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINAL REPORT
+# Clock arrivals and slack per corner on the extracted layout.
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -1,0 +1,36 @@
+# WHOLE GLOBAL ROUTE AFTER REPAIR
+# The repairs at global route reroute only the nets that they touched, and
+# that left single tracks of overflow at SRAM corners, where a whole route of
+# the repaired netlist, in a session of its own, has none. Everything is
+# routed again here, and any overflow left stops the stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+# The database keeps the markers of the last route, and the report would
+# repeat them, so they are removed first.
+set report $::env(REPORTS_DIR)/congestion_final.rpt
+file delete $report
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if { $markers != "NULL" } {
+  odb::dbMarkerCategory_destroy $markers
+}
+global_route -congestion_iterations 30 -congestion_report_file $report
+if { [file exists $report] } {
+  set stream [open $report]
+  set overflow [regexp -all {violation type} [read $stream]]
+  close $stream
+  if { $overflow > 0 } {
+    utl::error FLW 960 "Global routing left $overflow gcell edges over capacity, listed in $report."
+  }
+}
+utl::report "Global routing: no overflow."
+
+# TIMING AND ANTENNAS ON THE FINAL ROUTES
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
+
+write_guides $::env(RESULTS_DIR)/route.guide
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
