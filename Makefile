@@ -82,7 +82,8 @@ place: floorplan
 	    STAGE_DB=3_place.odb STAGE_SDC=3_place.sdc DEF_OUT=$(WORK_HOME)/place/$(DESIGN).def)
 
 # CLOCK TREES
-CTS_INPUTS := flow/route.mk flow/clock_offset.tcl flow/clock_repair.tcl flow/report_clocks.tcl
+CTS_INPUTS := flow/route.mk flow/clock_offset.tcl flow/clock_repair.tcl flow/report_clocks.tcl \
+  flow/modes.tcl constraints/thurso_spm_shift.sdc
 
 cts: place
 	$(call stage,cts,place,$(CTS_INPUTS),$(RESULTS)/4_cts.odb, \
@@ -90,7 +91,8 @@ cts: place
 
 # GLOBAL ROUTING
 # The stock step, then one whole route of the repaired netlist.
-GRT_INPUTS := flow/route.mk flow/fastroute.tcl flow/macro_antennas.tcl flow/route_again.tcl
+GRT_INPUTS := flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/macro_antennas.tcl \
+  flow/route_again.tcl
 
 grt: cts
 	$(call stage,grt,cts,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb, \

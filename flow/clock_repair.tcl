@@ -1,17 +1,17 @@
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which
-# exists only now, so the functional constraints are read again with the
+# exists only now, so the constraints of both modes are read again with the
 # tree marked as built.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir modes.tcl]
 estimate_parasitics -placement
 
-set flow_dir [file dirname [info script]]
 source [file join $flow_dir report_clocks.tcl]
 report_clocks $::env(REPORTS_DIR)/4_clocks_built.rpt
 
 # TIMING REPAIR
-# Setup and hold at both corners, with the hold margin of the flow.
+# Setup and hold at both corners and in both modes, with the hold margin of
+# the flow.
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,7 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import j
 export VERILOG_TOP_PARAMS ?= LANES $(LANES)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/thurso_spm_func.sdc
 export FUNC_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/thurso_spm_shift.sdc
 
 # MACROS
 PDK_ROOT ?= /opt/pdk
@@ -54,6 +55,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.50
+# The sign-off extracts 12% more capacitance at the slow corner than the
+# flow's nominal rules, so repairs keep 15% below the slew and capacitance
+# limits.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/constraints.tcl

@@ -128,6 +128,16 @@ create_blockage -region [list $pocket_left $row_b $pocket_right [expr { $row_b +
   -max_density $::env(POCKET_DENSITY)
 utl::report [format "Pocket from x = %.2f to %.2f um held to %s%% density" $pocket_left $pocket_right $::env(POCKET_DENSITY)]
 
+# GEOMETRY CORNER
+# The slice phase reads the geometry SRAM, whose pins face north, and
+# gathers at the SRAM's north-west corner, where global routing came one
+# track short beside the SRAM edge. The cells around that corner are held
+# to a lower density as well.
+set corner_x [expr { double([[$geometry getBBox] xMin]) / $dbu }]
+set corner_y [expr { double([[$geometry getBBox] yMax]) / $dbu }]
+create_blockage -region [list [expr { $corner_x - 80 }] [expr { $corner_y - 80 }] \
+  [expr { $corner_x + 80 }] [expr { $corner_y + 80 }]] -max_density $::env(POCKET_DENSITY)
+
 # ECO ROOM
 # The address-select registers of the weight and geometry SRAMs sit in
 # front of their control pins. Keep the density low there, so that a

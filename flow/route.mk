@@ -10,14 +10,15 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -repa
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_offset.tcl
 
 # Port budgets follow the tree, so the functional constraints are read
-# again once it stands, and timing is repaired only then.
+# again once it stands, and timing is repaired only then, in the
+# functional and the shift mode.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 
 # GLOBAL ROUTING
 # The stock flow drops MACRO_PLACE_HALO after placement, so the diodes in
 # front of the SRAM pins read it under a name of the project's own.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export SRAM_HALO = $(MACRO_PLACE_HALO)
 
 # FILL

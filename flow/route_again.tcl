@@ -26,10 +26,13 @@ utl::report "Global routing: no overflow."
 
 # TIMING AND ANTENNAS ON THE FINAL ROUTES
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+foreach scene {slow fast shift_slow shift_fast} {
+  utl::report [format "%-10s setup %7.3f ns (total %8.3f), hold %7.3f ns (total %8.3f)" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
 
 write_guides $::env(RESULTS_DIR)/route.guide

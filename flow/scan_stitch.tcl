@@ -112,8 +112,17 @@ proc snake_key { inst band dbu } {
   return [list $row $x]
 }
 
+# Cells at a port go to the core's edge beside its pin.
+proc place_at_port { inst bterm } {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [$core xMin] [$pin_box yMin]
+  $inst setPlacementStatus PLACED
+}
+
 # STITCH
 set and2 [$db findMaster sg13g2_and2_1]
+set buffer_master [$db findMaster sg13g2_buf_1]
 set scan_mode_net [net_of_port scan_mode]
 set chain_file [open $::env(WORK_HOME)/scan_chains.txt w]
 set index 0
@@ -147,7 +156,14 @@ dict for {domain count} $chains {
     }
     set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
 
-    set previous [net_of_port "scan_in\[$index\]"]
+    # Every port that switches gets a buffer of its own.
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect [net_of_port "scan_in\[$index\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm X] connect $previous
+    place_at_port $buffer $in_port
+
     set position 0
     foreach inst $chain {
       [$inst findITerm SCD] connect $previous
@@ -161,7 +177,9 @@ dict for {domain count} $chains {
     }
 
     # Replace whatever drives scan_out (a tie cell in the netlist) by an AND
-    # with scan_mode, which keeps the port at 0 in functional use.
+    # with scan_mode, which keeps the port at 0 in functional use, and a
+    # buffer.
+    set out_port [$block findBTerm "scan_out\[$index\]"]
     set out_net [net_of_port "scan_out\[$index\]"]
     foreach iterm [$out_net getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -173,13 +191,15 @@ dict for {domain count} $chains {
       }
     }
     set gate [odb::dbInst_create $block $and2 "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode_net
-    [$gate findITerm X] connect $out_net
-    set pin_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    $gate setLocation [$core xMin] [$pin_box yMin]
-    $gate setPlacementStatus PLACED
+    [$gate findITerm X] connect $gated
+    place_at_port $gate $out_port
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $out_net
+    place_at_port $buffer $out_port
 
     puts $chain_file "$index $domain [llength $chain] [join [lmap inst $chain { $inst getName }] { }]"
     utl::report "Scan chain $index ($domain): [llength $chain] flops"
