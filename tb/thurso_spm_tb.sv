@@ -291,6 +291,7 @@ module thurso_spm_tb;
   logic [15:0] reg_val [256];
   logic [63:0] mem_data = '0;                // word of the last MEM_SELECT read
   int switch_frame = 0;                      // -1 when the bench cannot tell
+  int double_switches = 0;                   // frames that took two GROUP writes at one intake
   longint request_count = 0;
 
   initial begin
@@ -588,17 +589,20 @@ module thurso_spm_tb;
     string problem;
     string problem2;
     int k;
+    int taken;
     longint t0;
     k = frame_k[id];
     t0 = frame_t0[id];
     group_id = group_now;
     switched = 0;
     ambiguous = 0;
+    taken = 0;
     while (event_value.size() > 0) begin
       if (t0 >= event_e4[0] + ARRIVAL + 1) begin
         group_id = event_value.pop_front();
         void'(event_e4.pop_front());
         switched = 1;
+        taken++;
       end else begin
         if (t0 >= event_e4[0] + 2) ambiguous = 1;
         break;
@@ -618,6 +622,7 @@ module thurso_spm_tb;
         group_id = event_value.pop_front();
         void'(event_e4.pop_front());
         switched = 1;
+        taken++;
       end else if (got === other && got === want) begin
         fail($sformatf("frame %0d: the output cannot tell whether the group switch was taken", k));
       end else if (got !== want) begin
@@ -631,6 +636,7 @@ module thurso_spm_tb;
     group_now = group_id;
     if (switched) switch_frame = k;
     if (switched && k == 0) switch_frame = -1;
+    if (taken > 1) double_switches++;
     frames_checked++;
 
     if (wl_active && frame_start[id] == wl_start && k < wl_frames) begin
@@ -1108,7 +1114,7 @@ module thurso_spm_tb;
     txn_next = (txn_next + 1) % TXNS;
     txn_bytes[id] = bytes;
     txn_len[id] = len;
-    txn_gap[id] = gap < 1 ? 1 : gap;
+    txn_gap[id] = gap < 0 ? 0 : gap;
     txn_not_before[id] = not_before;
     txn_kind[id] = kind;
     txn_done[id] = 0;
@@ -1689,11 +1695,10 @@ module thurso_spm_tb;
   endtask
 
   // TEST: GROUP SWITCH AND PLAYBACK START/STOP
-  task automatic group_write_at(input int slot, input logic [5:0] value);
+  // first ring cycle from which a packet puts its byte 4 into the given core slot
+  task automatic aim_at_slot(input int slot, output longint drive);
     realtime when;
     longint first;
-    longint drive;
-    int status;
     @(negedge ring_clk);
     first = rcyc + 2;
     if (first < last_request_r4 + 5) first = last_request_r4 + 5;
@@ -1705,11 +1710,46 @@ module thurso_spm_tb;
         break;
       end
     end
+  endtask
+
+  task automatic group_write_at(input int slot, input logic [5:0] value);
+    longint drive;
+    int status;
+    aim_at_slot(slot, drive);
     reg_write_at(GROUP, {10'h0, value}, drive, status);
     if (trace) $display("group write aimed at slot %0d, drive %0d, landed at slot %0d (cyc %0d, predicted %0d)", slot, drive,
                         slot_of(event_e4[event_e4.size() - 1]), event_e4[event_e4.size() - 1],
                         cyc_at(ring_edge_time + (drive + 5 - rcyc) * 50.0));
     if (status != DONE) fail($sformatf("GROUP write ended with status %0d", status));
+  endtask
+
+  // Two GROUP writes with one idle ring cycle between them, so that their byte 4s are
+  // 41 core cycles apart and both can land between two intakes of a 48-cycle frame.
+  task automatic group_pair_at(input int slot, input logic [5:0] first, input logic [5:0] second);
+    packet_t bytes;
+    longint drive;
+    int ids [2];
+    logic [5:0] values [2];
+    values = '{first, second};
+    aim_at_slot(slot, drive);
+    bytes = {NODE, WRITE, GROUP, 8'h00, {2'b00, first}, 8'h00};
+    ring_submit(bytes, 6, 1, drive, 0, ids[0]);
+    bytes = {NODE, WRITE, GROUP, 8'h00, {2'b00, second}, 8'h00};
+    ring_submit(bytes, 6, 1, 0, 0, ids[1]);
+    for (int index = 0; index < 2; index++) begin
+      ring_wait(ids[index]);
+      if (txn_out[ids[index]][4] !== {2'b00, values[index]}) fail("a GROUP write's data byte changed on the ring");
+      if (status_of(ids[index]) == DONE) begin
+        last_request_r4 = txn_r4[ids[index]];
+        request_count++;
+        reg_val[GROUP] = {10'h0, values[index]};
+        event_value.push_back(values[index]);
+        event_e4.push_back(txn_e4[ids[index]]);
+      end else if (index == 0 || status_of(ids[index]) != ERROR) begin
+        fail($sformatf("GROUP write %0d of a pair ended with status %0d", index, status_of(ids[index])));
+      end
+    end
+    if (txn_r0[ids[1]] != txn_rlast[ids[0]] + 2) fail("the bench did not send the second GROUP write one ring cycle behind the first");
   endtask
 
   task automatic settle_switch();
@@ -1774,6 +1814,18 @@ module thurso_spm_tb;
     reg_check(GROUP, {10'h0, group_now});
     reg_check(SWITCH_FRAME, 16'(switch_frame));
 
+    // two writes that land before one intake: that frame takes the later group
+    double_switches = 0;
+    for (int round = 0; round < FRAME; round++) begin
+      value = groups[round % 6] == group_now ? groups[(round + 1) % 6] : groups[round % 6];
+      group_pair_at(round, value, groups[(round + 3) % 6] == value ? groups[(round + 4) % 6] : groups[(round + 3) % 6]);
+      wait_frames(2);
+      settle_switch();
+      reg_check(GROUP, {10'h0, group_now});
+      reg_check(SWITCH_FRAME, 16'(switch_frame));
+    end
+    if (double_switches == 0) fail("no frame took two GROUP writes at one intake");
+
     // a write while stopped belongs to the next start
     play_stop();
     reg_write_ok(GROUP, {10'h0, groups[0]});
@@ -1788,7 +1840,8 @@ module thurso_spm_tb;
     wait_frames(5);
     play_stop();
     reg_check(FRAME_COUNT, 16'(frames_in_start));
-    $display("group: %0d frames checked over %0d starts, slots covered %b", frames_checked, starts, covered);
+    $display("group: %0d frames checked over %0d starts, slots covered %b, %0d frames took two writes at once",
+             frames_checked, starts, covered, double_switches);
   endtask
 
   // TEST: RESETS ONE DOMAIN AT A TIME
@@ -1965,6 +2018,7 @@ module thurso_spm_tb;
     int id;
     int fetch;
     int status;
+    int not_ready;
     longint released;
     logic [15:0] value;
     logic [15:0] scale;
@@ -2004,6 +2058,9 @@ module thurso_spm_tb;
       bytes = {NODE, WRITE, GROUP, 8'h00, 8'h2A, 8'h00};
       ring_packet(bytes, 1, 0, fetch);
       if (status_of(fetch) != ERROR) fail("a write during a core reset was not refused");
+      bytes = {NODE, READ, FREQ_SCALE, 8'h00, 8'h00, 8'h00};
+      ring_packet(bytes, 1, 0, fetch);
+      if (status_of(fetch) != ERROR) fail("a read request during a core reset was not refused");
       ring_idle(2);
       @(negedge core_clk);
       core_rst_n = 1;
@@ -2057,18 +2114,58 @@ module thurso_spm_tb;
       if (status_of(fetch) != ERROR) fail($sformatf("a fetch during a core reset ended with status %0d", status_of(fetch)));
       if (txn_out[fetch][3] !== 8'hC3 || txn_out[fetch][4] !== 8'h3C)
         fail("a fetch during a core reset changed its data bytes");
+
+      // a read refused in the reset leaves no read outstanding, though the last reply had no error
+      bytes = {NODE, READ, FREQ_SCALE, 8'h00, 8'h00, 8'h00};
+      ring_packet(bytes, 1, 0, fetch);
+      if (status_of(fetch) != ERROR) fail("a read request during a core reset was not refused");
       ring_idle(round);
       @(negedge core_clk);
       core_rst_n = 1;
       ring_idle(4);
       fetch_final(FREQ_SCALE, status, value);
       if (status == DONE) fail("a reply was delivered after the core reset that refused it");
+      else if (status != ERROR) fail($sformatf("a fetch with no read outstanding ended with status %0d", status));
+      reg_read_recover(CONTROL, value);
+    end
+
+    // A read dropped by a core reset is fetched once, at each ring cycle around the return
+    // of the core's flag. Only a fetch in the cycle that the flag clears finds it not ready.
+    not_ready = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      bytes = {NODE, READ, FREQ_SCALE, 8'h00, 8'h00, 8'h00};
+      ring_submit(bytes, 6, 1, last_request_r4 + 5, 0, id);
+      while (txn_r0[id] < 0) @(negedge ring_clk);
+      repeat (3) @(posedge ring_clk);
+      #(25.0);
+      @(negedge core_clk);
+      core_rst_n = 0;
+      ring_wait(id);
+      if (status_of(id) == DONE) last_request_r4 = txn_r4[id];
+      ring_idle(2);
+
+      // the fetch's byte 3 passes 5 + delay ring cycles after the release
+      @(negedge ring_clk);
+      bytes = {NODE, FETCH, FREQ_SCALE, 8'h5C, 8'hC5, 8'h00};
+      ring_submit(bytes, 6, 1, rcyc + 2 + delay, 0, fetch);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      released = rcyc;
+      ring_wait(fetch);
+      if (txn_r0[fetch] - 2 - released != delay) fail("the bench missed the fetch's place after the release");
+      status = status_of(fetch);
+      if (status == 0) begin
+        not_ready++;
+        if (txn_out[fetch][3] !== 8'h5C || txn_out[fetch][4] !== 8'hC5) fail("a fetch answered not ready changed its data bytes");
+        fetch_final(FREQ_SCALE, status, value);
+      end
+      if (status != ERROR) fail($sformatf("a read dropped by a core reset was fetched with status %0d", status));
       reg_read_recover(CONTROL, value);
     end
 
     refill_background = 0;
-    $display("reset_core: %0d core resets, %0d frames checked, requests refused for up to %0d ring cycles",
-             core_resets, frames_checked, recover_cycles);
+    $display("reset_core: %0d core resets, %0d frames checked, requests refused for up to %0d ring cycles, %0d fetches not ready",
+             core_resets, frames_checked, recover_cycles, not_ready);
   endtask
 
   // TEST: CORE RESET DURING A REFILL STREAM
@@ -2132,6 +2229,7 @@ module thurso_spm_tb;
   // TEST: RING READS AT EVERY PHASE OF THE CORE CLOCK
   task automatic test_ring_timing();
     packet_t bytes;
+    packet_t tail;
     int request;
     int fetch;
     int early;
@@ -2179,6 +2277,25 @@ module thurso_spm_tb;
       if (status_of(fetch) == DONE) fail("a reply was delivered twice");
     end
     if (phases != '1) fail($sformatf("read requests met only core clock phases %b", phases));
+
+    // two packets for other nodes with no idle cycle between them pass unchanged
+    for (int pos = 0; pos < 6; pos++) begin
+      bytes[pos] = 8'($urandom);
+      tail[pos] = 8'($urandom);
+    end
+    bytes[0] = 8'h33;
+    tail[0] = 8'h44;
+    ring_submit(bytes, 6, 1, 0, 0, request);
+    ring_submit(tail, 6, 0, 0, 0, fetch);
+    ring_wait(request);
+    ring_wait(fetch);
+    if (txn_r0[fetch] != txn_rlast[request] + 1) fail("the bench left an idle cycle inside the burst");
+    for (int pos = 0; pos < 6; pos++) begin
+      if (!txn_out_valid[request][pos] || txn_out[request][pos] !== bytes[pos] ||
+          !txn_out_valid[fetch][pos] || txn_out[fetch][pos] !== tail[pos])
+        fail("a byte of a twelve-byte burst was changed or dropped");
+    end
+    reg_check(FREQ_SCALE, reg_val[FREQ_SCALE]);
     $display("ring_timing: %0d of 8 immediate fetches found the reply ready, core clock eighths covered %b", ready_early, phases);
   endtask
 
@@ -2218,6 +2335,11 @@ module thurso_spm_tb;
     mem_check(12, address);
     reg_check(MEM_DATA0 + 3, mem_data[63:48]);
     mem_check(13, address + 1);
+
+    // target 15 names no memory and reads as zero
+    if (mem_data == '0) mem_check(12, address + 2);
+    reg_write_ok(MEM_SELECT, {3'b000, 4'd15, 9'($urandom_range(0, 511))});
+    for (int index = 0; index < 4; index++) reg_check(8'(MEM_DATA0 + index), 16'h0000);
     mem_check(14, $urandom_range(0, 255));
   endtask
 
