@@ -76,3 +76,80 @@ Records of the runs that decided something are linked in the last column.
      - 80,871
      - 1,248,917
      - `p02 <p02_lanes8_placement.rst>`_
+   * - p06
+     - 4
+     - placement
+     - +0.443
+     - 0
+     - 
+     - 
+     - 
+     - 57,269
+     - 951,003
+     - `p06 <p06_lanes4_layout.rst>`_
+   * - g07
+     - 4
+     - global route
+     - +0.639
+     - 0
+     - +0.100
+     - 47 tracks on 43 edges
+     - 
+     - 
+     - 
+     - `p06 <p06_lanes4_layout.rst>`_
+   * - g08
+     - 4
+     - global route
+     - +0.640
+     - 0
+     - +0.100
+     - 7 tracks on 6 edges
+     - 
+     - 
+     - 
+     - `p06 <p06_lanes4_layout.rst>`_
+   * - g09
+     - 4
+     - global route
+     - +0.76
+     - 0
+     - +0.07
+     - 0
+     - 
+     - 
+     - 1,031,662
+     - `p06 <p06_lanes4_layout.rst>`_
+   * - r10
+     - 4
+     - routed, sign-off
+     - +0.813
+     - 0
+     - -0.347
+     - 0
+     - 0
+     - 66,674
+     - 1,031,875
+     - `p06 <p06_lanes4_layout.rst>`_
+   * - r11
+     - 4
+     - routed
+     - +0.827
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 66,832
+     - 1,032,045
+     - `p06 <p06_lanes4_layout.rst>`_
+   * - r12
+     - 4
+     - routed, sign-off
+     - +0.816
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 65,637
+     - 1,024,100
+     - `p06 <p06_lanes4_layout.rst>`_
