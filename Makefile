@@ -29,7 +29,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/
   LANES=$(LANES) VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(SDC)) $(FLOW_TOOLS) $(FLOW_ARGS)
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
-.PHONY: synth floorplan place cts grt route final handoff ci-flow image clean
+.PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan equiv scan-sim reset-sim verif signoff
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -134,6 +135,51 @@ ci-flow: floorplan
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=3_checks \
 	  STAGE_DB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc
+
+# VERIFICATION
+# Equivalence and scan shift on the netlist that ci-flow leaves after global
+# placement, and the four-state reset simulation of the synthesized netlist.
+CI_NETLIST := build/verif/ci_flow.v
+CI_DEF     := build/verif/ci_flow.def
+PYTEST     ?= /usr/bin/python3 -m pytest
+
+ci-netlist: ci-flow
+	DEF_FILE=$(abspath $(CI_DEF)) tools/netlist.sh $(RESULTS)/3_3_place_gp.odb $(abspath $(CI_NETLIST))
+
+equiv: ci-netlist
+	tools/equiv.sh $(abspath $(CI_NETLIST))
+
+scan-sim: ci-netlist
+	python3 scripts/scan_shift.py --netlist $(CI_NETLIST) --chains $(WORK_HOME)/scan_chains.txt --work build/verif/scan
+
+reset-sim: synth
+	tools/reset_sim.sh $(abspath $(WORK)/synth/$(DESIGN).v)
+
+verif: equiv scan-sim reset-sim
+
+# CONTINUOUS INTEGRATION
+# The sign-off's source checks, the model's own checks, the flow through
+# global placement with its checks, then the checks of that placed design.
+ci-signoff:
+	signoff run signoff/thurso_spm.toml --only lock,design,bench,coverage,mutants -j 8
+
+ci-model:
+	$(PYTEST) -q tests
+
+ci-early: ci-netlist
+	signoff run signoff/thurso_spm.toml --early $(CI_DEF) -j 8
+
+ci-floorplan: ci-netlist
+	python3 scripts/check_floorplan.py --selftest
+	python3 scripts/check_floorplan.py $(CI_DEF) --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def --config flow/config.mk
+
+ci: ci-signoff ci-model ci-flow verif ci-early ci-floorplan
+
+# SIGN-OFF
+# Every stage to the hand-off views, the whole sign-off, then the project's
+# own checks.
+signoff: handoff verif
+	signoff run signoff/thurso_spm.toml -j 8
 
 # PICTURE
 # Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
