@@ -939,9 +939,12 @@ module thurso_spm_tb;
     in_data = rx_in_data;
     out_valid = rx_out_valid;
     out_data = rx_out_data;
+    // In shift the netlist's rx flops form a scan chain, so the data check waits
+    // for two functional edges after it.
     if (scan_active) begin
       rx_known = 0;
       rx_low = 0;
+      rx_edges = 0;
     end else if (!rx_rst_n) begin
       rx_low++;
       if (rx_low >= 2) rx_known = 1;
