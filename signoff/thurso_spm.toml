@@ -58,6 +58,17 @@ scheme = "qualified"
 from = ["u_control.u_regs.reply_error", "u_control.u_regs.reply_data"]
 reason = "the held reply, read by the ring only after the synchronised reply toggle has changed"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+    "refill_data[41]", "refill_data[42]", "refill_data[43]", "refill_data[44]", "refill_data[45]",
+    "refill_data[46]", "refill_data[47]", "refill_data[48]", "refill_data[49]", "refill_data[50]",
+    "refill_data[51]", "refill_data[52]", "refill_data[53]", "refill_data[54]", "refill_data[55]",
+    "refill_data[56]", "refill_data[57]", "refill_data[58]", "refill_data[59]",
+]
+reason = "the refill word's reserved field, which the interface note fixes at 0 and ignores"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
