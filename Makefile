@@ -116,7 +116,7 @@ final: route
 # GDS, LEF, netlist, constraints, pin order, and for each corner a timing
 # view and parasitics, each corner written in a session of its own with
 # only its libraries loaded.
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typ fast
 
 handoff: final
 	$(call stage,handoff,final,flow/handoff.tcl,$(HANDOFF)/$(DESIGN).lef, \

@@ -16,7 +16,7 @@ read_sdc $::env(HANDOFF_SDC)
 # The extraction rules are nominal, so the slow corner's capacitance is
 # scaled up by 12% and the fast corner's down by as much, as the sign-off
 # does.
-set scale [dict get {slow 1.12 fast 0.88} $corner]
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 set design $::env(DESIGN_NAME)
 set nominal $::env(OBJECTS_DIR)/${design}_nominal.spef
 set spef $::env(HANDOFF_DIR)/${design}_$corner.spef
