@@ -162,14 +162,53 @@ Clocks and resets
 
 The three clocks are asynchronous. The only crossings are the register
 handshake between ring and core (toggles, reset flags and held data behind
-them) and the reset inputs, all through two-flop synchronisers and bounded by
-one core period. core_clk enters on the west edge at mid-height, rx_clk on
-the south edge, ring_clk on the west. The core tree uses leaf clusters of at
-most eight (the library's fanout limit), and the macro clock pins get their
-own offset.
+them) and the reset inputs, all through synchronisers and bounded by one
+core period. core_clk and ring_clk enter on the west edge, rx_clk on the
+south edge. The core tree uses leaf clusters of at most eight (the library's
+fanout limit).
+
+The macro clock pins are clocked ahead of the registers. At the tree's slew
+of 40 to 120 ps the macros' address and data pins need 0.88 to 0.94 ns of
+hold (1.04 to 1.06 ns on the 256x64 data pins). A register's clock-to-output
+is about 0.35 ns and the derates take about 0.2 ns, so without an offset
+each pin would miss hold by about 0.7 ns (0.8 ns on the geometry data). The
+offset is therefore 0.6 ns for the 512x32 and 256x32 macros and 0.7 ns for
+the 256x64 one. The read paths gain it, and the macro inputs keep over 4 ns
+of setup slack.
 
 Floorplan
 ---------
+
+The core is sized for 52% starting utilisation on the scan-swapped netlist
+at the floorplan, at 1.6:1 for the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - cell area
+     - 896,379 um2
+     - scan-swapped netlist at four lanes (782,710 before the swap)
+   * - macro area
+     - 1,099,308 um2
+     - twelve 416.64 x 191.34, one 784.48 x 118.78, one 416.64 x 118.78
+   * - core
+     - 2494.56 x 1538.46 um
+     - (896,379 + 1,099,308) / 0.52, on 5197 sites and 407 rows
+   * - die
+     - 2534.88 x 1583.82 um
+     - core plus about 20 um a side for the supply ring, 1.600:1
+   * - corridors
+     - 70.08 um
+     - between the four macro columns
+   * - front end
+     - 617.76 um wide
+     - core width less four columns and three corridors
+   * - channels
+     - 386.55 um high
+     - core height less four macro rows, halved
 
 Every macro brings its pins out on one long edge on Metal2 and blocks Metal1
 to Metal4. Metal5 (horizontal) is the only layer over them, so north-south
@@ -224,3 +263,12 @@ it in a pending register (6 flops) with an armed bit, and the running frame
 whose waveform address is 0 takes it at its intake and reloads. Both change
 only how the tag's group and reload flag are chosen at intake, which feeds
 the weight and geometry address selects and the accumulator reload.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first whole sign-off of the routed four-lane
+block (runs r10 to r12), together with the outline above. From here on an
+RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and the ECO revision changes the frozen design only through
+its patch and its script on the routed database.
