@@ -153,3 +153,14 @@ Records of the runs that decided something are linked in the last column.
      - 65,637
      - 1,024,100
      - `p06 <p06_lanes4_layout.rst>`_
+   * - r13
+     - 4
+     - routed, sign-off PASS
+     - +0.816
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 65,637
+     - 1,024,100
+     - `r13 <r13_signoff.rst>`_
