@@ -352,8 +352,10 @@ sides are out of reset.
 Register handshake
 ------------------
 
-A request crosses to the core by a toggle and two-flop synchronisers, and
-the acknowledge (with read data) crosses back the same way. Only one request
+A request crosses to the core by a toggle, and the acknowledge (with read
+data) crosses back the same way. The toggles pass three flops and the reset
+flags two, so a reset flag always arrives ahead of a toggle that the same
+reset changed. Only one request
 is outstanding, and a write or read request that arrives while one is
 outstanding is answered with the error flag. Each side's reset is held in a
 flag that is synchronised to the other side and stays set until that side
