@@ -30,7 +30,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
-  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan equiv scan-sim reset-sim verif signoff
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan equiv scan-sim scan-sim-final reset-sim verif signoff
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -152,6 +152,9 @@ equiv: ci-netlist
 scan-sim: ci-netlist
 	python3 scripts/scan_shift.py --netlist $(CI_NETLIST) --chains $(WORK_HOME)/scan_chains.txt --work build/verif/scan
 
+scan-sim-final: final
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(WORK_HOME)/scan_chains.txt --work build/verif/scan_final
+
 reset-sim: synth
 	tools/reset_sim.sh $(abspath $(WORK)/synth/$(DESIGN).v)
 
@@ -178,7 +181,7 @@ ci: ci-signoff ci-model ci-flow verif ci-early ci-floorplan
 # SIGN-OFF
 # Every stage to the hand-off views, the whole sign-off, then the project's
 # own checks.
-signoff: handoff verif
+signoff: handoff verif scan-sim-final
 	signoff run signoff/thurso_spm.toml -j 8
 
 # PICTURE

@@ -55,6 +55,11 @@ ended::
 The equivalence of the final netlist with the RTL (``rtl``) is not a full
 proof: 689 of 26,198 compare points, in the eddy model's products, rest on
 20,000 random cycles. ``equiv`` against the synthesized netlist is a proof.
+The project's scan shift simulation also passes on the routed netlist with
+its clock trees (``make scan-sim-final``)::
+
+   SCAN SHIFT PASS: 16 chains, 7831 flops, 1069 shift cycles, A_MEN of all 14 SRAMs low throughout (123 s)
+
 Two mutants survive (28 of 30 caught, 20 of 20 in control): an inverted
 clock on one coefficient register's clock gate, which moves a register
 write by half a cycle inside the handshake's window, and a stuck bit in a
