@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # twice the planned 32,000 cells at eight lanes
+cells = 64000                      # twice the estimate of 32,000 cells
 
 [limits]
 ir_drop_pct = 3.0                  # static drop on each rail
@@ -103,3 +103,9 @@ max = 48
 [[goal]]
 figure = "macro_area_um2"          # twelve 512x32, one 256x64 and one 256x32
 min = 1099000
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # 2534.88 x 1583.82 um, 1.6:1, 52% starting utilization on the scan-swapped netlist
+min = 4014700
+max = 4014900
