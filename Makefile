@@ -176,7 +176,18 @@ ci-floorplan: ci-netlist
 	python3 scripts/check_floorplan.py --selftest
 	python3 scripts/check_floorplan.py $(CI_DEF) --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def --config flow/config.mk
 
-ci: ci-signoff ci-model ci-flow verif ci-early ci-floorplan
+# Every step runs even after one fails, and the summary counts their own
+# exit codes.
+CI_STEPS := ci-signoff ci-model ci-flow verif ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # SIGN-OFF
 # Every stage to the hand-off views, the whole sign-off, then the project's

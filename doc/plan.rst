@@ -264,6 +264,42 @@ whose waveform address is 0 takes it at its intake and reloads. Both change
 only how the tag's group and reload flag are chosen at intake, which feeds
 the weight and geometry address selects and the accumulator reload.
 
+The change is confined to the group switch section of ``spm_frame``:
+
+- A GROUP write reaches the frame as ``group_write``, a one-cycle strobe in
+  the cycle that the GROUP register already holds the new value. It loads
+  the pending register with that value and sets the armed bit. A second
+  write before the switch replaces the pending value, so one switch is made,
+  with the later group.
+- A wrap intake is the intake of a running frame whose number k has
+  k mod 512 = 0, so its W is 0. The first frame after a start is one
+  (k = 0).
+- At a wrap intake with the armed bit set, or with ``group_write`` in that
+  same cycle, the tag takes the new group (the GROUP register's value when
+  the write is in that cycle, otherwise the pending value), R = 1, and
+  SWITCH_FRAME takes k. The armed bit clears.
+- Every other intake leaves the pending group and the armed bit alone: an
+  idle frame's intake (CONTROL.run = 0) and a running frame with W other
+  than 0. A write one cycle after a wrap intake therefore waits 512 frames
+  (24,576 cycles), or for the next start.
+- Clearing CONTROL.run with a switch pending keeps it armed through the
+  idle frames. Setting run again starts at k = 0, a wrap intake, which takes
+  the switch together with the start's own reload.
+- core_rst_n clears the pending group, the armed bit, the GROUP register and
+  the tag's group to 0, so a pending switch is dropped. ring_rst_n and
+  rx_rst_n leave them alone. A ring write in flight when either side resets
+  is dropped by the handshake, as in the base.
+- A GROUP read returns the value last written, whether or not its switch
+  has been taken, as in the base. SWITCH_FRAME changes when it is taken.
+
+Each band then reloads in its own update slot from that frame's geometry
+read, exactly as at a base switch, so nothing downstream of the tag changes.
+The pending register is kept beside the tag, not read from the register
+file, so that the change stays inside ``spm_frame`` and the cells it adds can
+be placed next to the address selects. The estimate is 7 flops and some 40
+gates: the 9-bit zero compare of k, the take condition, the pending load
+and the 6-bit group select.
+
 RTL freeze
 ----------
 
