@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
 WORK      ?= build/flow
 LANES     ?= 4
 
@@ -30,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
-  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan equiv scan-sim scan-sim-final reset-sim verif signoff
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan antenna-strict equiv scan-sim scan-sim-final reset-sim verif signoff
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -159,6 +160,24 @@ reset-sim: synth
 	tools/reset_sim.sh $(abspath $(WORK)/synth/$(DESIGN).v)
 
 verif: equiv scan-sim reset-sim
+
+# STRICT ANTENNA RULES
+# The kit's antenna deck counts a driver that only a higher metal joins, so
+# it passes most nets into an SRAM pin. A run-time copy of the deck that
+# drops that allowance shows them. It runs on one core for over half an hour
+# and is not part of make signoff.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS   ?= $(FINAL)/$(DESIGN).gds
+ANTENNA_WORK  ?= build/antenna
+
+antenna-strict:
+	mkdir -p $(ANTENNA_WORK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
+	grep -q '"d" => diode' $(ANTENNA_WORK)/strict.drc
+	/usr/bin/time -f 'antenna-strict: %e s, %M kB' klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=$(DESIGN) -rd report=$(abspath $(ANTENNA_WORK))/antenna.lyrdb 2>&1 | tee $(ANTENNA_WORK)/antenna.log
+	python3 scripts/count_markers.py $(ANTENNA_WORK)/antenna.lyrdb
 
 # CONTINUOUS INTEGRATION
 # The sign-off's source checks, the model's own checks, the flow through
