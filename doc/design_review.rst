@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in
 it, each working concrete cases through it. Two readings were made: the first
-before any design work, the second on the plan as revised. Every finding
+before any design work, the second on the plan as revised. A third reading
+took the ECO's design before its patch was written. Every finding
 below showed a failing case on the plan as it then stood. The table gives the
 fix that is now in the plan and the specification, or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs.
@@ -166,3 +167,78 @@ Second reading
      - Packets are separated by an idle cycle. After ring reset the node
        drops bytes until ring_in_valid has been low for a cycle.
      - ``+test=reset_ring``
+
+ECO reading
+-----------
+
+The reader had the requirements, the plan and the interface note, and worked
+the ECO's group switch through writes around the wrap, restarts, resets and
+read-back. The ECO bench runs are named by their plusargs too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - E1
+     - A write arriving in the wrap intake cycle both sets the armed bit and
+       is taken. If the set wins, the same group is taken again 512 frames
+       later, with a reload nobody asked for.
+     - serious
+     - The armed bit's next state is ``~(intake & take) & (armed | write)``,
+       so the take wins.
+     - ``+test=eco_writes``
+   * - E2
+     - A host cannot tell a write taken at the wrap from one that waits 512
+       frames. SWITCH_FRAME holds only multiples of 512 and repeats them,
+       and after a ring reset cuts a write's status the host cannot decide
+       whether to retry.
+     - serious
+     - GROUP bit 15 reads the armed bit in the ECO revision.
+     - ``+test=eco_writes``, ``+test=eco_restart``, ``+test=eco_reset``
+   * - E3
+     - A wrap compare on FRAME_COUNT misses the start after a run of 700
+       frames (700 mod 512 = 188), so frame 0 reloads from the old group.
+     - minor
+     - The compare uses the tag's frame number, which is 0 at a start.
+     - ``+test=eco_restart``
+   * - E4
+     - The interface gave no outcome for a write that meets the wrap intake.
+     - minor
+     - The interface note gives the window of 16 core_clk cycles in which
+       either outcome can happen, and GROUP bit 15 shows which one did.
+     - ``+test=eco_wrap``
+   * - E5
+     - Clearing and setting run with the two writes landing in one frame
+       makes no start, so a pending switch waits for the next wrap.
+     - minor
+     - The interface note states that a start needs an intake with run = 0,
+       and the spacing of 12 ring_clk cycles that guarantees one.
+     - ``+test=eco_restart``
+   * - E6
+     - SWITCH_FRAME was defined as a FRAME_COUNT, which reads k + 1 from
+       frame k's intake, and the base's switch at an idle intake was left
+       out.
+     - minor
+     - SWITCH_FRAME is k of the frame that took the switch, or FRAME_COUNT
+       as it stood at an idle take.
+     - ``+test=group``, ``+test=eco_wrap``
+   * - E7
+     - The bands reload in four different cycles, not in the wrap cycle.
+     - minor
+     - No change: the switch and the reload apply to the whole output sample
+       that reads waveform address 0, which is what the ports can see. The
+       interface note says so.
+     - ``+test=eco_wrap``
+   * - E8
+     - The plan placed the ECO's cells both beside the tag and beside three
+       address selects, which lie in different channels.
+     - minor
+     - The new cells go beside the tag's group flops, which already feed all
+       three selects, and take clock leaves there with fanout headroom.
+     - the ECO layout stage's own counts, the scan shift simulation on the
+       ECO layout and the ECO sign-off

@@ -153,7 +153,11 @@ step the waveform address and give an output sample. Running frames are
 numbered k = 0, 1, 2 ... from the last start (the first running frame after
 an idle one). W = k mod 512, and frame 0 of every start has R = 1. A start
 reloads the phases, while the eddy states, the LFSR and the last gradient
-carry on from before the stop.
+carry on from before the stop. A start needs at least one intake that sees
+run = 0: a CONTROL write that clears run and one that sets it again, landing
+in the same frame, make no start, and k carries on. A master that leaves 12
+ring_clk cycles or more between the byte 4 of the two writes always gets an
+idle frame between them.
 
 .. list-table:: Port and memory events of one running frame
    :header-rows: 1
@@ -392,7 +396,9 @@ ignored. All reset to 0.
    * - 0x01
      - GROUP
      - rw
-     - bits 5..0 slice group; every write requests a group switch
+     - bits 5..0 slice group, read as written; every write requests a
+       group switch. ECO revision: bit 15 (read only) is 1 while a switch
+       waits for its wrap
    * - 0x02
      - FREQ_SCALE
      - rw
@@ -400,11 +406,13 @@ ignored. All reset to 0.
    * - 0x03
      - FRAME_COUNT
      - ro
-     - running frames since the last start, modulo 2^16
+     - running frames since the last start, modulo 2^16 (k + 1 from the
+       intake of frame k on)
    * - 0x04
      - SWITCH_FRAME
      - ro
-     - FRAME_COUNT of the frame that took the last group switch
+     - k of the running frame that took the last group switch, modulo 2^16,
+       or FRAME_COUNT as it stood when an idle frame took it
    * - 0x05
      - MEM_SELECT
      - rw
@@ -432,17 +440,49 @@ register access is acknowledged.
 Group switch
 ------------
 
-A write to GROUP is taken by the intake of the first frame whose intake slot
-follows the write's arrival in the core domain. That frame's tag carries the
-new group and R = 1, so every band reloads its accumulator from the new
-group's p0 in its own update, and every read for that frame's output uses
-the new group. Earlier frames finish with the old group. Two writes before
-one intake: the frame takes the later value. SWITCH_FRAME records the frame.
+A write to GROUP arrives in the core in the cycle that GROUP takes its
+value. It is taken by the first intake in or after that cycle, of a running
+or an idle frame. A running frame that takes it carries the new group and
+R = 1 in its tag, so every band reloads its accumulator from the new group's
+p0 in its own update, and every read for that frame's output sample uses the
+new group. Earlier frames finish with the old group. An idle frame that
+takes it leaves the reload to the next start. Two writes before one intake:
+the frame takes the later value. SWITCH_FRAME records the frame.
 
-In the ECO revision the written group waits in a pending register with an
-armed bit, and the running frame with W = 0 takes it (with R = 1) at its
-intake, so the switch lands on the waveform buffers' wrap. A second write
-while armed replaces the pending group.
+Group switch in the ECO revision
+--------------------------------
+
+In the ECO revision a switch waits for the waveform buffers' wrap to address
+0, and the phase reload comes with it. The switch and the reload apply to
+the whole output sample that reads waveform address 0.
+
+- A GROUP write loads a pending group and sets an armed bit, which GROUP
+  bit 15 reads. A second write before the switch replaces the pending group,
+  and one switch is made, with the later value.
+- A wrap intake is the intake of a running frame with W = 0: frame k with
+  k mod 512 = 0 of a start, frame 0 included.
+- A wrap intake with the armed bit set, or with a write arriving in that
+  same cycle, takes the switch: its tag carries the new group (the value
+  written in that cycle, else the pending one) and R = 1, SWITCH_FRAME
+  takes k, and the armed bit clears. The take wins over a write in the same
+  cycle, so one write never makes two switches.
+- Idle intakes and running intakes with W other than 0 take nothing and
+  leave the armed bit set.
+- Clearing CONTROL.run keeps a switch armed through the idle frames. The
+  next start takes it in its frame 0, together with the start's own reload.
+- core_rst_n clears the pending group, the armed bit, GROUP, SWITCH_FRAME
+  and the tag's group to 0, so a pending switch is dropped. ring_rst_n and
+  rx_rst_n leave them alone, and an armed switch is taken on time during a
+  ring reset. A ring write in flight when either side resets is dropped by
+  the handshake.
+
+Seen from the ring, a write whose byte 4 enters the node 16 core_clk cycles
+or more before a wrap intake is taken by that intake. One whose byte 4
+enters after the intake waits for the next wrap intake, 512 frames (24,576
+core_clk cycles) later, or for the next start. In between either outcome can
+happen, and GROUP bit 15 tells which: it reads 0 once the switch has been
+taken. A write sent just after a CONTROL write that sets run meets the same
+window at the start's frame 0.
 
 Pass-through
 ------------

@@ -257,48 +257,37 @@ Power and scan
 ECO
 ---
 
-The base revision gives a group written over the ring to the first frame
-whose intake follows the write's arrival in the core. The ECO revision holds
-it in a pending register (6 flops) with an armed bit, and the running frame
-whose waveform address is 0 takes it at its intake and reloads. Both change
-only how the tag's group and reload flag are chosen at intake, which feeds
-the weight and geometry address selects and the accumulator reload.
+The base revision gives a group written over the ring to the first intake
+at or after the write's arrival in the core. The ECO revision holds it in a
+pending register (6 flops) with an armed bit, and the running frame whose
+waveform address is 0 takes it at its intake and reloads. Both change only
+how the tag's group and reload flag are chosen at intake, which feeds the
+weight and geometry address selects and the accumulator reload. The
+interface note gives the outcomes that a host sees (Group switch in the ECO
+revision).
 
-The change is confined to the group switch section of ``spm_frame``:
+The change sits in the group switch section of ``spm_frame``:
 
-- A GROUP write reaches the frame as ``group_write``, a one-cycle strobe in
-  the cycle that the GROUP register already holds the new value. It loads
-  the pending register with that value and sets the armed bit. A second
-  write before the switch replaces the pending value, so one switch is made,
-  with the later group.
-- A wrap intake is the intake of a running frame whose number k has
-  k mod 512 = 0, so its W is 0. The first frame after a start is one
-  (k = 0).
-- At a wrap intake with the armed bit set, or with ``group_write`` in that
-  same cycle, the tag takes the new group (the GROUP register's value when
-  the write is in that cycle, otherwise the pending value), R = 1, and
-  SWITCH_FRAME takes k. The armed bit clears.
-- Every other intake leaves the pending group and the armed bit alone: an
-  idle frame's intake (CONTROL.run = 0) and a running frame with W other
-  than 0. A write one cycle after a wrap intake therefore waits 512 frames
-  (24,576 cycles), or for the next start.
-- Clearing CONTROL.run with a switch pending keeps it armed through the
-  idle frames. Setting run again starts at k = 0, a wrap intake, which takes
-  the switch together with the start's own reload.
-- core_rst_n clears the pending group, the armed bit, the GROUP register and
-  the tag's group to 0, so a pending switch is dropped. ring_rst_n and
-  rx_rst_n leave them alone. A ring write in flight when either side resets
-  is dropped by the handshake, as in the base.
-- A GROUP read returns the value last written, whether or not its switch
-  has been taken, as in the base. SWITCH_FRAME changes when it is taken.
+- ``group_write`` is a one-cycle strobe in the cycle that GROUP already holds
+  the new value. It loads the pending register and sets the armed bit.
+- The tag's frame number is ``number`` (0 at a start, else FRAME_COUNT), so
+  a wrap intake is ``run & number[8:0] == 0`` at intake. FRAME_COUNT itself
+  would miss the start after a run that did not end on a wrap.
+- The take is ``wrap & (armed | group_write)``, with the group from the
+  strobe's cycle if there is one, else from the pending register. The armed
+  bit's next state is ``~(intake & take) & (armed | group_write)``, so a take
+  wins over a write in the same cycle.
+- The armed bit is read back as GROUP bit 15. Without it a host cannot tell
+  a write that was taken at the wrap from one that waits 512 frames, since
+  SWITCH_FRAME can only hold multiples of 512 and repeats. This adds one
+  input to the register read multiplexer.
 
-Each band then reloads in its own update slot from that frame's geometry
-read, exactly as at a base switch, so nothing downstream of the tag changes.
-The pending register is kept beside the tag, not read from the register
-file, so that the change stays inside ``spm_frame`` and the cells it adds can
-be placed next to the address selects. The estimate is 7 flops and some 40
-gates: the 9-bit zero compare of k, the take condition, the pending load
-and the 6-bit group select.
+The base's armed bit is reused, so the ECO adds 6 flops. The logic is the
+9-bit zero compare, the take, the armed bit's next state, the pending load
+and the 6-bit group select, some 25 to 40 cells. The tag's group register
+already fans out to the geometry and both weight address selects, so the
+new cells are placed beside the tag's group flops, and new flops take
+clock leaves there with fanout below the library's limit of 8.
 
 RTL freeze
 ----------

@@ -21,6 +21,7 @@ AXIS_STRIDE = 0x10
 
 CONTROL_RUN = 0x1
 CONTROL_DITHER = 0x2
+SWITCH_PENDING = 0x8000   # GROUP bit 15 in the ECO revision
 
 # REFILL TARGETS
 TARGET_WAVE = 0
@@ -268,6 +269,8 @@ class SpmModel:
         if address == CONTROL:
             return self.control
         if address == GROUP:
+            if self.eco and self.armed:
+                return self.group_register | SWITCH_PENDING
             return self.group_register
         if address == FREQ_SCALE:
             return self.freq_scale

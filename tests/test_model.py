@@ -178,6 +178,58 @@ def test_group_switch_and_eco_wait():
         assert model.read_register(spm.FRAME_COUNT) == 600
 
 
+def test_eco_pending_bit_and_restart():
+    model = loaded_model(eco=True)
+    start(model)
+    for frame in range(700):
+        model.run_frame()
+    assert model.read_register(spm.GROUP) == 0
+    model.write_register(spm.CONTROL, 0)
+    model.run_frame()
+    model.write_register(spm.GROUP, 3)
+    assert model.read_register(spm.GROUP) == 3 | spm.SWITCH_PENDING
+    for frame in range(3):
+        model.run_frame()
+        assert model.read_register(spm.GROUP) == 3 | spm.SWITCH_PENDING
+    start(model)
+    model.run_frame()
+    assert model.trace["group"] == 3 and model.trace["reload"]
+    assert model.read_register(spm.GROUP) == 3
+    assert model.read_register(spm.SWITCH_FRAME) == 0
+    for frame in range(1, 1100):
+        model.run_frame()
+        assert not model.trace["reload"], frame
+    assert model.read_register(spm.SWITCH_FRAME) == 0
+
+
+def test_eco_second_write_and_core_reset():
+    model = loaded_model(eco=True)
+    start(model)
+    model.run_frame()
+    model.write_register(spm.GROUP, 4)
+    model.write_register(spm.GROUP, 9)
+    for frame in range(1, 512):
+        model.run_frame()
+        assert model.trace["group"] == 0
+    model.run_frame()
+    assert model.trace["group"] == 9 and model.trace["reload"]
+    assert model.read_register(spm.SWITCH_FRAME) == 512
+    model.write_register(spm.GROUP, 7)
+    model.reset()
+    assert model.read_register(spm.GROUP) == 0
+    start(model)
+    model.run_frame()
+    assert model.trace["group"] == 0
+
+
+def test_base_reads_no_pending_bit():
+    model = loaded_model(eco=False)
+    start(model)
+    model.run_frame()
+    model.write_register(spm.GROUP, 5)
+    assert model.read_register(spm.GROUP) == 5
+
+
 # CASE FILES
 
 def test_case_files_match_the_generator(tmp_path):
