@@ -108,7 +108,8 @@ route: grt
 # FINAL LAYOUT
 # The sign-off reads the DEF and GDS from build/flow/final.
 final: route
-	$(call stage,final,route,flow/route.mk flow/report_clocks.tcl flow/final_report.tcl,$(FINAL)/$(DESIGN).gds, \
+	$(call stage,final,route,flow/route.mk flow/report_clocks.tcl flow/final_report.tcl flow/pre_final_report.tcl \
+	  flow/extracted_parasitics.tcl,$(FINAL)/$(DESIGN).gds, \
 	  $(ROUTE_FLOW) do-finish do-gds && mkdir -p $(FINAL) && \
 	  cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def && cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds)
 

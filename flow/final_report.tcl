@@ -1,10 +1,13 @@
-# CLOCKS AND SLACK ON THE EXTRACTED LAYOUT
+# PARASITICS PER CORNER
 set flow_dir [file dirname [info script]]
+source [file join $flow_dir modes.tcl]
+source [file join $flow_dir extracted_parasitics.tcl]
+read_corner_parasitics $::env(RESULTS_DIR)/6_final.spef
+
+# CLOCKS AND SLACK ON THE EXTRACTED LAYOUT
 source [file join $flow_dir report_clocks.tcl]
 report_clocks $::env(REPORTS_DIR)/6_clocks.rpt
 
-source [file join $flow_dir modes.tcl]
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set stream [open $::env(REPORTS_DIR)/6_slack.rpt w]
 foreach scene {slow fast shift_slow shift_fast} {
   foreach {check delay} {setup -max hold -min} {

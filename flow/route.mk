@@ -26,5 +26,7 @@ export SRAM_HALO = $(MACRO_PLACE_HALO)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # FINAL REPORT
-# Clock arrivals and slack per corner on the extracted layout.
+# The kit's cut resistances are set again before extraction, and clock
+# arrivals and slack are reported per corner on the extracted layout.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
