@@ -102,7 +102,7 @@ grt: cts
 
 # DETAILED ROUTING AND FILL
 route: grt
-	$(call stage,route,grt,flow/route.mk,$(RESULTS)/5_route.odb, \
+	$(call stage,route,grt,flow/route.mk flow/route_hold.tcl flow/extracted_parasitics.tcl,$(RESULTS)/5_route.odb, \
 	  $(ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # FINAL LAYOUT

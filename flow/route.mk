@@ -21,6 +21,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export SRAM_HALO = $(MACRO_PLACE_HALO)
 
+# DETAILED ROUTING
+# Hold is repaired once more on the extracted routes (flow/route_hold.tcl),
+# to 0.08 ns: the 0.07 ns kept at sign-off and 10 ps for the difference
+# between the flow's extraction and the sign-off's. The stock route step
+# drops HOLD_SLACK_MARGIN, so the margin has a name of its own.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
+export ROUTED_HOLD_MARGIN = 0.08
+
 # FILL
 # Decap cells break the kit's rule M1.b, so the rows get fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
