@@ -27,7 +27,7 @@ The same path timed at each stage of r13, at the fast corner (ns):
    * - stage, parasitics
      - register clock
      - SRAM clock
-     - SRAM lead
+     - SRAM clock ahead by
      - clock to pin
      - slack
    * - clock trees after repair, placement estimate
