@@ -103,13 +103,14 @@ grt: cts
 
 # DETAILED ROUTING AND FILL
 route: grt
-	$(call stage,route,grt,flow/route.mk,$(RESULTS)/5_route.odb, \
+	$(call stage,route,grt,flow/route.mk flow/route_hold.tcl flow/extracted_parasitics.tcl,$(RESULTS)/5_route.odb, \
 	  $(ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # FINAL LAYOUT
 # The sign-off reads the DEF and GDS from build/flow/final.
 final: route
-	$(call stage,final,route,flow/route.mk flow/report_clocks.tcl flow/final_report.tcl,$(FINAL)/$(DESIGN).gds, \
+	$(call stage,final,route,flow/route.mk flow/report_clocks.tcl flow/final_report.tcl flow/pre_final_report.tcl \
+	  flow/extracted_parasitics.tcl,$(FINAL)/$(DESIGN).gds, \
 	  $(ROUTE_FLOW) do-finish do-gds && mkdir -p $(FINAL) && \
 	  cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def && cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds)
 
