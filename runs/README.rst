@@ -164,3 +164,14 @@ Records of the runs that decided something are linked in the last column.
      - 65,637
      - 1,024,100
      - `r13 <r13_signoff.rst>`_
+   * - r14
+     - 4
+     - routed, partial sign-off
+     - +0.816
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 67,096
+     - 1,034,838
+     - `r14 <r14_hold.rst>`_

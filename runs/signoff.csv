@@ -2,17 +2,17 @@ name,figure,value
 thurso_spm,bench_grad_latency_cycles,47
 thurso_spm,bench_lanes,4
 thurso_spm,bench_sample_cycles,48
-thurso_spm,cell_area_um2,1.0241e+06
+thurso_spm,cell_area_um2,1.03484e+06
 thurso_spm,core_area_um2,3.83778e+06
 thurso_spm,die_area_um2,4.01479e+06
 thurso_spm,excepted_endpoints,134
 thurso_spm,exceptions,15
-thurso_spm,hold_slack_ns,0.029463
+thurso_spm,hold_slack_ns,0.082945
 thurso_spm,lane_sample_cycles,192
 thurso_spm,max_delays_ns,8.51
 thurso_spm,period_ns,8.51
-thurso_spm,power_mw,47.2043
-thurso_spm,setup_slack_ns,0.816129
+thurso_spm,power_mw,47.4593
+thurso_spm,setup_slack_ns,0.816139
 thurso_spm,synth_cells,49561
 thurso_spm,timed_endpoints,33011
-thurso_spm,wire_length_um,3.9628e+06
+thurso_spm,wire_length_um,3.97825e+06
