@@ -195,6 +195,49 @@ ci:
 signoff: handoff verif scan-sim-final
 	signoff run signoff/thurso_spm.toml -j 8
 
+# ECO REVISION
+# The patch in eco/ is applied to a copy of the sources, the copy is
+# synthesized exactly as the base is, and the ECO script edits the base's
+# routed database. Each stage is stamped like the base stages, with the
+# base's final stage before it. ECO_PATCHES can name a patch under trial.
+ECO         := build/eco
+ECO_HOME    := $(abspath $(ECO))
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_RTL      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO)/design.json)
+ECO_FINAL   := $(ECO_HOME)/final
+ECO_HANDOFF := $(ECO_HOME)/handoff
+ECO_RESULTS := $(ECO_HOME)/flow/results/ihp-sg13g2/$(DESIGN)/base
+ECO_FLOW     = $(ROUTE_FLOW) WORK_HOME=$(ECO_HOME)/flow
+
+.PHONY: eco-source eco-synth eco eco-handoff eco-scan-sim eco-reset-sim eco-floorplan eco-verif
+
+eco-source:
+	$(call stage,eco_source,,$(ECO_PATCHES) $(wildcard rtl/* tb/* tests/cases/*) design.json scripts/eco_source.py, \
+	  $(ECO)/design.json,python3 scripts/eco_source.py --out $(ECO) $(ECO_PATCHES))
+
+# The patched copy goes through the base's own synthesis target in a
+# working folder of its own.
+eco-synth: eco-source synth
+	$(call stage,eco_synth,eco_source synth,$(SYNTH_INPUTS),$(ECO)/synth/$(DESIGN).v, \
+	  $(MAKE) --no-print-directory synth WORK=$(ECO)/flow RTL="$(ECO_RTL)" && mkdir -p $(ECO)/synth && \
+	  cp $(ECO)/flow/synth/$(DESIGN).v $(ECO)/synth/$(DESIGN).v && \
+	  scripts/eco_cells.sh $(WORK)/synth/$(DESIGN).v $(ECO)/synth/$(DESIGN).v | tee $(ECO)/synth/cells.txt)
+
+# The ECO script on the base's routed database, then the base's own final
+# report and GDS merge on its result.
+ECO_INPUTS := flow/eco.tcl flow/eco_patch.py flow/modes.tcl flow/config.mk flow/route.mk \
+  constraints/thurso_spm_func.sdc constraints/thurso_spm_shift.sdc
+
+eco: eco-synth final
+	$(call stage,eco,final eco_synth,$(ECO_INPUTS),$(ECO_FINAL)/$(DESIGN).def, \
+	  mkdir -p $(ECO_RESULTS) $(ECO_FINAL) && \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    BASE_ODB=$(RESULTS)/6_final.odb ECO_NETLIST=$(ECO_HOME)/synth/$(DESIGN).v ECO_DIR=$(ECO_HOME) \
+	    SCAN_CHAINS=$(WORK_HOME)/scan_chains.txt && \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ECO_FLOW) do-6_report do-gds && \
+	  $(foreach view,odb def gds v spef,cp $(ECO_RESULTS)/6_final.$(view) $(ECO_FINAL)/$(DESIGN).$(view) &&) true)
+
 # PICTURE
 # Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
 # another, at IMAGE_RESOLUTION um a pixel.
