@@ -7,7 +7,8 @@ NETLIST=${1:-$ROOT/build/flow/synth/thurso_spm.v}
 POPPY=${POPPY:-poppy}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 LIBS=$PDK_ROOT/ihp-sg13g2/libs.ref
-RUN=$ROOT/build/verif/reset_sim
+BENCH=${RESET_BENCH:-$ROOT/tb/thurso_spm_reset_tb.sv}
+RUN=${RESET_SIM_DIR:-$ROOT/build/verif/reset_sim}
 START=$(date +%s)
 
 fail() {
@@ -21,7 +22,7 @@ mkdir -p "$RUN" || fail "cannot make $RUN"
 # SOURCES
 # The kit's cell and SRAM models, four-state and without their timing checks.
 cat > "$RUN/files.f" <<FILES
-$ROOT/tb/thurso_spm_reset_tb.sv
+$BENCH
 $NETLIST
 $LIBS/sg13g2_stdcell/verilog/sg13g2_udp.v
 $LIBS/sg13g2_stdcell/verilog/sg13g2_stdcell.v
