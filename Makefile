@@ -238,6 +238,35 @@ eco: eco-synth final
 	  $(ECO_FLOW) do-6_report do-gds && \
 	  $(foreach view,odb def gds v spef,cp $(ECO_RESULTS)/6_final.$(view) $(ECO_FINAL)/$(DESIGN).$(view) &&) true)
 
+# The hand-off views of the ECO layout, as the base's, with the
+# constraints of both modes.
+eco-handoff: eco
+	$(call stage,eco_handoff,eco,flow/handoff.tcl $(SDC) constraints/thurso_spm_shift.sdc,$(ECO_HANDOFF)/$(DESIGN).lef, \
+	  mkdir -p $(ECO_HANDOFF) && \
+	  sed -e '/^set_driving_cell/d' $(SDC) > $(ECO_HANDOFF)/$(DESIGN).sdc && \
+	  sed -e '/^set_driving_cell/d' constraints/thurso_spm_shift.sdc > $(ECO_HANDOFF)/$(DESIGN)_shift.sdc && \
+	  $(foreach corner,$(HANDOFF_CORNERS), \
+	    $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
+	      CORNERS=$(corner) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SDC=$(ECO_HANDOFF)/$(DESIGN).sdc &&) \
+	  cp $(ECO_FINAL)/$(DESIGN).gds $(WORK_HOME)/pin_order.tcl $(ECO_HANDOFF)/ && \
+	  cp $(ECO_RESULTS)/6_final.v $(ECO_HANDOFF)/$(DESIGN).v)
+
+# The project's own checks on the ECO layout: scan shift through the
+# chains as the ECO left them, the reset bench of the patched sources on
+# the final netlist, and the floorplan.
+eco-scan-sim: eco
+	python3 scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO)/scan_chains.txt --work $(ECO)/verif/scan
+
+eco-reset-sim: eco
+	RESET_BENCH=$(ECO_HOME)/source/tb/thurso_spm_reset_tb.sv RESET_SIM_DIR=$(ECO_HOME)/verif/reset_sim \
+	  tools/reset_sim.sh $(ECO_RESULTS)/6_final.v
+
+eco-floorplan: eco
+	python3 scripts/check_floorplan.py $(ECO_FINAL)/$(DESIGN).def --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def \
+	  --config flow/config.mk
+
+eco-verif: eco-scan-sim eco-reset-sim eco-floorplan
+
 # PICTURE
 # Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
 # another, at IMAGE_RESOLUTION um a pixel.
