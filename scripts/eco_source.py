@@ -40,7 +40,7 @@ def main():
     for patch in args.patches:
         text = patch.read_text()
         changed.update(re.findall(r"^\+\+\+ b/(\S+)", text, re.M))
-        run = subprocess.run(["patch", "-p1", "--forward", "--batch", "-i", str(patch.resolve())],
+        run = subprocess.run(["patch", "-p1", "--forward", "--batch", "--fuzz=0", "-i", str(patch.resolve())],
                              cwd=source, capture_output=True, text=True)
         print(run.stdout, end="")
         if run.returncode != 0:
