@@ -214,6 +214,7 @@ ci:
 # own checks.
 signoff: handoff verif scan-sim-final
 	signoff run signoff/thurso_spm.toml -j 8
+	$(MAKE) --no-print-directory eco-signoff
 
 # ECO REVISION
 # The patch in eco/ is applied to a copy of the sources, the copy is
@@ -229,7 +230,7 @@ ECO_HANDOFF := $(ECO_HOME)/handoff
 ECO_RESULTS := $(ECO_HOME)/flow/results/ihp-sg13g2/$(DESIGN)/base
 ECO_FLOW     = $(ROUTE_FLOW) WORK_HOME=$(ECO_HOME)/flow
 
-.PHONY: eco-source eco-synth eco eco-handoff eco-scan-sim eco-reset-sim eco-floorplan eco-verif
+.PHONY: eco-source eco-synth eco eco-handoff eco-scan-sim eco-reset-sim eco-floorplan eco-verif eco-signoff
 
 eco-source:
 	$(call stage,eco_source,,$(ECO_PATCHES) $(wildcard rtl/* tb/* tests/cases/*) design.json scripts/eco_source.py, \
@@ -286,6 +287,11 @@ eco-floorplan: eco
 	  --config flow/config.mk
 
 eco-verif: eco-scan-sim eco-reset-sim eco-floorplan
+
+# The ECO's whole sign-off, after its hand-off views and its scan and reset
+# simulations.
+eco-signoff: eco-handoff eco-scan-sim eco-reset-sim
+	signoff run signoff/thurso_spm_eco.toml -j 8
 
 # PICTURE
 # Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
