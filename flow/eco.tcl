@@ -159,7 +159,7 @@ foreach item $eco_rewire {
 
 # DEAD LOGIC
 # Gates of the old cones that drive nothing now are removed, back to the
-# registers, ports and shared gates.
+# registers, ports and gates still in use.
 set removed {}
 proc sweep { net } {
   global removed touched
