@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
-  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan antenna-strict equiv scan-sim scan-sim-final reset-sim verif signoff
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan antenna-strict equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -212,9 +212,17 @@ ci:
 # SIGN-OFF
 # Every stage to the hand-off views, the whole sign-off, then the project's
 # own checks.
-signoff: handoff verif scan-sim-final
-	signoff run signoff/thurso_spm.toml -j 8
-	$(MAKE) --no-print-directory eco-signoff
+# Both revisions are judged even when the first fails, and the target
+# fails if either does.
+signoff: handoff verif scan-sim-final floorplan-final
+	@status=0; \
+	signoff run signoff/thurso_spm.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+floorplan-final: final
+	python3 scripts/check_floorplan.py $(FINAL)/$(DESIGN).def --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def \
+	  --config flow/config.mk
 
 # ECO REVISION
 # The patch in eco/ is applied to a copy of the sources, the copy is
@@ -290,7 +298,7 @@ eco-verif: eco-scan-sim eco-reset-sim eco-floorplan
 
 # The ECO's whole sign-off, after its hand-off views and its scan and reset
 # simulations.
-eco-signoff: eco-handoff eco-scan-sim eco-reset-sim
+eco-signoff: eco-handoff eco-verif
 	signoff run signoff/thurso_spm_eco.toml -j 8
 
 # PICTURE

@@ -343,7 +343,7 @@ def check_scan(report, layout, masters):
         print("note scan_chains: the chains are not stitched yet, so only the swap was checked")
         return
 
-    def reach(net, depth=6):
+    def reach(net, depth=64):
         """Scan pins and scan outputs that the net reaches through buffers, inverters and one scan-out gate."""
         found, ends, seen, todo = [], [], set(), [(net, 0, False)]
         while todo:
