@@ -121,9 +121,10 @@ final: route
 HANDOFF_CORNERS := slow typ fast
 
 handoff: final
-	$(call stage,handoff,final,flow/handoff.tcl,$(HANDOFF)/$(DESIGN).lef, \
+	$(call stage,handoff,final,flow/handoff.tcl $(SDC) constraints/thurso_spm_shift.sdc,$(HANDOFF)/$(DESIGN).lef, \
 	  mkdir -p $(HANDOFF) && \
 	  sed -e '/^set_driving_cell/d' $(SDC) > $(HANDOFF)/$(DESIGN).sdc && \
+	  sed -e '/^set_driving_cell/d' constraints/thurso_spm_shift.sdc > $(HANDOFF)/$(DESIGN)_shift.sdc && \
 	  $(foreach corner,$(HANDOFF_CORNERS), \
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
 	      CORNERS=$(corner) HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/$(DESIGN).sdc &&) \

@@ -2,10 +2,54 @@ Integration notes
 =================
 
 These notes are for the chip team that places Thurso-SPM. The block is flat,
-with 14 SRAM macros, and is delivered as GDS, LEF, a Liberty view and
-parasitics for each corner, the final netlist, the functional SDC and the
-pin order. ``make handoff`` writes them to ``build/flow/handoff``. Figures
-below come from run r12 unless another run is named.
+with 14 SRAM macros, and is delivered in two revisions that share one
+outline, one pin order, one placement and one clock tree. The base revision
+(``thurso_spm``) switches to a newly written slice group on the next output
+sample. The ECO revision (``thurso_spm_eco``) waits for the waveform
+buffers' wrap to address 0 and reloads the band phases there, and reads its
+pending switch in GROUP bit 15 (interface note, Group switch in the ECO
+revision). Only one of the two is placed on the chip, and the choice waits
+for the clinical partner's approval of the new sequence timing. Figures
+below come from run r14 (base) and e01 (ECO) unless another run is named.
+
+Views
+-----
+
+``make handoff`` writes the base's views and ``make eco-handoff`` the
+ECO's. Both sets have the same names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - base
+     - ECO
+   * - folder
+     - ``build/flow/handoff``
+     - ``build/eco/handoff``
+   * - layout and abstract
+     - ``thurso_spm.gds``, ``thurso_spm.lef``
+     - the same names, from the ECO's layout
+   * - timing views, one corner per session
+     - ``thurso_spm_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the same names
+   * - parasitics per corner
+     - ``thurso_spm_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the same names
+   * - netlist
+     - ``thurso_spm.v``
+     - ``thurso_spm.v``, with the ECO's cells
+   * - constraints per mode
+     - ``thurso_spm.sdc`` (func), ``thurso_spm_shift.sdc`` (shift)
+     - the same files
+   * - pin order
+     - ``pin_order.tcl``
+     - the same file, unchanged by the ECO
+
+The two LEF views have the same size, pins and blockages, so a floorplan
+made with one takes the other. The timing views differ only on paths that
+the ECO touches. A chip built with the ECO revision must take all of its
+views from ``build/eco/handoff``, never mixing them with the base's.
 
 Outline and pins
 ----------------
@@ -105,8 +149,8 @@ Resets and modes
   ring_clk (95). After shift every domain must be reset before functional
   use. scan_out is 0 while scan_mode is 0.
 
-Views and what they rest on
----------------------------
+What the views rest on
+----------------------
 
 - Liberty views are written one corner per session from an SDC without
   driving cells, so no corner's view carries another's delays.
@@ -115,3 +159,19 @@ Views and what they rest on
 - The SRAMs are timed by the kit's Liberty views at each corner. The SRAM
   fast view is characterised at -55 C while the standard cells' is at
   -40 C, and the sign-off combines them as the kit provides them.
+- The ECO revision is the base's routed database edited by a script: 100
+  cells added, 68 removed, none moved (run e01). Its placement, clock tree
+  and pins are checked against the base's by the sign-off's frozen check.
+
+Not run
+-------
+
+- Timing of either revision inside the chip, and flat timing across the
+  chip's hierarchy. The chip must read the Liberty views with the
+  parasitics of its own wires to our pins.
+- Metal density on its own. The sign-off's DRC deck was run on both GDS
+  files, and the flow fills the rows with filler cells only.
+- Any check inside the SRAM macros, which are black boxes to LVS and are
+  timed only by the kit's views.
+- Scan capture and fault coverage. Scan shift is simulated on both final
+  netlists at zero delay.

@@ -175,3 +175,14 @@ Records of the runs that decided something are linked in the last column.
      - 67,096
      - 1,034,838
      - `r14 <r14_hold.rst>`_
+   * - e01
+     - 4
+     - ECO on the routed r14, partial sign-off
+     - +0.797
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 100 added
+     - 
+     - `e01 <e01_eco.rst>`_

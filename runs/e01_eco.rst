@@ -100,8 +100,10 @@ Checks
    * - reset simulation of the final netlist
      - pass, 1,137 checks
    * - floorplan check on the final DEF
-     - fails on the scan chains item only, exactly as on the base's final
-       DEF (chains 0, 1 and 5 reach no scan output in its trace)
+     - failed at first on the scan chains item only, exactly as on the
+       base's final DEF: its trace gave up after six cells, and chains 0, 1
+       and 5 end in longer repair chains. With the trace bound raised it
+       passes 8 of 8 on both final DEFs
    * - sign-off, frozen and the goal on added and moved cells
      - frozen passes with 68 removed cells and 6 new flops excepted, and
        the goal reads 100 of 300 (the other goals need figures of checks
