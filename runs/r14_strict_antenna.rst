@@ -30,6 +30,11 @@ pin and beside every gate that an SRAM output drives
      - 31
      - 1,106 s
      - 3.4 GB
+   * - e01 layout (the ECO on r14)
+     - 0
+     - 31
+     - 984 s
+     - 3.4 GB
 
 ::
 
@@ -40,5 +45,4 @@ pin and beside every gate that an SRAM output drives
 The marker count comes from ``scripts/count_markers.py``, which fails on a
 report with any marker and on one it cannot read; both were tried on small
 hand-written reports. The run is not part of ``make signoff``, because it
-takes a quarter of an hour on top of the sign-off. It was not repeated on
-the ECO layout, whose 82 new gates drive no SRAM pin directly.
+takes a quarter of an hour on top of the sign-off.
