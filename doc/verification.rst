@@ -44,6 +44,93 @@ synthesized netlist and on the routed netlist.
        clock, the frequency scale, the register map, and scan mode holding
        every macro and routing each reset around its synchroniser
 
+ECO bench runs
+--------------
+
+The ECO revision is checked by the same bench with
+``eco/thurso_spm_eco_bench.patch`` applied after the RTL patch. The base
+bench is left as it is and still passes on the base. The patched bench
+keeps a model of the pending group and the armed bit, chooses each frame's
+tag at its intake, and reads GROUP bit 15 back after every case. Its runs
+are listed in ``eco/bench_plusargs.txt``. All base runs are kept, with the
+workload's FIGURE lines, and ``+test=group`` follows the ECO rules: a write
+while running is held, and the next start's frame 0 takes it.
+
+A write is placed by its offset from the wrap intake, in core cycles,
+counted from the core edge of the intake to the ring_clk edge that takes
+its byte 4. Offsets of -18 and below must be taken by that intake, and -1
+and above must wait for the next wrap. The 16 offsets between form the
+window of the interface note (Group switch in the ECO revision), where
+either outcome passes and bit 15 must agree with the one that the output
+showed. These bounds are the base bench's reading of the 16-cycle rule,
+which counts to the start of the intake cycle. Counting to its end would
+make -17 a certain take as well, and the bench does not hold the design to
+that. A wrap comes every 24,576 core cycles, so each wrap serves one case
+and the cases chain across consecutive wraps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - run
+     - what it checks
+     - faults seen to be caught
+   * - ``+test=eco_wrap``
+     - a write at every offset from -48 to 47 (the frame before the wrap
+       and the wrap frame) and 2, 100 and 400 frames before the wrap, with
+       FREQ_SCALE not zero and dither off, sample by sample; bit 15,
+       SWITCH_FRAME and FRAME_COUNT halfway and after each wrap; two wraps
+       with nothing written at the end
+     - base switch rule, armed bit set by a write in the take cycle, pending
+       group taken over a write in the take cycle, take without reload,
+       bit 15 not readable
+   * - ``+test=eco_writes``
+     - two writes before one wrap (one switch, later value), bit 15 after a
+       write, before the wrap and after it; a write at every offset from
+       -18 to -1, once with the armed bit 0 and once with it 1
+     - base switch rule, armed bit set by a write in the take cycle, pending
+       group taken over a write in the take cycle, take without reload,
+       bit 15 not readable
+   * - ``+test=eco_restart``
+     - run cleared and set by two writes in one frame with a switch pending
+       (no start, taken at the wrap), a start after 700 frames taken in
+       frame 0 with no reload at frames 1, 512 and 513, run cleared and set
+       12 ring cycles apart (a start takes the switch), a GROUP write just
+       behind the CONTROL write that starts playback
+     - base switch rule, wrap found from FRAME_COUNT, idle intakes taking
+       the switch, take without reload, bit 15 not readable
+   * - ``+test=eco_reset``
+     - a ring reset and a pass-through reset across a wrap intake with a
+       switch pending (taken on time), a core reset in mid-run and one
+       across a wrap intake (switch dropped, GROUP, bit 15 and SWITCH_FRAME
+       read 0, nothing taken at the next wrap), with an access in the first
+       cycle after each reset
+     - base switch rule, core reset keeping the pending switch, take without
+       reload, bit 15 not readable
+   * - ``+test=group``
+     - a write at every slot of a running frame, two in a row, two back to
+       back and two in one frame, each held until a start's frame 0 takes
+       it, sample by sample
+     - base switch rule, wrap found from FRAME_COUNT, idle intakes taking
+       the switch, bit 15 not readable
+
+A write that is certain to be taken is followed at the same wrap by a
+second one after the intake, which then waits and is replaced by the next
+wrap's write. A write in the window stands alone, so that bit 15 shows its
+outcome. The sweep takes 78 wraps. A write that waits is seen taken at the
+next wrap in ``eco_writes``, ``eco_restart`` and ``eco_reset``.
+
+Each fault was applied to a scratch copy of the ECO RTL, and the base
+switch rule is the base RTL under the ECO bench. On the ECO RTL every run
+passes. On the RTL the four ECO runs take 33 s in the simulator
+(38 s for all eleven runs), one run at a time.
+
+The bench cannot see the cycle in which a write reaches the core, so the
+write that lands in the wrap intake cycle itself (review finding E1) is
+covered by the sweep of the window, not aimed at. In the runs on the ECO RTL
+the switch was taken up to offset -6 and waited from -5, with the armed bit
+0 and 1 alike.
+
 Mutants
 -------
 

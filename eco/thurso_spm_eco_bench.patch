@@ -501,7 +501,7 @@
    endtask
  
    // TEST: RESETS ONE DOMAIN AT A TIME
-@@ -2439,6 +2546,565 @@
+@@ -2439,6 +2546,577 @@
      $display("freq: %0d frames checked", frames_checked);
    endtask
  
@@ -586,15 +586,26 @@
 +  endtask
 +
 +  // TEST: ECO SWITCH AROUND THE WRAP
-+  // One GROUP write a wrap, aimed at an offset of its byte 4 from the wrap intake that
-+  // no earlier wrap reached. Quiet wraps write nothing.
++  // A GROUP write at each wrap, aimed at an offset of its byte 4 from the wrap intake that
++  // no earlier wrap reached. A write certain to be taken is followed by a second one after
++  // the intake, which waits. A write in the arrival window stands alone, so that bit 15
++  // shows its outcome. Quiet wraps write nothing.
 +  int wrap_outcome [96];                     // offsets -48..47: 0 not reached, 1 taken there, 2 waited
++
++  function automatic int unreached(input int lowest);
++    for (int index = 0; index < reach_offset.size(); index++) begin
++      if (reach_offset[index] >= lowest && (reach_offset[index] < -FRAME || wrap_outcome[reach_offset[index] + FRAME] == 0))
++        return index;
++    end
++    return -1;
++  endfunction
 +
 +  task automatic wrap_case(input int kw, input int lowest, input int highest, input bit quiet);
 +    longint tw;
 +    int choice;
-+    int landed;
-+    logic [5:0] value;
++    int landed [2];
++    logic [5:0] values [2];
++    int writes;
 +
 +    // halfway, bit 15 and SWITCH_FRAME as the last wrap left them
 +    if (lowest > -WRAP / 2 * FRAME) begin
@@ -606,22 +617,28 @@
 +
 +    wait_frame(kw + lowest / FRAME - 3);
 +    tw = frame_stamp(kw);
-+    choice = -1;
++    writes = 0;
 +    if (!quiet) begin
 +      reachable(tw, lowest, highest);
-+      for (int index = 0; index < reach_offset.size(); index++) begin
-+        if (reach_offset[index] < -FRAME || wrap_outcome[reach_offset[index] + FRAME] == 0) begin
-+          choice = index;
-+          break;
++      choice = unreached(lowest);
++      if (choice >= 0) begin
++        values[0] = fresh_group();
++        group_write_drive(choice, values[0], tw, landed[0]);
++        writes = 1;
++        if (landed[0] < -4 * FRAME) begin
++          settle_switch();
++          group_check(1);
 +        end
 +      end
-+    end
-+    if (choice >= 0) begin
-+      value = fresh_group();
-+      group_write_drive(choice, value, tw, landed);
-+      if (landed < -4 * FRAME) begin
-+        settle_switch();
-+        group_check(1);
++      if (writes == 1 && landed[0] <= -ARRIVAL - 1 && highest >= 0) begin
++        reachable(tw, 0, highest);
++        choice = unreached(0);
++        if (choice >= 0) begin
++          values[1] = fresh_group();
++          while (values[1] == values[0]) values[1]++;
++          group_write_drive(choice, values[1], tw, landed[1]);
++          writes = 2;
++        end
 +      end
 +    end
 +
@@ -629,24 +646,21 @@
 +    wait_frame(kw + 2);
 +    group_check(-1);
 +    reg_check(SWITCH_FRAME, 16'(switch_frame));
-+    if (choice >= 0 && landed >= -FRAME) wrap_outcome[landed + FRAME] = switch_frame == kw && group_now == value ? 1 : 2;
-+    if (choice >= 0 && landed < -FRAME && !(switch_frame == kw && group_now == value))
-+      fail($sformatf("a GROUP write %0d frames before the wrap was not taken by it", -landed / FRAME));
++    for (int index = 0; index < writes; index++) begin
++      if (landed[index] >= -FRAME)
++        wrap_outcome[landed[index] + FRAME] = switch_frame == kw && group_now == values[index] ? 1 : 2;
++      else if (!(switch_frame == kw && group_now == values[index]))
++        fail($sformatf("a GROUP write %0d frames before the wrap was not taken by it", -landed[index] / FRAME));
++    end
 +  endtask
 +
 +  task automatic test_eco_wrap();
-+    int part;
-+    int lowest;
-+    int highest;
 +    int kw;
 +    int wraps;
 +    int missing;
 +    int latest_taken;
 +    int first_waited;
 +    int ahead [3];
-+    if (!$value$plusargs("part=%d", part)) part = -1;
-+    lowest = part == 1 ? 0 : -FRAME;
-+    highest = part == 0 ? -1 : FRAME - 1;
 +    for (int index = 0; index < 2 * FRAME; index++) wrap_outcome[index] = 0;
 +    eco_start();
 +    kw = next_wrap();
@@ -654,20 +668,18 @@
 +
 +    // frames well before the wrap
 +    ahead = '{400, 100, 2};
-+    if (part != 1) begin
-+      for (int index = 0; index < 3; index++) begin
-+        wrap_case(kw, -(ahead[index] + 1) * FRAME, -ahead[index] * FRAME - 1, 0);
-+        kw += WRAP;
-+        wraps++;
-+      end
++    for (int index = 0; index < 3; index++) begin
++      wrap_case(kw, -(ahead[index] + 1) * FRAME, -ahead[index] * FRAME - 1, 0);
++      kw += WRAP;
++      wraps++;
 +    end
 +
 +    // every offset of the frame before the wrap and of the wrap frame
 +    forever begin
 +      missing = 0;
-+      for (int offset = lowest; offset <= highest; offset++) if (wrap_outcome[offset + FRAME] == 0) missing++;
-+      if (missing == 0 || wraps >= 80) break;
-+      wrap_case(kw, lowest, highest, 0);
++      for (int index = 0; index < 2 * FRAME; index++) if (wrap_outcome[index] == 0) missing++;
++      if (missing == 0 || wraps >= 120) break;
++      wrap_case(kw, -FRAME, FRAME - 1, 0);
 +      kw += WRAP;
 +      wraps++;
 +    end
@@ -684,12 +696,12 @@
 +
 +    latest_taken = -1000;
 +    first_waited = 1000;
-+    for (int offset = lowest; offset <= highest; offset++) begin
++    for (int offset = -FRAME; offset < FRAME; offset++) begin
 +      if (wrap_outcome[offset + FRAME] == 1) latest_taken = offset;
 +      if (wrap_outcome[offset + FRAME] == 2 && first_waited == 1000) first_waited = offset;
 +    end
-+    $display("eco_wrap: part %0d, %0d wraps, %0d frames checked, offsets %0d..%0d reached, latest taken %0d, first waiting %0d, window cases taken %0d waited %0d",
-+             part, wraps, frames_checked, lowest, highest, latest_taken, first_waited, window_taken, window_waited);
++    $display("eco_wrap: %0d wraps, %0d frames checked, offsets %0d..%0d reached, latest taken %0d, first waiting %0d, window cases taken %0d waited %0d",
++             wraps, frames_checked, -FRAME, FRAME - 1, latest_taken, first_waited, window_taken, window_waited);
 +  endtask
 +
 +  // TEST: ECO WRITES AROUND ONE WRAP
@@ -1067,7 +1079,7 @@
    // SCENARIOS
    initial begin
      string list;
-@@ -2447,6 +3113,8 @@
+@@ -2447,6 +3125,8 @@
      realtime limit;
      if (!$value$plusargs("test=%s", list)) list = "workload";
      limit = 4.0e6;
@@ -1076,7 +1088,7 @@
      fork
        begin
          #(limit);
-@@ -2478,6 +3146,10 @@
+@@ -2478,6 +3158,10 @@
          else if (name == "freq") test_freq();
          else if (name == "registers") test_registers();
          else if (name == "scan") test_scan();
