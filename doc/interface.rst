@@ -477,7 +477,7 @@ the whole output sample that reads waveform address 0.
   the handshake.
 
 Seen from the ring, a write whose byte 4 enters the node 16 core_clk cycles
-or more before a wrap intake is taken by that intake. One whose byte 4
+or more before the start of a wrap intake's cycle is taken by that intake. One whose byte 4
 enters after the intake waits for the next wrap intake, 512 frames (24,576
 core_clk cycles) later, or for the next start. In between either outcome can
 happen, and GROUP bit 15 tells which: it reads 0 once the switch has been

@@ -24,6 +24,7 @@ def main():
     parser = argparse.ArgumentParser(description="Patch a copy of the sources for the ECO revision.")
     parser.add_argument("patches", nargs="*", type=Path)
     parser.add_argument("--out", type=Path, default=ROOT / "build/eco")
+    parser.add_argument("--runs", type=Path, default=ROOT / "eco/bench_plusargs.txt")
     args = parser.parse_args()
     out = args.out if args.out.is_absolute() else ROOT / args.out
     if not args.patches:
@@ -63,16 +64,22 @@ def main():
         if not (ROOT / name).is_file():
             fail(f"{name} is missing from the patched copy")
 
-    # Runs that the patched bench adds are appended, one a run.
-    known = {name for entry in bench["plusargs"] for item in entry.split() if item.startswith("+test=")
-             for name in item[len("+test="):].split(",")}
-    added = [name for name in bench_tests(source / bench["files"][0]) if name not in known]
-    design["bench"]["plusargs"] = bench["plusargs"] + [f"+test={name}" for name in added]
+    # The ECO bench's runs are listed in the run list, and each test that a
+    # run names must be one that the patched bench has.
+    runs = [line.strip() for line in args.runs.read_text().splitlines() if line.strip()]
+    if not runs:
+        fail(f"{args.runs} lists no run")
+    tests = set(bench_tests(source / bench["files"][0]))
+    for run in runs:
+        names = [name for item in run.split() if item.startswith("+test=") for name in item[len("+test="):].split(",")]
+        unknown = [name for name in names if name not in tests]
+        if not names or unknown:
+            fail(f"run '{run}' names no test of the patched bench" + (f": {', '.join(unknown)}" if unknown else ""))
+    design["bench"]["plusargs"] = runs
 
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"ECO SOURCE: {len(args.patches)} patch(es), {len(changed)} file(s) changed: {', '.join(sorted(changed))}")
-    if added:
-        print(f"ECO SOURCE: bench runs added: {', '.join(added)}")
+    print(f"ECO SOURCE: {len(runs)} bench runs from {args.runs.name}")
 
 
 if __name__ == "__main__":
