@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
-  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan antenna-strict equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco antenna-strict equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -197,9 +197,15 @@ ci-floorplan: ci-netlist
 	python3 scripts/check_floorplan.py --selftest
 	python3 scripts/check_floorplan.py $(CI_DEF) --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def --config flow/config.mk
 
+# The ECO revision's source checks need its layout, because its
+# configuration reads the exceptions that the ECO script writes, so the
+# base is laid out to GDS and the ECO applied first.
+ci-eco: eco
+	signoff run signoff/thurso_spm_eco.toml --only lock,design,bench -j 8
+
 # Every step runs even after one fails, and the summary counts their own
 # exit codes.
-CI_STEPS := ci-signoff ci-model ci-flow verif ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-model ci-flow verif ci-early ci-floorplan ci-eco
 
 ci:
 	@passed=0; failed=0; \
