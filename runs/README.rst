@@ -175,6 +175,17 @@ Records of the runs that decided something are linked in the last column.
      - 67,096
      - 1,034,838
      - `r14 <r14_hold.rst>`_
+   * - r15
+     - 4
+     - clean rebuild, sign-off stopped before DRC, DRC alone PASS
+     - +0.816
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 67,096
+     - 1,034,838
+     - `r15 <r15_clean_rebuild.rst>`_
    * - e01
      - 4
      - ECO on the routed r14, partial sign-off
