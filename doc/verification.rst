@@ -65,8 +65,17 @@ either outcome passes and bit 15 must agree with the one that the output
 showed. These bounds are the base bench's reading of the 16-cycle rule,
 which counts to the start of the intake cycle. Counting to its end would
 make -17 a certain take as well, and the bench does not hold the design to
-that. A wrap comes every 24,576 core cycles, so each wrap serves one case
-and the cases chain across consecutive wraps.
+that.
+
+A running wrap costs 24,576 core cycles, so most cases are placed at a
+start instead. Frame 0 of every start is a wrap intake, and a stop with one
+idle frame followed by a start costs some 900 cycles. The CONTROL write that
+sets run and the GROUP write go out one idle ring cycle apart, in either
+order, and the slot of the first one sets the offset. Both packets must fit
+in the idle frame before frame 0, so most offsets from -47 to -12 cannot be
+reached at a start. Their slots are covered in the idle frames further
+ahead, and the window's low end is placed at running wraps (k = 512 of a
+start timed so that the ring reaches the wanted offset exactly).
 
 .. list-table::
    :header-rows: 1
@@ -76,21 +85,27 @@ and the cases chain across consecutive wraps.
      - what it checks
      - faults seen to be caught
    * - ``+test=eco_wrap``
-     - a write at every offset from -48 to 47 (the frame before the wrap
-       and the wrap frame) and 2, 100 and 400 frames before the wrap, with
-       FREQ_SCALE not zero and dither off, sample by sample; bit 15,
-       SWITCH_FRAME and FRAME_COUNT halfway and after each wrap; two wraps
-       with nothing written at the end
-     - base switch rule, armed bit set by a write in the take cycle, pending
-       group taken over a write in the take cycle, take without reload,
-       bit 15 not readable
+     - at starts, a write ahead of the CONTROL write at every slot of an
+       idle frame (offsets below -17), and behind it at offsets -11 to 47
+       of frame 0 except -9, with whatever bit 15 the case before left; at
+       running wraps (k = 512), writes at offsets -18 and -1 with bit 15 at 0 and
+       -16 and 1 with it at 1, and 2 with it at 0, each write that waits
+       taken by the next start's frame 0; FREQ_SCALE not zero and dither
+       off, sample by sample, with bit 15 and SWITCH_FRAME read after every
+       case
+     - base switch rule, wrap found from FRAME_COUNT, idle intakes taking
+       the switch, armed bit set by a write in the take cycle, pending group
+       taken over a write in the take cycle, take without reload, bit 15 not
+       readable
    * - ``+test=eco_writes``
-     - two writes before one wrap (one switch, later value), bit 15 after a
-       write, before the wrap and after it; a write at every offset from
-       -18 to -1, once with the armed bit 0 and once with it 1
-     - base switch rule, armed bit set by a write in the take cycle, pending
-       group taken over a write in the take cycle, take without reload,
-       bit 15 not readable
+     - two writes before one running wrap and a third at offset -6 (one
+       switch, a later value), bit 15 after each write, 20 frames before the
+       wrap and after it; offsets -6 and -5 at running wraps with bit 15 at
+       0 and at 1; no second switch at k = 1024 after the take at k = 512
+     - base switch rule, wrap found from FRAME_COUNT, idle intakes taking
+       the switch, armed bit set by a write in the take cycle, pending group
+       taken over a write in the take cycle, take without reload, bit 15 not
+       readable
    * - ``+test=eco_restart``
      - run cleared and set by two writes in one frame with a switch pending
        (no start, taken at the wrap), a start after 700 frames taken in
@@ -103,7 +118,7 @@ and the cases chain across consecutive wraps.
      - a ring reset and a pass-through reset across a wrap intake with a
        switch pending (taken on time), a core reset in mid-run and one
        across a wrap intake (switch dropped, GROUP, bit 15 and SWITCH_FRAME
-       read 0, nothing taken at the next wrap), with an access in the first
+       read 0, nothing taken by the next start), with an access in the first
        cycle after each reset
      - base switch rule, core reset keeping the pending switch, take without
        reload, bit 15 not readable
@@ -114,22 +129,43 @@ and the cases chain across consecutive wraps.
      - base switch rule, wrap found from FRAME_COUNT, idle intakes taking
        the switch, bit 15 not readable
 
-A write that is certain to be taken is followed at the same wrap by a
-second one after the intake, which then waits and is replaced by the next
-wrap's write. A write in the window stands alone, so that bit 15 shows its
-outcome. The sweep takes 78 wraps. A write that waits is seen taken at the
-next wrap in ``eco_writes``, ``eco_restart`` and ``eco_reset``.
+The four ECO runs take the following on the RTL, in the sign-off's bench
+check with all eleven runs, which took 12.1 s together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - time in the simulator
+   * - ``+test=eco_wrap``
+     - 239,699
+     - 2.7 s
+   * - ``+test=eco_writes``
+     - 136,432
+     - 1.8 s
+   * - ``+test=eco_restart``
+     - 77,055
+     - 1.2 s
+   * - ``+test=eco_reset``
+     - 94,899
+     - 1.1 s
+   * - total
+     - 548,085
+     - 6.7 s
 
 Each fault was applied to a scratch copy of the ECO RTL, and the base
 switch rule is the base RTL under the ECO bench. On the ECO RTL every run
-passes. On the RTL the four ECO runs take 33 s in the simulator
-(38 s for all eleven runs), one run at a time.
+passes. The faults were run again on the four ECO runs after they were
+shortened, and the ``+test=group`` row stands from the earlier runs.
 
 The bench cannot see the cycle in which a write reaches the core, so the
 write that lands in the wrap intake cycle itself (review finding E1) is
-covered by the sweep of the window, not aimed at. In the runs on the ECO RTL
-the switch was taken up to offset -6 and waited from -5, with the armed bit
-0 and 1 alike.
+covered by offsets around the window's edge, not aimed at. On the ECO RTL
+the switch was taken up to offset -6 and waited from -5, at starts and at
+running wraps, and at running wraps with the armed bit 0 and 1 alike. The fault that lets a
+write in the take cycle set the armed bit again was caught at a start in
+``eco_wrap`` and at the running wrap of ``eco_writes``.
 
 Mutants
 -------

@@ -30,7 +30,7 @@
  
    initial begin
      for (int address = 0; address < 256; address++) reg_val[address] = '0;
-@@ -341,15 +345,29 @@
+@@ -341,15 +345,30 @@
    int ctl_old = 0;
    int ctl_new = 0;
    longint ctl_e4 = -100;
@@ -59,10 +59,11 @@
 +  longint unsure_until = -1;
 +  int window_taken = 0;
 +  int window_waited = 0;
++  longint start_t0 = -1;                     // intake of the last start's frame 0
  
    // refill port
    logic [63:0] refill_queue [$];
-@@ -387,6 +405,11 @@
+@@ -387,6 +406,11 @@
    longint frame_t0 [FRAMES];
    bit frame_taken [FRAMES];
    logic [47:0] frame_grad [FRAMES];
@@ -74,7 +75,7 @@
    int frame_next = 0;
    int frame_wait [$];
    state_t model;
-@@ -434,6 +457,8 @@
+@@ -434,6 +458,8 @@
    endfunction
  
    function automatic int ctl_expect(input longint stamp);
@@ -83,7 +84,7 @@
      if (stamp <= ctl_e4 + 1) return ctl_old;
      if (stamp >= ctl_e4 + ARRIVAL + 1) return ctl_new;
      return 2;
-@@ -574,69 +599,63 @@
+@@ -574,69 +600,63 @@
    endfunction
  
    // CHECK ONE OUTPUT SAMPLE
@@ -183,7 +184,7 @@
      frames_checked++;
  
      if (wl_active && frame_start[id] == wl_start && k < wl_frames) begin
-@@ -669,9 +688,16 @@
+@@ -669,9 +689,16 @@
      ctl_old = 0;
      ctl_new = 0;
      ctl_e4 = -100;
@@ -200,7 +201,7 @@
      phase_known = 0;
      frames_in_start = 0;
      last_intake = -1000;
-@@ -742,6 +768,15 @@
+@@ -742,6 +769,15 @@
          fail("grad_ready, refill_ready or rf_valid unknown");
        end
  
@@ -216,7 +217,19 @@
        // INTAKE
        if (!quiet) begin
          if (phase_known && slot_of(cyc) == 0) begin
-@@ -766,6 +801,31 @@
+@@ -757,7 +793,10 @@
+             phase_known = 1;
+           end
+           k = last_intake == cyc - FRAME ? frames_in_start : 0;
+-          if (k == 0) starts++;
++          if (k == 0) begin
++            starts++;
++            start_t0 = cyc;
++          end
+           id = frame_next;
+           frame_next = (frame_next + 1) % FRAMES;
+           frame_k[id] = k;
+@@ -766,6 +805,31 @@
            frame_taken[id] = s_grad_valid;
            frame_grad[id] = s_grad_data;
            frame_wait.push_back(id);
@@ -248,7 +261,7 @@
            if (grad_strict && wl_active) begin
              if (k < wl_frames && wl_grad[k][48] && !s_grad_valid) fail($sformatf("frame %0d took no gradient", k));
              if (s_grad_valid && drive_grad_frame != frames_total)
-@@ -1073,6 +1133,12 @@
+@@ -1073,6 +1137,12 @@
          txn_r4[tag_taken] = rcyc;
          txn_t4[tag_taken] = $realtime;
          if (txn_kind[tag_taken] == 1) ctl_e4 = cyc;
@@ -261,7 +274,7 @@
          if (txn_kind[tag_taken] == 2) memsel_until = cyc + 40;
        end
        if (tag_taken_pos == txn_len[tag_taken] - 1) txn_rlast[tag_taken] = rcyc;
-@@ -1193,25 +1259,37 @@
+@@ -1193,25 +1263,37 @@
        memsel_until = FOREVER;
        kind = 2;
      end
@@ -303,7 +316,7 @@
    task automatic reg_write_ok(input logic [7:0] address, input logic [15:0] data);
      int status;
      reg_write(address, data, 1, status);
-@@ -1235,6 +1313,7 @@
+@@ -1235,6 +1317,7 @@
        return;
      end
      last_request_r4 = txn_r4[request];
@@ -311,7 +324,7 @@
      request_count++;
      for (int attempt = 0; attempt < 2; attempt++) begin
        junk3 = 8'($urandom);
-@@ -1284,9 +1363,30 @@
+@@ -1284,9 +1367,30 @@
    task automatic reg_check(input logic [7:0] address, input logic [15:0] want);
      logic [15:0] got;
      reg_read_ok(address, got);
@@ -342,7 +355,7 @@
    // every register; the frame counters only when playback is stopped
    task automatic reg_check_all(input bit running);
      logic [7:0] address;
-@@ -1726,8 +1826,8 @@
+@@ -1726,8 +1830,8 @@
      if (status != DONE) fail($sformatf("GROUP write ended with status %0d", status));
    endtask
  
@@ -353,7 +366,7 @@
    task automatic group_pair_at(input int slot, input logic [5:0] first, input logic [5:0] second);
      packet_t bytes;
      longint drive;
-@@ -1736,9 +1836,9 @@
+@@ -1736,9 +1840,9 @@
      values = '{first, second};
      aim_at_slot(slot, drive);
      bytes = {NODE, WRITE, GROUP, 8'h00, {2'b00, first}, 8'h00};
@@ -365,7 +378,7 @@
      for (int index = 0; index < 2; index++) begin
        ring_wait(ids[index]);
        if (txn_out[ids[index]][4] !== {2'b00, values[index]}) fail("a GROUP write's data byte changed on the ring");
-@@ -1746,15 +1846,16 @@
+@@ -1746,15 +1850,16 @@
          last_request_r4 = txn_r4[ids[index]];
          request_count++;
          reg_val[GROUP] = {10'h0, values[index]};
@@ -386,7 +399,7 @@
    task automatic settle_switch();
      int guard;
      guard = 0;
-@@ -1762,7 +1863,21 @@
+@@ -1762,7 +1867,21 @@
        @(posedge core_clk);
        guard++;
      end
@@ -409,7 +422,7 @@
    endtask
  
    task automatic test_group();
-@@ -1779,32 +1894,27 @@
+@@ -1779,32 +1898,27 @@
      wait_frames(3);
      covered = '0;
  
@@ -450,7 +463,7 @@
  
      // two writes back to back: the second may meet the busy error and must then be dropped
      wait_frames(1);
-@@ -1812,30 +1922,28 @@
+@@ -1812,30 +1926,28 @@
      if (status != DONE) fail("GROUP write refused");
      reg_write(GROUP, {10'h0, groups[5]}, 0, status);
      if (status != DONE && status != ERROR) fail("GROUP write gave no status");
@@ -491,7 +504,7 @@
  
      // a stop and start one request apart
      reg_write_ok(CONTROL, 16'h0000);
-@@ -1843,8 +1951,7 @@
+@@ -1843,8 +1955,7 @@
      wait_frames(5);
      play_stop();
      reg_check(FRAME_COUNT, 16'(frames_in_start));
@@ -501,7 +514,7 @@
    endtask
  
    // TEST: RESETS ONE DOMAIN AT A TIME
-@@ -2439,6 +2546,577 @@
+@@ -2439,6 +2550,661 @@
      $display("freq: %0d frames checked", frames_checked);
    endtask
  
@@ -585,123 +598,235 @@
 +    group_check(0);
 +  endtask
 +
-+  // TEST: ECO SWITCH AROUND THE WRAP
-+  // A GROUP write at each wrap, aimed at an offset of its byte 4 from the wrap intake that
-+  // no earlier wrap reached. A write certain to be taken is followed by a second one after
-+  // the intake, which waits. A write in the arrival window stands alone, so that bit 15
-+  // shows its outcome. Quiet wraps write nothing.
-+  int wrap_outcome [96];                     // offsets -48..47: 0 not reached, 1 taken there, 2 waited
++  // WRAPS AT A START AND AT K = 512
 +
-+  function automatic int unreached(input int lowest);
-+    for (int index = 0; index < reach_offset.size(); index++) begin
-+      if (reach_offset[index] >= lowest && (reach_offset[index] < -FRAME || wrap_outcome[reach_offset[index] + FRAME] == 0))
-+        return index;
++  // true when a ring edge can carry a byte 4 into core cycle stamp
++  function automatic bit ring_reaches(input longint stamp);
++    realtime when;
++    longint edge_index;
++    when = core_first + real'(stamp - 1) * 2.0 * core_half;
++    edge_index = longint'($floor((when - ring_edge_time) / 50.0));
++    for (longint index = edge_index - 1; index <= edge_index + 2; index++) begin
++      if (cyc_at(ring_edge_time + real'(index) * 50.0) == stamp) return 1;
 +    end
-+    return -1;
++    return 0;
 +  endfunction
 +
-+  task automatic wrap_case(input int kw, input int lowest, input int highest, input bit quiet);
++  task automatic aim_at_stamp(input longint lowest, input longint highest, output longint drive);
++    longint first;
++    longint stamp;
++    @(negedge ring_clk);
++    first = rcyc + 2 > last_request_r4 + 5 ? rcyc + 2 : last_request_r4 + 5;
++    drive = -1;
++    for (int delay = 0; delay < 400; delay++) begin
++      stamp = cyc_at(ring_edge_time + (first + delay + 5 - rcyc) * 50.0);
++      if (stamp >= lowest && stamp <= highest) begin
++        drive = first + delay;
++        break;
++      end
++    end
++    if (drive < 0) fail($sformatf("no ring cycle puts a byte 4 between core cycles %0d and %0d", lowest, highest));
++  endtask
++
++  // Playback starts in the first frame whose k = 512 intake a byte 4 at the given offset
++  // can meet. The ring and core clocks drift by 8.48 ns a frame, so a few frames of delay
++  // bring every offset within reach.
++  task automatic start_for_wrap(input int offset);
++    longint first;
++    longint t0;
++    longint drive;
++    bit found;
++    bit was_armed;
++    logic [5:0] value;
++    int status;
++    int guard;
++    was_armed = armed;
++    value = pending_group;
++    @(negedge ring_clk);
++    first = next_intake(2 * FRAME);
++    found = 0;
++    for (int frame = 0; frame < 16 && !found; frame++) begin
++      t0 = first + frame * FRAME;
++      found = ring_reaches(t0 + WRAP * FRAME + offset);
++    end
++    if (!found) fail($sformatf("no start within 16 frames lets a write reach offset %0d at k = %0d", offset, WRAP));
++    aim_at_stamp(t0 - 40, t0 - 20, drive);
++    grad_auto = 1;
++    grad_queue.push_back({pick16(), pick16(), pick16()});
++    grad_after.push_back(int'(frames_total));
++    grad_delay.push_back(0);
++    reg_write_at(CONTROL, 16'h0001, drive, status);
++    if (status != DONE) fail("CONTROL write refused");
++    guard = 0;
++    while (start_t0 < t0 && guard < 20 * FRAME) begin
++      @(posedge core_clk);
++      guard++;
++    end
++    if (start_t0 != t0) fail($sformatf("playback started at core cycle %0d, not at %0d", start_t0, t0));
++    wait_frames(2);
++    if (was_armed && (group_now != value || switch_frame != 0)) fail("frame 0 of a start did not take the switch left waiting");
++    reg_check(SWITCH_FRAME, 16'(switch_frame));
++    group_check(0);
++  endtask
++
++  // One GROUP write at an exact offset from the intake of k = 512, with a switch armed by
++  // an earlier write or not. Gives 1 if that write was taken there.
++  task automatic running_case(input int offset, input bit pending, output bit taken);
 +    longint tw;
-+    int choice;
-+    int landed [2];
-+    logic [5:0] values [2];
-+    int writes;
-+
-+    // halfway, bit 15 and SWITCH_FRAME as the last wrap left them
-+    if (lowest > -WRAP / 2 * FRAME) begin
-+      wait_frame(kw - WRAP / 2);
-+      group_check(-1);
-+      reg_check(SWITCH_FRAME, 16'(switch_frame));
-+      count_check();
++    int landed;
++    logic [5:0] value;
++    if (frames_in_start > 0 && reg_val[CONTROL][0]) play_stop();
++    start_for_wrap(offset);
++    wait_frame(WRAP / 2);
++    if (pending) begin
++      reg_write_ok(GROUP, {10'h0, fresh_group()});
++      settle_switch();
 +    end
-+
-+    wait_frame(kw + lowest / FRAME - 3);
-+    tw = frame_stamp(kw);
-+    writes = 0;
-+    if (!quiet) begin
-+      reachable(tw, lowest, highest);
-+      choice = unreached(lowest);
-+      if (choice >= 0) begin
-+        values[0] = fresh_group();
-+        group_write_drive(choice, values[0], tw, landed[0]);
-+        writes = 1;
-+        if (landed[0] < -4 * FRAME) begin
-+          settle_switch();
-+          group_check(1);
-+        end
-+      end
-+      if (writes == 1 && landed[0] <= -ARRIVAL - 1 && highest >= 0) begin
-+        reachable(tw, 0, highest);
-+        choice = unreached(0);
-+        if (choice >= 0) begin
-+          values[1] = fresh_group();
-+          while (values[1] == values[0]) values[1]++;
-+          group_write_drive(choice, values[1], tw, landed[1]);
-+          writes = 2;
-+        end
-+      end
-+    end
-+
-+    // the output has shown the outcome, and bit 15 and SWITCH_FRAME must agree with it
-+    wait_frame(kw + 2);
++    group_check(pending);
++    reg_check(SWITCH_FRAME, 16'(switch_frame));
++    count_check();
++    wait_frame(WRAP - 3);
++    tw = frame_stamp(WRAP);
++    reachable(tw, offset, offset);
++    if (reach_offset.size() != 1) fail($sformatf("offset %0d from the wrap intake is out of reach", offset));
++    value = fresh_group();
++    group_write_drive(0, value, tw, landed);
++    wait_frame(WRAP + 2);
 +    group_check(-1);
 +    reg_check(SWITCH_FRAME, 16'(switch_frame));
-+    for (int index = 0; index < writes; index++) begin
-+      if (landed[index] >= -FRAME)
-+        wrap_outcome[landed[index] + FRAME] = switch_frame == kw && group_now == values[index] ? 1 : 2;
-+      else if (!(switch_frame == kw && group_now == values[index]))
-+        fail($sformatf("a GROUP write %0d frames before the wrap was not taken by it", -landed[index] / FRAME));
++    taken = switch_frame == WRAP && group_now == value;
++    if (offset <= -ARRIVAL - 1 && !taken) fail($sformatf("a write at offset %0d was not taken by the wrap", offset));
++    if (offset >= -1 && taken) fail($sformatf("a write at offset %0d was taken by the wrap", offset));
++    if (pending && switch_frame != WRAP) fail("the switch armed before the wrap was not taken by it");
++    $display("eco: k = %0d, write at offset %0d with bit 15 at %0d before it: %s", WRAP, landed, pending,
++             taken ? "taken" : "waits");
++  endtask
++
++  // TEST: ECO SWITCH AROUND THE WRAP
++  // The CONTROL write that sets run and a GROUP write go out one idle ring cycle apart, so
++  // the CONTROL write's slot sets the GROUP write's offset from frame 0's intake. Most
++  // offsets from -47 to -12 are out of reach at a start, because both packets must fit in
++  // the idle frame.
++  int start_outcome [int];                   // offset from frame 0's intake: 1 taken, 2 waited
++
++  task automatic start_case(input bit group_first, input int slot, input int delay);
++    packet_t bytes;
++    longint drive;
++    int ids [2];
++    int control;
++    int write;
++    int starts_before;
++    int guard;
++    int landed;
++    logic [5:0] value;
++    play_stop();
++    value = fresh_group();
++    control = group_first ? 1 : 0;
++    write = 1 - control;
++    grad_auto = 1;
++    grad_queue.push_back({pick16(), pick16(), pick16()});
++    grad_after.push_back(int'(frames_total));
++    grad_delay.push_back(0);
++    ctl_old = ctl_expect(FOREVER);
++    ctl_new = 1;
++    ctl_e4 = FOREVER;
++    starts_before = starts;
++    aim_at_slot(slot, drive);
++    for (int index = 0; index < 2; index++) begin
++      if (index == control) bytes = {NODE, WRITE, CONTROL, 8'h00, 8'h01, 8'h00};
++      else bytes = {NODE, WRITE, GROUP, 8'h00, {2'b00, value}, 8'h00};
++      ring_submit(bytes, 6, 1, index == 0 ? drive : drive + 7 + delay, index == control ? 1 : WRITE_GROUP, ids[index]);
 +    end
++    for (int index = 0; index < 2; index++) begin
++      ring_wait(ids[index]);
++      if (index == 1 && txn_r0[ids[1]] != txn_rlast[ids[0]] + 2 + delay)
++        fail("the bench did not send the second write of a start where it was aimed");
++      if (status_of(ids[index]) == DONE) begin
++        last_request_r4 = txn_r4[ids[index]];
++        request_count++;
++        if (index == control) reg_val[CONTROL] = 16'h0001;
++        else reg_val[GROUP] = {10'h0, value};
++      end else begin
++        if (index == control) ctl_new = ctl_old;
++        else group_write_dropped(ids[index]);
++        if (status_of(ids[index]) != ERROR) fail($sformatf("write %0d of a start ended with status %0d", index, status_of(ids[index])));
++      end
++    end
++    if (reg_val[CONTROL][0] == 0) begin
++      grad_queue.delete();
++      grad_after.delete();
++      grad_delay.delete();
++      play_start(0);
++    end
++    guard = 0;
++    while (starts == starts_before && guard < 8 * FRAME) begin
++      @(posedge core_clk);
++      guard++;
++    end
++    wait_frames(2);
++    if (status_of(ids[write]) == DONE && status_of(ids[control]) == DONE) begin
++      landed = int'(txn_e4[ids[write]] - start_t0);
++      start_outcome[landed] = group_now == value ? 1 : 2;
++    end
++    group_check(-1);
++    reg_check(SWITCH_FRAME, 16'(switch_frame));
 +  endtask
 +
 +  task automatic test_eco_wrap();
-+    int kw;
-+    int wraps;
-+    int missing;
++    bit taken;
++    int lowest;
 +    int latest_taken;
 +    int first_waited;
-+    int ahead [3];
-+    for (int index = 0; index < 2 * FRAME; index++) wrap_outcome[index] = 0;
++    int missing;
++    bit [FRAME-1:0] idle_slots;
++    int runs [5];
 +    eco_start();
-+    kw = next_wrap();
-+    wraps = 0;
 +
-+    // frames well before the wrap
-+    ahead = '{400, 100, 2};
-+    for (int index = 0; index < 3; index++) begin
-+      wrap_case(kw, -(ahead[index] + 1) * FRAME, -ahead[index] * FRAME - 1, 0);
-+      kw += WRAP;
-+      wraps++;
++    // start wraps: the GROUP write ahead of the CONTROL write, then behind it
++    for (int slot = 0; slot < FRAME; slot++) start_case(1, slot, 0);
++    for (int slot = 0; slot < FRAME; slot++) start_case(0, slot, 0);
++    for (int slot = FRAME / 2; slot < FRAME; slot++) start_case(0, slot, 2);
++
++    // offsets of frame 0 still missing, aimed again with a later GROUP write
++    for (int delay = 1; delay <= 3; delay++) begin
++      for (int offset = 0; offset < FRAME; offset++) begin
++        if (!start_outcome.exists(offset)) start_case(0, ((offset + 7 - (delay * 47 + 4) / 8) % FRAME + FRAME) % FRAME, delay);
++      end
 +    end
-+
-+    // every offset of the frame before the wrap and of the wrap frame
-+    forever begin
-+      missing = 0;
-+      for (int index = 0; index < 2 * FRAME; index++) if (wrap_outcome[index] == 0) missing++;
-+      if (missing == 0 || wraps >= 120) break;
-+      wrap_case(kw, -FRAME, FRAME - 1, 0);
-+      kw += WRAP;
-+      wraps++;
-+    end
-+    if (missing > 0) fail($sformatf("%0d offsets from the wrap intake were never reached", missing));
-+
-+    // frames k + 512 and k + 1024 after the last switch take nothing
-+    for (int index = 0; index < 2; index++) begin
-+      wrap_case(kw, 0, 0, 1);
-+      kw += WRAP;
-+      wraps++;
-+    end
-+    play_stop();
-+    reg_check(FRAME_COUNT, 16'(frames_in_start));
-+
++    idle_slots = '0;
++    lowest = 1000;
 +    latest_taken = -1000;
 +    first_waited = 1000;
-+    for (int offset = -FRAME; offset < FRAME; offset++) begin
-+      if (wrap_outcome[offset + FRAME] == 1) latest_taken = offset;
-+      if (wrap_outcome[offset + FRAME] == 2 && first_waited == 1000) first_waited = offset;
++    foreach (start_outcome[offset]) begin
++      if (offset < -ARRIVAL) idle_slots[((offset % FRAME) + FRAME) % FRAME] = 1'b1;
++      if (offset >= -FRAME && offset < lowest) lowest = offset;
++      if (start_outcome[offset] == 1 && offset > latest_taken) latest_taken = offset;
++      if (start_outcome[offset] == 2 && offset < first_waited) first_waited = offset;
 +    end
-+    $display("eco_wrap: %0d wraps, %0d frames checked, offsets %0d..%0d reached, latest taken %0d, first waiting %0d, window cases taken %0d waited %0d",
-+             wraps, frames_checked, -FRAME, FRAME - 1, latest_taken, first_waited, window_taken, window_waited);
++    missing = 0;
++    for (int offset = 0; offset < FRAME; offset++) begin
++      if (!start_outcome.exists(offset)) begin
++        missing++;
++        $display("eco_wrap: offset %0d of frame 0 not reached", offset);
++      end
++    end
++    if (idle_slots != '1) fail($sformatf("writes ahead of a start reached only slots %b of an idle frame", idle_slots));
++    if (missing > 0) fail($sformatf("%0d offsets of a start's frame 0 were never reached", missing));
++    for (int offset = -ARRIVAL; offset < 0; offset++)
++      if (start_outcome.exists(offset)) $display("eco_wrap: offset %0d at a start %s", offset, start_outcome[offset] == 1 ? "taken" : "waits");
++    if (lowest > -8) fail($sformatf("no write just before a start reached the arrival window (lowest offset %0d)", lowest));
++    $display("eco_wrap: %0d offsets at starts, every slot of an idle frame before a start, offsets %0d..%0d of frame 0, latest taken %0d, first waiting %0d",
++             start_outcome.size(), lowest, FRAME - 1, latest_taken, first_waited);
++
++    // running wraps at k = 512 around the intake
++    runs = '{-ARRIVAL - 1, -ARRIVAL + 1, -1, 1, 2};
++    for (int index = 0; index < 5; index++) running_case(runs[index], index % 2, taken);
++    play_stop();
++    start_for_wrap(0);
++    play_stop();
++    reg_check(FRAME_COUNT, 16'(frames_in_start));
++    $display("eco_wrap: %0d frames checked over %0d starts, window cases taken %0d waited %0d, %0d core cycles",
++             frames_checked, starts, window_taken, window_waited, cyc);
 +  endtask
 +
 +  // TEST: ECO WRITES AROUND ONE WRAP
@@ -709,88 +834,59 @@
 +    logic [5:0] first;
 +    logic [5:0] second;
 +    logic [5:0] value;
-+    bit [17:0] done [2];                     // offsets -18..-1, by the armed bit at the wrap
-+    int latest_taken [2];
-+    int first_waited [2];
-+    int kw;
-+    int wraps;
-+    int state;
-+    int choice;
-+    int landed;
 +    longint tw;
++    int landed;
++    bit taken;
++    int outcome [4];
++    int offsets [4];
 +    eco_start();
 +
-+    // two writes before one wrap: one switch, with the later value
-+    kw = next_wrap();
-+    wait_frame(kw - 400);
++    // two writes ahead of the wrap, then a third at offset -6: one switch, the latest arrived value
++    play_stop();
++    start_for_wrap(-6);
++    wait_frame(150);
 +    first = fresh_group();
 +    reg_write_ok(GROUP, {10'h0, first});
 +    settle_switch();
 +    group_check(1);
-+    wait_frame(kw - 200);
++    wait_frame(300);
 +    second = fresh_group();
 +    reg_write_ok(GROUP, {10'h0, second});
 +    settle_switch();
 +    group_check(1);
-+    wait_frame(kw - 20);
++    wait_frame(WRAP - 20);
 +    group_check(1);
 +    reg_check(SWITCH_FRAME, 16'h0000);
-+    wait_frame(kw + 2);
-+    if (group_now != second || switch_frame != kw) fail("two writes before one wrap did not make one switch to the later value");
-+    group_check(0);
-+    reg_check(SWITCH_FRAME, 16'(kw));
-+
-+    // a write at every offset of the arrival window, with the armed bit 0 and with it 1
-+    done = '{'0, '0};
-+    latest_taken = '{-1000, -1000};
-+    first_waited = '{1000, 1000};
-+    wraps = 0;
-+    while ((done[0] != '1 || done[1] != '1) && wraps < 90) begin
-+      kw += WRAP;
-+      wraps++;
-+      wait_frame(kw - 40);
-+      if (!armed && done[0] == '1) begin
-+        reg_write_ok(GROUP, {10'h0, fresh_group()});
-+        settle_switch();
-+      end
-+      state = armed;
-+      group_check(state);
-+      wait_frame(kw - 3);
-+      tw = frame_stamp(kw);
-+      reachable(tw, -18, -1);
-+      choice = -1;
-+      for (int index = 0; index < reach_offset.size(); index++) begin
-+        if (!done[state][reach_offset[index] + 18]) begin
-+          choice = index;
-+          break;
-+        end
-+      end
-+      if (choice >= 0) begin
-+        value = fresh_group();
-+        group_write_drive(choice, value, tw, landed);
-+      end
-+      wait_frame(kw + 2);
-+      group_check(-1);
-+      reg_check(SWITCH_FRAME, 16'(switch_frame));
-+      if (choice >= 0) begin
-+        done[state][landed + 18] = 1'b1;
-+        if (switch_frame == kw && group_now == value) begin
-+          if (landed > latest_taken[state]) latest_taken[state] = landed;
-+        end else if (landed < first_waited[state]) begin
-+          first_waited[state] = landed;
-+        end
-+      end
-+    end
-+    if (done[0] != '1 || done[1] != '1) fail($sformatf("window offsets reached only %b and %b", done[0], done[1]));
-+
-+    // the wrap after the last case takes what waits, and then nothing is armed
-+    kw += WRAP;
-+    wait_frame(kw + 2);
-+    group_check(0);
++    wait_frame(WRAP - 3);
++    tw = frame_stamp(WRAP);
++    reachable(tw, -6, -6);
++    if (reach_offset.size() != 1) fail("offset -6 from the wrap intake is out of reach");
++    value = fresh_group();
++    while (value == first || value == second) value++;
++    group_write_drive(0, value, tw, landed);
++    wait_frame(WRAP + 2);
++    group_check(-1);
 +    reg_check(SWITCH_FRAME, 16'(switch_frame));
++    if (switch_frame != WRAP || (group_now != value && group_now != second))
++      fail("three writes before one wrap did not make one switch to a later value");
++    outcome[0] = group_now == value;
++    offsets[0] = landed;
++
++    // the window's edge with bit 15 at 1, then at 0, and nothing taken 512 frames after a take
++    running_case(-5, 1, taken);
++    outcome[1] = taken;
++    running_case(-6, 0, taken);
++    outcome[2] = taken;
++    wait_frame(2 * WRAP + 2);
++    if (taken && (switch_frame != WRAP || armed)) fail("the write taken at k = 512 was taken again at k = 1024");
++    group_check(-1);
++    reg_check(SWITCH_FRAME, 16'(switch_frame));
++    running_case(-5, 0, taken);
++    outcome[3] = taken;
 +    play_stop();
-+    $display("eco_writes: %0d wraps, %0d frames checked, latest taken offset %0d and %0d, first waiting %0d and %0d (armed bit 0 and 1)",
-+             wraps + 2, frames_checked, latest_taken[0], latest_taken[1], first_waited[0], first_waited[1]);
++    $display("eco_writes: %0d frames checked, %0d core cycles, offset -6 with bit 15 at 1 %s, -5 at 1 %s, -6 at 0 %s, -5 at 0 %s",
++             frames_checked, cyc, outcome[0] ? "taken" : "waits", outcome[1] ? "taken" : "waits",
++             outcome[2] ? "taken" : "waits", outcome[3] ? "taken" : "waits");
 +  endtask
 +
 +  // TEST: ECO RESTARTS
@@ -928,8 +1024,8 @@
 +      end
 +    end
 +    play_stop();
-+    $display("eco_restart: %0d frames checked over %0d starts, run cleared and set in one frame at attempt %0d, %0d of 8 writes just after a start taken by its frame 0",
-+             frames_checked, starts, attempts, frame0_taken);
++    $display("eco_restart: %0d frames checked over %0d starts, %0d core cycles, run cleared and set in one frame at attempt %0d, %0d of 8 writes just after a start taken by its frame 0",
++             frames_checked, starts, cyc, attempts, frame0_taken);
 +  endtask
 +
 +  // TEST: ECO RESETS
@@ -1064,31 +1160,31 @@
 +    core_wait(40);
 +    core_reset_then_read(20);
 +
-+    // the dropped switches stay dropped through the next wrap
++    // the dropped switches stay dropped at the next start
 +    set_eddy(2);
 +    reg_write_ok(FREQ_SCALE, 16'($urandom_range(1, 65535)));
 +    play_start(0);
-+    wait_frame(WRAP + 2);
++    wait_frames(2);
 +    if (group_now != 6'd0 || switch_frame != 0) fail("a switch dropped by a core reset came back");
 +    group_check(0);
 +    reg_check(SWITCH_FRAME, 16'h0000);
 +    play_stop();
-+    $display("eco_reset: %0d frames checked, %0d core resets, %0d rx samples dropped by resets", frames_checked, core_resets, rx_dropped);
++    $display("eco_reset: %0d frames checked, %0d core resets, %0d rx samples dropped by resets, %0d core cycles",
++             frames_checked, core_resets, rx_dropped, cyc);
 +  endtask
 +
    // SCENARIOS
    initial begin
      string list;
-@@ -2447,6 +3125,8 @@
+@@ -2447,6 +3213,7 @@
      realtime limit;
      if (!$value$plusargs("test=%s", list)) list = "workload";
      limit = 4.0e6;
-+    if (list.substr(0, 7) == "eco_wrap" || list.substr(0, 9) == "eco_writes") limit = 3.0e7;
-+    else if (list.substr(0, 3) == "eco_") limit = 8.0e6;
++    if (list.substr(0, 3) == "eco_") limit = 8.0e6;
      fork
        begin
          #(limit);
-@@ -2478,6 +3158,10 @@
+@@ -2478,6 +3245,10 @@
          else if (name == "freq") test_freq();
          else if (name == "registers") test_registers();
          else if (name == "scan") test_scan();
