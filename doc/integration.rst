@@ -103,6 +103,9 @@ margin for a sparser strap pitch.
 Clocks and timing
 -----------------
 
+Clock arrivals are the flow's, on its extracted base layout (run r14). The
+ECO revision keeps the base's tree, with six more sinks on core_clk leaves.
+
 .. list-table::
    :header-rows: 1
 
@@ -112,16 +115,16 @@ Clocks and timing
      - skew, slow / fast (ns)
    * - core_clk
      - 8.51 ns
-     - 1.963 / 0.782
-     - 0.197 / 0.095
+     - 2.119 / 0.829
+     - 0.218 / 0.122
    * - rx_clk
      - 10 ns
-     - 0.873 / 0.365
-     - 0.016 / 0.011
+     - 0.957 / 0.410
+     - 0.028 / 0.022
    * - ring_clk
      - 50 ns
-     - 0.522 / 0.209
-     - 0.010 / 0.007
+     - 0.562 / 0.227
+     - 0.011 / 0.014
 
 The three clocks are asynchronous to each other, and the chip's constraints
 must not time paths between them. Port budgets are counted from the mean
