@@ -248,7 +248,7 @@ ECO_FLOW     = $(ROUTE_FLOW) WORK_HOME=$(ECO_HOME)/flow
 .PHONY: eco-source eco-synth eco eco-handoff eco-scan-sim eco-reset-sim eco-floorplan eco-verif eco-signoff
 
 eco-source:
-	$(call stage,eco_source,,$(ECO_PATCHES) eco/bench_plusargs.txt $(wildcard rtl/* tb/* tests/cases/*) design.json scripts/eco_source.py, \
+	$(call stage,eco_source,,$(ECO_PATCHES) eco/bench_plusargs.txt $(shell find rtl tb tests/cases -type f -not -path '*/__pycache__/*' | sort) design.json scripts/eco_source.py, \
 	  $(ECO)/design.json,python3 scripts/eco_source.py --out $(ECO) $(ECO_PATCHES))
 
 # The patched copy goes through the base's own synthesis target in a
