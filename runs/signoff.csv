@@ -22,9 +22,11 @@ thurso_spm_eco,bench_sample_cycles,48
 thurso_spm_eco,cell_area_um2,1.03543e+06
 thurso_spm_eco,core_area_um2,3.83778e+06
 thurso_spm_eco,die_area_um2,4.01479e+06
+thurso_spm_eco,eco_cells,100
 thurso_spm_eco,excepted_endpoints,134
 thurso_spm_eco,exceptions,15
 thurso_spm_eco,hold_slack_ns,0.082945
+thurso_spm_eco,lane_sample_cycles,192
 thurso_spm_eco,max_delays_ns,8.51
 thurso_spm_eco,period_ns,8.51
 thurso_spm_eco,power_mw,47.4953
