@@ -194,6 +194,39 @@ Records of the runs that decided something are linked in the last column.
      - +0.083
      - 0
      - 0
-     - 100 added
-     - 
+     - 67,128
+     - 1,035,429
      - `e01 <e01_eco.rst>`_
+   * - r16
+     - 4
+     - release run, base: sign-off PASS
+     - +0.816
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 67,096
+     - 1,034,838
+     - `r16 <r16_release.rst>`_
+   * - r16
+     - 4
+     - release run, ECO: sign-off FAIL on record only
+     - +0.797
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 67,128
+     - 1,035,429
+     - `r16 <r16_release.rst>`_
+   * - r17
+     - 4
+     - ECO whole sign-off on the r16 build: sign-off PASS
+     - +0.797
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 67,128
+     - 1,035,429
+     - `r16 <r16_release.rst>`_
