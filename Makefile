@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
-  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco antenna-strict equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco antenna-strict equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff release
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -221,9 +221,14 @@ ci:
 # own checks.
 # Both revisions are judged even when the first fails, and the target
 # fails if either does.
+# RELEASE=1 (make release) applies the sign-off's release bars: no item may
+# be open. At a release of this size the sign-off's DRC leaves out the kit's
+# extra rules, which every other whole run checks.
+SIGNOFF_FLAGS := -j 8 $(if $(filter 1,$(RELEASE)),--release)
+
 signoff: handoff verif scan-sim-final floorplan-final
 	@status=0; \
-	signoff run signoff/thurso_spm.toml -j 8 || status=1; \
+	signoff run signoff/thurso_spm.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
@@ -306,7 +311,11 @@ eco-verif: eco-scan-sim eco-reset-sim eco-floorplan
 # The ECO's whole sign-off, after its hand-off views and its scan and reset
 # simulations.
 eco-signoff: eco-handoff eco-verif
-	signoff run signoff/thurso_spm_eco.toml -j 8
+	signoff run signoff/thurso_spm_eco.toml $(SIGNOFF_FLAGS)
+
+# Release: both revisions from the same build, under the release bars.
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=1
 
 # PICTURE
 # Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
