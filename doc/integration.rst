@@ -95,7 +95,7 @@ again.
 
 The requirements allow 3% of static drop per rail across the hierarchy,
 and the drops of the levels add. The base measured 0.095% (1.15 mV) at
-the workload's 47.5 mW with the feed points above (run r16), so we ask the chip to hold
+the workload's 47.5 mW with the feed points above (runs r16 and r19), so we ask the chip to hold
 its own grid, from the pads to our TopMetal1 straps, to 2.5%, and keep
 0.5% for the block. That leaves the block five times its measured drop as
 margin for a sparser strap pitch.

@@ -199,7 +199,7 @@ Records of the runs that decided something are linked in the last column.
      - `e01 <e01_eco.rst>`_
    * - r16
      - 4
-     - release run, base: sign-off PASS
+     - first release attempt, base: sign-off PASS
      - +0.816
      - 0
      - +0.083
@@ -210,7 +210,7 @@ Records of the runs that decided something are linked in the last column.
      - `r16 <r16_release.rst>`_
    * - r16
      - 4
-     - release run, ECO: sign-off FAIL on record only
+     - first release attempt, ECO: sign-off FAIL on record only
      - +0.797
      - 0
      - +0.083
@@ -230,3 +230,47 @@ Records of the runs that decided something are linked in the last column.
      - 67,128
      - 1,035,429
      - `r16 <r16_release.rst>`_
+   * - r18
+     - 4
+     - clean make signoff, base: sign-off PASS
+     - +0.816
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 67,096
+     - 1,034,838
+     - `r18 <r18_release.rst>`_
+   * - r18
+     - 4
+     - clean make signoff, ECO: sign-off PASS
+     - +0.797
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 67,128
+     - 1,035,429
+     - `r18 <r18_release.rst>`_
+   * - r19
+     - 4
+     - release 1.0, clean make release, base: sign-off PASS
+     - +0.816
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 67,096
+     - 1,034,838
+     - `r18 <r18_release.rst>`_
+   * - r19
+     - 4
+     - release 1.0, clean make release, ECO: sign-off PASS
+     - +0.797
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 67,128
+     - 1,035,429
+     - `r18 <r18_release.rst>`_

@@ -1,5 +1,5 @@
-r16 and r17: the release run of both revisions
-==============================================
+r16 and r17: the first release attempt
+======================================
 
 r16 was ``make signoff`` on a clean clone of commit 0d91ca1, with ``build``
 linked to a new, empty folder and an empty HOME. It rebuilt the base from
@@ -32,8 +32,8 @@ build, with nothing rebuilt:
    SIGNOFF PASS thurso_spm_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 r16 is therefore not the single clean run that releases both revisions.
-That run is still to be made, on a commit that carries the recorded
-figures. The ECO's whole sign-off took 46 minutes in r17.
+The ECO's whole sign-off took 46 minutes in r17. The release followed in
+r18 and r19 (`r18 and r19 <r18_release.rst>`_).
 
 Figures
 -------
