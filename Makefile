@@ -8,7 +8,7 @@ LANES     ?= 4
 NUM_CORES   ?= 4
 ROUTE_CORES ?= 8
 
-include tools/flow.mk
+include tools/flow.mk tools/views.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -75,7 +75,8 @@ floorplan: synth
 	    ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(WORK_HOME)/floorplan/$(DESIGN).def)
 
 # PLACEMENT
-PLACE_INPUTS := flow/scan_stitch.tcl flow/scan_enable.tcl flow/constraints.tcl flow/report_place.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/scan_enable.tcl flow/constraints.tcl flow/pre_detail_place.tcl flow/spares.tcl \
+  flow/report_place.tcl
 
 place: floorplan
 	$(call stage,place,floorplan,$(PLACE_INPUTS),$(RESULTS)/3_place.odb, \
@@ -115,13 +116,13 @@ final: route
 	  cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def && cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds)
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist, constraints, pin order, and for each corner a timing
-# view and parasitics, each corner written in a session of its own with
-# only its libraries loaded.
+# GDS, LEF, netlist, constraints, pin order, scan chains, spare cells, and
+# for each corner a timing view and parasitics, each corner written in a
+# session of its own with only its libraries loaded.
 HANDOFF_CORNERS := slow typ fast
 
 handoff: final
-	$(call stage,handoff,final,flow/handoff.tcl $(SDC) constraints/thurso_spm_shift.sdc,$(HANDOFF)/$(DESIGN).lef, \
+	$(call stage,handoff,final,flow/handoff.tcl scripts/scan_chains.py tools/views.mk $(SDC) constraints/thurso_spm_shift.sdc,$(HANDOFF)/$(DESIGN).lef, \
 	  mkdir -p $(HANDOFF) && \
 	  sed -e '/^set_driving_cell/d' $(SDC) > $(HANDOFF)/$(DESIGN).sdc && \
 	  sed -e '/^set_driving_cell/d' constraints/thurso_spm_shift.sdc > $(HANDOFF)/$(DESIGN)_shift.sdc && \
@@ -129,7 +130,11 @@ handoff: final
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
 	      CORNERS=$(corner) HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/$(DESIGN).sdc &&) \
 	  cp $(FINAL)/$(DESIGN).gds $(WORK_HOME)/pin_order.tcl $(HANDOFF)/ && \
-	  cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v)
+	  cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v && \
+	  python3 scripts/scan_chains.py --netlist $(RESULTS)/6_final.v --chains $(WORK_HOME)/scan_chains.txt \
+	    --design $(DESIGN) --out $(HANDOFF)/$(DESIGN)_scan.txt && \
+	  cp $(WORK_HOME)/spares.txt $(HANDOFF)/$(DESIGN)_spares.txt && \
+	  $(STRIP_TOOL_LINE) $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_*.lib $(HANDOFF)/pin_order.tcl)
 
 # CHECKS
 # Through global placement, then the checks on constraints, macros and
@@ -264,17 +269,31 @@ eco-synth: eco-source synth
 	  cp $(ECO)/flow/synth/$(DESIGN).v $(ECO)/synth/$(DESIGN).v && \
 	  scripts/eco_cells.sh $(WORK)/synth/$(DESIGN).v $(ECO)/synth/$(DESIGN).v | tee $(ECO)/synth/cells.txt)
 
-# The ECO script on the base's routed database, then the base's own final
-# report and GDS merge on its result.
-ECO_INPUTS := flow/eco.tcl flow/eco_patch.py flow/modes.tcl flow/config.mk flow/route.mk \
-  constraints/thurso_spm_func.sdc constraints/thurso_spm_shift.sdc
+# The metal-only ECO on the base's routed database. The changed registers'
+# logic is found against the layout's netlist, mapped by synthesis to the
+# spare types alone, and wired onto the base's spares by the ECO script;
+# then the base's own final report and GDS merge run on its result.
+# ECO_STYLE=cells runs the cell-adding ECO script of release 1.0 instead.
+ECO_STYLE   ?= metal
+ECO_SCRIPT   = $(if $(filter cells,$(ECO_STYLE)),flow/eco.tcl,flow/eco_metal.tcl)
+SPARE_GATES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_nor3_1 sg13g2_a21oi_1 \
+  sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_2
+SLOW_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_LIBERTY  := $(SLOW_LIBERTY) $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib)
+ECO_INPUTS := flow/eco.tcl flow/eco_metal.tcl flow/eco_patch.py flow/modes.tcl flow/extracted_parasitics.tcl \
+  flow/config.mk flow/route.mk tools/cone_synth.sh constraints/thurso_spm_func.sdc constraints/thurso_spm_shift.sdc
 
 eco: eco-synth final
-	$(call stage,eco,final eco_synth,$(ECO_INPUTS),$(ECO_FINAL)/$(DESIGN).def, \
+	$(call stage,eco,final eco_synth,$(ECO_INPUTS) $(ECO_SCRIPT),$(ECO_FINAL)/$(DESIGN).def, \
 	  mkdir -p $(ECO_RESULTS) $(ECO_FINAL) && \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    BASE_ODB=$(RESULTS)/6_final.odb ECO_NETLIST=$(ECO_HOME)/synth/$(DESIGN).v ECO_DIR=$(ECO_HOME) \
-	    SCAN_CHAINS=$(WORK_HOME)/scan_chains.txt && \
+	  python3 flow/eco_patch.py --layout $(RESULTS)/6_final.v --patched $(ECO)/synth/$(DESIGN).v --liberty $(ECO_LIBERTY) \
+	    --tcl $(ECO)/patch_cells.tcl --summary $(ECO)/patch_cells.json --cone $(ECO)/cone.v && \
+	  tools/cone_synth.sh $(ECO)/cone.v $(ECO)/cone_spares.v $(SLOW_LIBERTY) $(SPARE_GATES) && \
+	  python3 flow/eco_patch.py --layout $(RESULTS)/6_final.v --patched $(ECO)/synth/$(DESIGN).v --liberty $(ECO_LIBERTY) \
+	    --mapped $(ECO)/cone_spares.v --tcl $(ECO)/patch.tcl --summary $(ECO)/patch.json && \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
+	    BASE_ODB=$(RESULTS)/6_final.odb ECO_NETLIST=$(ECO_HOME)/synth/$(DESIGN).v ECO_PATCH=$(ECO_HOME)/patch.tcl \
+	    ECO_DIR=$(ECO_HOME) SCAN_CHAINS=$(WORK_HOME)/scan_chains.txt SPARE_LIST=$(WORK_HOME)/spares.txt && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ECO_FLOW) do-6_report do-gds && \
 	  $(foreach view,odb def gds v spef,cp $(ECO_RESULTS)/6_final.$(view) $(ECO_FINAL)/$(DESIGN).$(view) &&) true)
@@ -282,7 +301,7 @@ eco: eco-synth final
 # The hand-off views of the ECO layout, as the base's, with the
 # constraints of both modes.
 eco-handoff: eco
-	$(call stage,eco_handoff,eco,flow/handoff.tcl $(SDC) constraints/thurso_spm_shift.sdc,$(ECO_HANDOFF)/$(DESIGN).lef, \
+	$(call stage,eco_handoff,eco,flow/handoff.tcl scripts/scan_chains.py tools/views.mk $(SDC) constraints/thurso_spm_shift.sdc,$(ECO_HANDOFF)/$(DESIGN).lef, \
 	  mkdir -p $(ECO_HANDOFF) && \
 	  sed -e '/^set_driving_cell/d' $(SDC) > $(ECO_HANDOFF)/$(DESIGN).sdc && \
 	  sed -e '/^set_driving_cell/d' constraints/thurso_spm_shift.sdc > $(ECO_HANDOFF)/$(DESIGN)_shift.sdc && \
@@ -290,7 +309,11 @@ eco-handoff: eco
 	    $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
 	      CORNERS=$(corner) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SDC=$(ECO_HANDOFF)/$(DESIGN).sdc &&) \
 	  cp $(ECO_FINAL)/$(DESIGN).gds $(WORK_HOME)/pin_order.tcl $(ECO_HANDOFF)/ && \
-	  cp $(ECO_RESULTS)/6_final.v $(ECO_HANDOFF)/$(DESIGN).v)
+	  cp $(ECO_RESULTS)/6_final.v $(ECO_HANDOFF)/$(DESIGN).v && \
+	  python3 scripts/scan_chains.py --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO)/scan_chains.txt \
+	    --design $(DESIGN)_eco --out $(ECO_HANDOFF)/$(DESIGN)_scan.txt && \
+	  cp $(ECO)/spares.txt $(ECO_HANDOFF)/$(DESIGN)_spares.txt && \
+	  $(STRIP_TOOL_LINE) $(ECO_HANDOFF)/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN)_*.lib $(ECO_HANDOFF)/pin_order.tcl)
 
 # The project's own checks on the ECO layout: scan shift through the
 # chains as the ECO left them, the reset bench of the patched sources on
@@ -317,6 +340,39 @@ eco-signoff: eco-handoff eco-verif
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
+# COMMITTED VIEWS
+# Copies of both revisions' hand-off views, which the sign-off compares
+# with the built ones. GDS, netlists and parasitics stay in the build
+# folder. The hand-off folders are not made again here, so run this after
+# make handoff and make eco-handoff (or make release).
+VIEW_FILES := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
+  $(DESIGN).sdc $(DESIGN)_shift.sdc pin_order.tcl $(DESIGN)_scan.txt $(DESIGN)_spares.txt
+
+.PHONY: views
+
+views:
+	mkdir -p views/$(DESIGN) views/$(DESIGN)_eco
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/$(DESIGN)/
+	cp $(addprefix $(ECO_HANDOFF)/,$(VIEW_FILES)) views/$(DESIGN)_eco/
+
+# CROSSTALK AND ELECTROMIGRATION
+# Both read a sign-off's outputs, the current build's unless SI_SIGNOFF
+# names another. crosstalk times the layout with its coupling capacitance
+# doubled on late paths and left out on early ones, and fails on a negative
+# slack. em holds the grid's and every routed net's mean current to the
+# technology LEF's limits.
+SI_SIGNOFF ?= build/signoff/$(DESIGN)
+SI_WORK    ?= build/si
+
+.PHONY: crosstalk em
+
+crosstalk:
+	python3 scripts/crosstalk.py --signoff $(SI_SIGNOFF) --work $(SI_WORK)
+
+em:
+	python3 scripts/em.py --selftest
+	python3 scripts/em.py --signoff $(SI_SIGNOFF)
+
 # PICTURE
 # Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
 # another, at IMAGE_RESOLUTION um a pixel.
@@ -328,6 +384,28 @@ image:
 	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image \
 	  OPENROAD_EXE=$(shell command -v openroad) IMAGE_DEF=$(abspath $(IMAGE_DEF)) IMAGE_PNG=$(abspath $(IMAGE_PNG)) \
 	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION)
+
+# Cells coloured by unit, and the congestion of a fresh global route, both
+# drawn from a final DEF (the ECO's with PICTURE_DEF=build/eco/final/thurso_spm.def).
+# The heat maps of the router are only filled in a session with the GUI.
+PICTURE_DEF    ?= $(FINAL)/$(DESIGN).def
+UNITS_PNG      ?= $(WORK_HOME)/units.png
+CONGESTION_PNG ?= $(WORK_HOME)/congestion.png
+CONGESTION_DIR ?= $(WORK_HOME)/congestion
+PICTURE_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach size,512x32 256x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+.PHONY: image-units image-congestion
+
+image-units:
+	python3 scripts/layout_pictures.py units $(PICTURE_DEF) $(UNITS_PNG) --lef $(PICTURE_LEFS)
+
+image-congestion:
+	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui NUM_CORES=2 LOG_DIR=$(abspath $(CONGESTION_DIR)) \
+	  IMAGE_DEF=$(abspath $(PICTURE_DEF)) CONGESTION_DIR=$(abspath $(CONGESTION_DIR))
+	python3 scripts/layout_pictures.py congestion $(PICTURE_DEF) $(CONGESTION_PNG) --lef $(PICTURE_LEFS) \
+	  --congestion $(CONGESTION_DIR)
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects \

@@ -27,6 +27,9 @@ ECO's. Both sets have the same names.
    * - folder
      - ``build/flow/handoff``
      - ``build/eco/handoff``
+   * - committed copies
+     - ``views/thurso_spm``
+     - ``views/thurso_spm_eco``
    * - layout and abstract
      - ``thurso_spm.gds``, ``thurso_spm.lef``
      - the same names, from the ECO's layout
@@ -45,11 +48,34 @@ ECO's. Both sets have the same names.
    * - pin order
      - ``pin_order.tcl``
      - the same file, unchanged by the ECO
+   * - scan chains
+     - ``thurso_spm_scan.txt``
+     - the same name, with the ECO's flops
+   * - spare cells
+     - ``thurso_spm_spares.txt``
+     - the same name
 
 The two LEF views have the same size, pins and blockages, so a floorplan
 made with one takes the other. The timing views differ only on paths that
 the ECO touches. A chip built with the ECO revision must take all of its
-views from ``build/eco/handoff``, never mixing them with the base's.
+views from the ECO's folders, never mixing them with the base's.
+
+The views are committed under ``views/``, all but the GDS, netlist and
+parasitics, which stay in the build folder. ``make views`` copies them from
+the two hand-off folders, and the sign-off's rebuilt check fails when a
+committed view differs from the one just built. The files must not be
+edited by hand.
+
+The scan chain description is traced through the final netlist by
+``scripts/scan_chains.py``, which fails when the traced order differs from
+the order that the flow stitched, or on an open scan pin, a fork, a loop or
+an inverted link. Its table gives each chain's clock, scan_in and scan_out
+ports, scan enable port, the port that gates scan_out, and length. Below
+the table it counts the scan flops outside the chains (spare flops among
+them), which are allowed, and then lists every chain flop by chain and
+position, from scan_in, under its netlist name without the Verilog escape.
+The spare cell list names the spare cells placed for metal-only changes,
+with their masters and places.
 
 Outline and pins
 ----------------
@@ -166,6 +192,205 @@ What the views rest on
   cells added, 68 removed, none moved (run e01). Its placement, clock tree
   and pins are checked against the base's by the sign-off's frozen check.
 
+Crosstalk and electromigration
+------------------------------
+
+The sign-off extracts the routed block with coupling capacitance, and
+grounds a coupling capacitor below 0.1 fF. In the release 1.0 build of the
+base the coupling capacitors make up 25.9% of the nets' capacitance,
+summed over all nets. The timer then grounds each of them at its own value,
+which is right only while the neighbour is quiet. The sign-off does not
+time a switching neighbour, and it does not look for crosstalk noise. Its
+IR check writes the current of every grid segment but compares it with no
+limit, and no check looks at the current in signal or clock wires.
+
+Two make targets stand in. Both read a sign-off's outputs, the current
+build's unless ``SI_SIGNOFF`` names another folder.
+
+``make crosstalk`` times the func mode on the sign-off's own netlist,
+libraries, SDC and SPEF, with the coupling capacitance scaled in a copy of
+the SPEF. A factor of 2 bounds the delay when the neighbour switches the
+other way, and a factor of 0 when it switches the same way. The plain runs
+take one factor on every path. The split runs take 2 on late paths and 0 on
+early ones at once, so the capture clock also arrives early at setup and
+late at hold. The unscaled SPEF gives the sign-off's own figures back, which
+checks the set-up. The six runs take about 4 minutes on two threads. On the
+release 1.0 build of the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corner
+     - coupling factor, early / late
+     - check
+     - worst slack
+     - failing endpoints (total)
+   * - as extracted
+     - slow
+     - 1 / 1
+     - setup
+     - +0.816 ns
+     - 0
+   * - as extracted
+     - fast
+     - 1 / 1
+     - hold
+     - +0.083 ns
+     - 0
+   * - plain
+     - slow
+     - 2 / 2
+     - setup
+     - -0.926 ns
+     - 13 (-3.685 ns)
+   * - plain
+     - fast
+     - 0 / 0
+     - hold
+     - +0.064 ns
+     - 0
+   * - split
+     - slow
+     - 0 / 2
+     - setup
+     - -0.932 ns
+     - 13 (-3.728 ns)
+   * - split
+     - fast
+     - 0 / 2
+     - hold
+     - +0.064 ns
+     - 0
+   * - plain
+     - slow
+     - 1.5 / 1.5
+     - setup
+     - +0.006 ns
+     - 0
+
+Hold keeps +0.064 ns under the bound. Setup does not. It fails at 13
+endpoints: eight address and enable registers of ``u_weight[1].u_sram``,
+four data registers of ``u_control.u_regs`` and one of lane 0. The worst
+path runs from the core reset synchroniser through single-drive gates
+(sg13g2_a22oi_1, nand4_1, a21oi_1), of which the first drives 102 fF as
+extracted and 142 fF under the bound. With a factor of 1.5 on every
+coupling capacitor (``scripts/crosstalk.py --late-factor 1.5 --only
+plain``) setup is met by 6 ps. The bound takes every neighbour
+as switching against the victim in the same window, which a real layout
+seldom sees, but the block is not shown to meet setup against it.
+A chip that needs that must run its own crosstalk analysis with timing
+windows, or have those drivers sized up.
+
+``make em`` compares mean currents with the DC limits (DCCURRENTDENSITY
+AVERAGE) of the kit's technology LEF. They are those of the kit's process
+specification (SG13G2 Process Specification, Maximum Current Densities),
+for 11 years at 105 C with less than 0.01% failures. That document allows
+Metal2 to Metal5 wires of 0.2 to 0.3 um 0.6 mA, so the LEF's 0.4 mA at
+0.2 um is the stricter. The kit gives no RMS or peak limits and no
+derating to the slow corner's 125 C. The check takes a few seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - limit
+   * - Metal1
+     - 1 mA per um of width
+   * - Metal2 to Metal5
+     - 2 mA per um
+   * - TopMetal1, TopMetal2
+     - 15 and 16 mA per um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+   * - TopVia1, TopVia2
+     - 1.4 and 10 mA per cut
+
+For the grid, each segment's current from the sign-off's IR run (the
+workload's 47.5 mW, fed at the chip strap crossings of Power) is divided
+by the limit of the net's narrowest stripe on that layer, or of its via
+arrays with the fewest cuts. Metal2 to Metal4 carry no stripe and take the
+LEF's width of 0.2 um. The worst of VDD and VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width or cuts
+     - worst current
+     - limit
+     - margin
+   * - Metal1 rails
+     - 0.44 um
+     - 0.053 mA
+     - 0.44 mA
+     - 8.3
+   * - Via1 to Via4
+     - 5 cuts
+     - 0.054 mA
+     - 2.0 mA
+     - 37
+   * - Metal2, Metal3
+     - 0.2 um
+     - 0.001 mA
+     - 0.4 mA
+     - 336
+   * - Metal4
+     - 0.2 um
+     - 0.021 mA
+     - 0.4 mA
+     - 19
+   * - Metal5 straps
+     - 0.62 um
+     - 0.078 mA
+     - 1.24 mA
+     - 16
+   * - TopVia1
+     - 2 cuts
+     - 0.054 mA
+     - 2.8 mA
+     - 52
+   * - TopMetal1 straps
+     - 2.2 um
+     - 0.311 mA
+     - 33 mA
+     - 106
+
+For signal and clock nets, a net's mean current is its capacitance times
+the supply times its transitions a second in the workload, which gives
+core_clk's tree 235 million (two a cycle at 117.5 MHz). The capacitance is
+the slow corner's wire capacitance, coupling counted once, with the
+Liberty pin capacitances, and the supply is the fast corner's 1.32 V, so
+the figure bounds every corner. The whole current is taken through the
+narrowest wire or via that the net uses. Every net is routed at the
+default widths (the clock rule widens only the spacing) with single-cut
+vias, and none on Metal1, so every net's limit is 0.4 mA. Of 64,986
+routed nets the worst are clock nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - capacitance
+     - mean current
+     - margin
+   * - clknet_5_8__f_core_clk
+     - 224 fF
+     - 0.069 mA
+     - 5.8
+   * - clknet_leaf_0_core_clk
+     - 199 fF
+     - 0.062 mA
+     - 6.5
+   * - clknet_5_1__f_rx_clk
+     - 202 fF
+     - 0.053 mA
+     - 7.5
+
+If every data net switched twice a cycle, like a clock, the worst margin
+would be 2.9. The check fails on any net or segment over its limit, and was
+seen failing with every limit scaled to a tenth (38 over).
+
 Not run
 -------
 
@@ -178,3 +403,9 @@ Not run
   timed only by the kit's views.
 - Scan capture and fault coverage. Scan shift is simulated on both final
   netlists at zero delay.
+- Crosstalk noise (glitches on quiet nets) and crosstalk delay with timing
+  windows. Crosstalk delay is bounded only by the coupling factors above.
+- RMS and peak current in any wire, for which the kit gives no limits, and
+  current inside the cells and SRAMs.
+- The crosstalk and current checks on the ECO revision. They were run on
+  the base only.

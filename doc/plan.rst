@@ -289,6 +289,122 @@ already fans out to the geometry and both weight address selects, so the
 new cells are placed beside the tag's group flops, and new flops take
 clock leaves there with fanout below the library's limit of 8.
 
+Spare cells
+-----------
+
+Once the base layers are committed, a change can only be made in metal, so
+the base carries spare cells and the ECO revision is wired onto them. The
+spares are placed by ``flow/spares.tcl`` after the placement's repair and
+before legalisation, fixed in place, with their inputs on tie cells and
+their outputs open. The gates and their tie nets are dont_touch, so no
+later repair sizes or buffers them. The stage writes the list of spares
+(name, type, island, role and place), which the ECO script and the
+hand-off read.
+
+We sized the locus from the group switch itself. Its patch, found against
+the routed base and mapped by synthesis to the spare gate types alone,
+takes 106 gates and 6 flops (run r20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - the patch takes
+     - locus islands
+     - each grid island
+   * - ``inv_1``
+     - 22
+     - 50 + 12
+     - 2
+   * - ``nand2_1``
+     - 35
+     - 66 + 16
+     - 2
+   * - ``nand3_1``
+     - 6
+     - 16 + 4
+     - 1
+   * - ``nor2_1``
+     - 14
+     - 26 + 6
+     - 2
+   * - ``nor3_1``
+     - 4
+     - 8 + 2
+     - 1
+   * - ``a21oi_1``
+     - 4
+     - 8 + 2
+     - 1
+   * - ``o21ai_1``
+     - 15
+     - 28 + 8
+     - 1
+   * - ``mux2_1``
+     - 6
+     - 12 + 3
+     - 1
+   * - ``xor2_1``
+     - 0
+     - 8 + 2
+     - 1
+   * - ``buf_2``
+     - 0 (2 for fanout)
+     - 12 + 4
+     - 1
+   * - ``dlygate4sd3_1`` (hold)
+     - 0
+     - 16 + 4
+     - 1
+   * - ``sdfrbpq_1`` (scan flop with reset)
+     - 6
+     - 12 + 3
+     - 1
+   * - ``antennanp`` (diode)
+     - 0
+     - 8 + 2
+     - 1
+   * - ``tiehi``, ``tielo``
+     - 0
+     - 2 + 1 each
+     - 1 each
+
+- The two locus islands together hold at least twice what the patch
+  takes of every type. The first is a band 300 x 34 um under the geometry
+  SRAM's halo, next to the frame tag, the reload term and the group
+  register that feeds the weight and geometry address selects. The second
+  fills the room in front of the geometry SRAM's control pins (150 x
+  30 um), which the cell-adding ECO of release 1.0 never needed and which
+  no longer holds a partial blockage.
+- A grid of islands 50 x 20 um at a pitch of 300 x 250 um covers the rest
+  of the core, for fixes that are not yet known. A grid place that meets an
+  SRAM, a halo or a partial blockage moves along its row by up to half a
+  pitch, or is dropped; 27 of 48 places hold an island.
+- Inputs are tied low and the flops' reset high, on tie cells of their own
+  island with at most eight loads each. The tie cells are listed as the
+  spares' ties, not as spares.
+- In all 1,053 cells (784 spares and 269 ties) take 11,284 um2, 1.1% of
+  the standard-cell area.
+
+The spare flops hang on core_clk from the start. The tree builder
+clusters them like any other sink, so every spare flop sits on a leaf of
+the built tree, and the ECO joins a new register to the clock without
+touching a clock net. A dont_touch flop stops the tree builder, so the
+flops are left free; with their inputs tied and their outputs open, no
+repair has a path through them. The cost is 42 clock pins, under 0.1% of
+the clock power. The alternative, tied clock pins joined to a leaf by the
+ECO, would reroute a leaf net of the signed-off tree and change its sinks.
+The spare flops stay off the scan chains, and the ECO stitches the ones it
+takes into the nearest core_clk chain by wiring alone.
+
+No diode can be added in metal alone. A net of the ECO that breaks the
+antenna rules is first given metal bridges by the router (a jump to a
+higher layer near the gate, which changes wires only). A net that still
+fails takes a spare diode: the ECO script joins the free spare diode
+nearest to the net's gates and routes again. The islands hold 37 spare
+diodes for this. The group switch's rerouted nets broke no antenna rule,
+so neither step was needed (run r20).
+
 RTL freeze
 ----------
 

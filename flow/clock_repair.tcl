@@ -13,6 +13,31 @@ report_clocks $::env(REPORTS_DIR)/4_clocks_built.rpt
 # Setup and hold at both corners and in both modes, with the hold margin of
 # the flow.
 repair_timing_helper
+
+# PORT BUFFERS
+# The repair removes buffers that cost setup, and once took the buffer of
+# scan_in[14], which left that port on a flop's pin. Every input port but
+# the clocks gets a buffer again where it lost it.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$bterm getName] in {core_clk rx_clk ring_clk} } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && ![string match sg13g2_buf_* [$master getName]] \
+      && ![string match *antenna* [$master getName]] } {
+      set bare 1
+    }
+  }
+  if { $bare } {
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_1 -buffer_name port_buffer_$name -net_name port_buffered_$name
+    utl::report "Port [$bterm getName] has its buffer again."
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

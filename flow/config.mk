@@ -62,7 +62,26 @@ export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/constraints.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
+
+# SPARE CELLS
+# Islands at the group switch's locus hold twice what its patch takes when
+# mapped to these types; the grid's islands hold a small set each. The
+# sizes are derived in doc/plan.rst.
+export SPARE_LIST ?= $(WORK_HOME)/spares.txt
+export SPARE_LOCUS_BAND = 300 34
+export SPARE_LOCUS_CELLS = sg13g2_inv_1 50 sg13g2_nand2_1 66 sg13g2_nand3_1 16 sg13g2_nor2_1 26 \
+  sg13g2_nor3_1 8 sg13g2_a21oi_1 8 sg13g2_o21ai_1 28 sg13g2_mux2_1 12 sg13g2_xor2_1 8 sg13g2_buf_2 12 \
+  sg13g2_dlygate4sd3_1 16 sg13g2_sdfrbpq_1 12 sg13g2_antennanp 8 sg13g2_tiehi 2 sg13g2_tielo 2
+export SPARE_PINS_ROOM = 150 30
+export SPARE_PINS_CELLS = sg13g2_inv_1 12 sg13g2_nand2_1 16 sg13g2_nand3_1 4 sg13g2_nor2_1 6 \
+  sg13g2_nor3_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 8 sg13g2_mux2_1 3 sg13g2_xor2_1 2 sg13g2_buf_2 4 \
+  sg13g2_dlygate4sd3_1 4 sg13g2_sdfrbpq_1 3 sg13g2_antennanp 2 sg13g2_tiehi 1 sg13g2_tielo 1
+export SPARE_GRID_PITCH = 300 250
+export SPARE_GRID_ISLAND = 50 20
+export SPARE_GRID_CELLS = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nand3_1 1 sg13g2_nor2_1 2 \
+  sg13g2_nor3_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1 \
+  sg13g2_dlygate4sd3_1 1 sg13g2_sdfrbpq_1 1 sg13g2_antennanp 1 sg13g2_tiehi 1 sg13g2_tielo 1
 
 # CLOCK TREES, ROUTING AND FINISH
 # Kept apart, so that their changes make only those stages again.

@@ -218,7 +218,8 @@ class Design:
                         self.driver[net] = (position, pin)
                     else:
                         self.loads[net].append((position, pin))
-            if info and info["sequential"] and "D" in pins:
+            # Spare flops of the base hold no register of the design.
+            if info and info["sequential"] and "D" in pins and not name.startswith("spare_"):
                 self.registers[register_name(name)] = position
 
     @staticmethod
@@ -298,6 +299,117 @@ class Design:
         return [net for pin, nets in pins.items() if info["pins"].get(pin) == "input" for net in nets]
 
 
+# CONE
+# The gates to add, as one module whose ports are the layout nets they read
+# and the new nets that registers read. Port names follow the order of the
+# references, so the same patch always gives the same ports.
+def cone_ports(cells, flops, rewire):
+    produced = {connections[pin] for _, _, connections in cells for pin in connections
+                if connections[pin][0] == "new" and connections[pin][1].startswith("eco_net_")}
+    inputs = []
+    for _, _, connections in cells:
+        for reference in connections.values():
+            if reference[0] in ("layout", "new") and reference not in produced and reference not in inputs:
+                inputs.append(reference)
+    outputs = []
+    for item in flops:
+        for reference in item[4].values():
+            if reference in produced and reference not in outputs:
+                outputs.append(reference)
+    for _, connections in rewire:
+        for reference in connections.values():
+            if reference in produced and reference not in outputs:
+                outputs.append(reference)
+    return inputs, outputs, produced
+
+
+def verilog_function(text):
+    words = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^&|()]", text)
+    table = {"!": "~", "*": "&", "+": "|"}
+    return words, [table.get(word, word) for word in words]
+
+
+def write_cone(path, cells, flops, rewire, library):
+    inputs, outputs, produced = cone_ports(cells, flops, rewire)
+    names = {reference: f"in_{index}" for index, reference in enumerate(inputs)}
+    names.update({reference: f"out_{index}" for index, reference in enumerate(outputs)})
+    for reference in sorted(produced):
+        names.setdefault(reference, "w_" + reference[1])
+    lines = [f"module eco_cone ({', '.join(list(names[r] for r in inputs) + list(names[r] for r in outputs))});"]
+    lines += [f"  input {names[reference]};" for reference in inputs]
+    lines += [f"  output {names[reference]};" for reference in outputs]
+    lines += [f"  wire {names[reference]};" for reference in sorted(produced) if reference not in outputs]
+    for name, cell, connections in cells:
+        info = library[cell]
+        output = next(pin for pin in connections if info["pins"].get(pin) == "output")
+        words, verilog = verilog_function(info["functions"][output])
+        terms = []
+        for word, text in zip(words, verilog):
+            if word in connections:
+                reference = connections[word]
+                text = names[reference] if reference[0] != "const" else f"1'b{reference[1]}"
+            elif word in ("0", "1"):
+                text = f"1'b{word}"
+            terms.append(text)
+        lines.append(f"  assign {names[connections[output]]} = {' '.join(terms)};")
+    lines.append("endmodule")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def read_mapped(path, cells, flops, rewire, library):
+    inputs, outputs, produced = cone_ports(cells, flops, rewire)
+    ports = {f"in_{index}": reference for index, reference in enumerate(inputs)}
+    ports.update({f"out_{index}": reference for index, reference in enumerate(outputs)})
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", open(path).read(), flags=re.S)
+
+    # Plain assignments join two nets; the netlist reader takes gates only.
+    aliases = {}
+    for target, source in re.findall(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", text):
+        aliases[db_name(target)] = db_name(source)
+    text = re.sub(r"assign\s+[^;]*;", "", text)
+    scratch = path + ".gates.v"
+    with open(scratch, "w") as stream:
+        stream.write(text)
+    _, instances = read_netlist(scratch)
+
+    def reference_of(net):
+        while net in aliases:
+            net = aliases[net]
+        if net in ports:
+            return ports[net]
+        match = re.fullmatch(r"1'b([01])", net)
+        if match:
+            return ("const", int(match.group(1)))
+        return ("new", f"eco_net_m_{net}")
+
+    replaced = {}
+    for name, reference in ports.items():
+        if name.startswith("out_"):
+            replaced[reference] = reference_of(name) if name in aliases else reference
+    mapped = []
+    for index, (cell, name, pins) in enumerate(instances):
+        info = library.get(cell)
+        if not info or info["sequential"]:
+            fail(f"mapped cone has {name} of type {cell}, which is no spare gate")
+        connections = {}
+        for pin, nets in pins.items():
+            if len(nets) != 1:
+                fail(f"mapped cone: {name}/{pin} has {len(nets)} nets")
+            reference = reference_of(nets[0])
+            if info["pins"].get(pin) == "output" and reference[0] != "new":
+                fail(f"mapped cone: {name} drives a port that is no output")
+            connections[pin] = reference
+        mapped.append((f"eco_{index}", cell, connections))
+
+    def swap(connections):
+        return {pin: replaced.get(reference, reference) for pin, reference in connections.items()}
+
+    flops = [(name, cell, clock, output, swap(connections)) for name, cell, clock, output, connections in flops]
+    rewire = [(name, swap(connections)) for name, connections in rewire]
+    return mapped, flops, rewire
+
+
 # PATCH
 def main():
     parser = argparse.ArgumentParser(description="Work out the logic patch between a layout and a new netlist.")
@@ -306,6 +418,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True, help="patch for the layout tool")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--cone", help="write the gates to add as a module of plain logic, for mapping to spares")
+    parser.add_argument("--mapped", help="the cone mapped to the spare types, which replaces the gates to add")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -397,6 +511,11 @@ def main():
         else:
             connections = {pin: resolve(pins[pin][0]) for pin in ("D", "RESET_B") if pin in pins}
             flops.append((name, cell, clock, pins["Q"][0], connections))
+
+    if args.cone:
+        write_cone(args.cone, cells, flops, rewire, library)
+    if args.mapped:
+        cells, flops, rewire = read_mapped(args.mapped, cells, flops, rewire, library)
 
     def tcl_reference(reference):
         kind, value = reference

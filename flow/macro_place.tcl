@@ -139,12 +139,13 @@ create_blockage -region [list [expr { $corner_x - 80 }] [expr { $corner_y - 80 }
   [expr { $corner_x + 80 }] [expr { $corner_y + 80 }]] -max_density $::env(POCKET_DENSITY)
 
 # ECO ROOM
-# The address-select registers of the weight and geometry SRAMs sit in
-# front of their control pins. Keep the density low there, so that a
-# functional ECO of some 80 gates and 7 flops finds room beside them.
+# The address-select registers of the weight SRAMs sit in front of their
+# control pins. Keep the density low there, so that a functional ECO finds
+# room beside them. The room in front of the geometry SRAM's control pins
+# holds an island of spare cells instead (flow/spares.tcl).
 set eco_width 90.0
 set eco_depth 40.0
-foreach inst [concat [dict values $weight] [list $geometry]] {
+foreach inst [dict values $weight] {
   set box [$inst getBBox]
   set x_mid [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   if { [$inst getOrient] == "MX" } {

@@ -384,10 +384,14 @@ def check_scan(report, layout, masters):
             faults.append(f"{port} reaches {len(ends)} scan outputs after {length} flops")
         else:
             chains += 1
-    missed = len(flops) - len(on_chain)
+    # Spare flops whose output is open stay off the chains until an ECO
+    # takes them.
+    idle = {name for name in flops if name.startswith("spare_") and (name, "Q") not in net_of and (name, "Q_N") not in net_of}
+    missed = len(flops) - len(on_chain) - len(idle - on_chain)
     faults += [f"{missed} flops are on no chain"] if missed else []
     report.item("scan_chains", chains == CHAINS and not faults,
-                f"{chains} chains through {len(on_chain)} flops (wanted {CHAINS})" + (": " + "; ".join(faults[:4]) if faults else ""))
+                f"{chains} chains through {len(on_chain)} flops (wanted {CHAINS}), {len(idle - on_chain)} idle spare flops off them"
+                + (": " + "; ".join(faults[:4]) if faults else ""))
 
 
 def check_layers(report, settings, source):
@@ -429,7 +433,8 @@ def run(def_path, floorplan_path, config_path, lefs):
 
 
 # SELF-TEST
-def write_sample(folder, masters, moved_pin=None, flip=None, plain_flop=None, top_layer="Metal5", open_halo=None, cut_chain=None):
+def write_sample(folder, masters, moved_pin=None, flip=None, plain_flop=None, top_layer="Metal5", open_halo=None, cut_chain=None,
+                 used_spare=False):
     """A small floorplan that meets every target, with one fault if asked."""
     scale, site = 1000, (0.48, 3.78)
     cells = {"sg13g2_sdfrbp_1": 2 * CHAINS, "sg13g2_buf_1": CHAINS, "sg13g2_and2_1": CHAINS}
@@ -471,6 +476,9 @@ def write_sample(folder, masters, moved_pin=None, flip=None, plain_flop=None, to
                  f"- last_{index} ( u_core/chain_{index}_b Q ) ( u_core/gate_{index} A ) ;",
                  f"- scan_out[{index}] ( PIN scan_out[{index}] ) ( u_core/gate_{index} X ) ;"]
     nets.append("- scan_mode ( PIN scan_mode ) " + " ".join(f"( u_core/gate_{index} B )" for index in range(CHAINS)) + " ;")
+    components += ["- spare_locus_sdfrbp_1_0 sg13g2_sdfrbp_1 ;"]
+    if used_spare:
+        nets.append("- spare_output ( spare_locus_sdfrbp_1_0 Q ) ( u_core/gate_0 B ) ;")
 
     edges = {"west": (0, 0.5), "east": (1, 0.5), "south": (0.5, 0), "north": (0.5, 1)}
     names = ["core_clk", "core_rst_n", "grad_valid", "grad_ready", "refill_valid", "refill_ready", "ring_clk", "ring_rst_n",
@@ -502,6 +510,7 @@ def selftest(lefs):
         ("u_weight[2] without its halo", {"open_halo": "u_weight[2]"}, "halos"),
         ("one flop left unswapped", {"plain_flop": 3}, "scan_swap"),
         ("chain 5 cut after its first flop", {"cut_chain": 5}, "scan_chains"),
+        ("a spare flop in use but on no chain", {"used_spare": True}, "scan_chains"),
         ("signals up to TopMetal1", {"top_layer": "TopMetal1"}, "routing_layers"),
     ]
     wrong = 0

@@ -208,9 +208,19 @@ def main():
             if flop in seen:
                 fail(f"{flop.strip()} stands in two places of the chains")
             seen.add(flop)
-    flops_total = sum(1 for cell in cells.values() if cell.startswith("sg13g2_sdf"))
+    # Spare flops whose output is still open stand outside the chains; one
+    # that the ECO took must be in a chain like any other.
+    idle = set()
+    for name, cell in cells.items():
+        if name.strip().startswith("spare_") and cell.startswith("sg13g2_sdf"):
+            body = re.search(re.escape(cell) + r"\s+" + re.escape(name) + r"\s*\((.*?)\);", netlist, re.S)
+            if body is None:
+                fail(f"no connections found for {name.strip()}")
+            if not re.search(r"\.Q\s*\(\s*[^\s)]", body.group(1)):
+                idle.add(name.strip())
+    flops_total = sum(1 for name, cell in cells.items() if cell.startswith("sg13g2_sdf") and name.strip() not in idle)
     if flops_total != len(seen):
-        fail(f"the chains hold {len(seen)} flops, the netlist {flops_total} scan flops")
+        fail(f"the chains hold {len(seen)} flops, the netlist {flops_total} scan flops in use")
 
     # BENCH
     longest = max(len(flops) for _, flops in chains)

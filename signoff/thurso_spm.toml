@@ -179,3 +179,40 @@ sources.VSS = [
     ["TopMetal1", 1923.76, 1545.76], ["TopMetal1", 1999.36, 1545.76], ["TopMetal1", 2074.96, 1545.76], ["TopMetal1", 2150.56, 1545.76],
     ["TopMetal1", 2226.16, 1545.76], ["TopMetal1", 2301.76, 1545.76], ["TopMetal1", 2377.36, 1545.76], ["TopMetal1", 2452.96, 1545.76],
 ]
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/thurso_spm/thurso_spm.lef"
+built = "build/flow/handoff/thurso_spm.lef"
+
+[[rebuilt]]
+committed = "views/thurso_spm/thurso_spm_slow.lib"
+built = "build/flow/handoff/thurso_spm_slow.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm/thurso_spm_typ.lib"
+built = "build/flow/handoff/thurso_spm_typ.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm/thurso_spm_fast.lib"
+built = "build/flow/handoff/thurso_spm_fast.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm/thurso_spm.sdc"
+built = "build/flow/handoff/thurso_spm.sdc"
+
+[[rebuilt]]
+committed = "views/thurso_spm/thurso_spm_shift.sdc"
+built = "build/flow/handoff/thurso_spm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/thurso_spm/pin_order.tcl"
+built = "build/flow/handoff/pin_order.tcl"
+
+[[rebuilt]]
+committed = "views/thurso_spm/thurso_spm_scan.txt"
+built = "build/flow/handoff/thurso_spm_scan.txt"
+
+[[rebuilt]]
+committed = "views/thurso_spm/thurso_spm_spares.txt"
+built = "build/flow/handoff/thurso_spm_spares.txt"

@@ -8,15 +8,15 @@ def = "build/eco/final/thurso_spm.def"
 gds = "build/eco/final/thurso_spm.gds"
 
 # FROZEN BASE
-# The ECO script edits the routed base, so everything but the change must
-# stand as it was there. Its exceptions are written by the script into
-# build/eco/frozen.toml: the new flops, which join existing clock leaves,
-# and the base gates left without loads by the rewiring, which it removes.
-# Added cells carry the prefix eco_ and need no entry.
+# The ECO script rewires spare cells of the routed base, so every cell,
+# fill included, stands where it was, with the same master: only wires and
+# vias change. The spare flops that take the new registers were sinks of
+# the clock tree from the start. The script writes build/eco/frozen.toml
+# with the exceptions that it needed, which are none when no cell changed.
 [frozen]
 start = "build/flow/final/thurso_spm.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the pending group's flops are new registers of the patched RTL on existing core_clk leaves, and the removed cells are the old next-state logic of the rewired frame-tag registers, dead once those registers take the patched logic"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "a metal-only change: the patched logic is wired onto spare gates and spare flops of the base, which were placed, tied and clocked in the base, so no cell is added, moved, removed or resized"
 
 [[goal]]
 figure = "eco_cells"               # cells the ECO adds or moves, hold buffers included
@@ -196,3 +196,40 @@ sources.VSS = [
     ["TopMetal1", 1923.76, 1545.76], ["TopMetal1", 1999.36, 1545.76], ["TopMetal1", 2074.96, 1545.76], ["TopMetal1", 2150.56, 1545.76],
     ["TopMetal1", 2226.16, 1545.76], ["TopMetal1", 2301.76, 1545.76], ["TopMetal1", 2377.36, 1545.76], ["TopMetal1", 2452.96, 1545.76],
 ]
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/thurso_spm_eco/thurso_spm.lef"
+built = "build/eco/handoff/thurso_spm.lef"
+
+[[rebuilt]]
+committed = "views/thurso_spm_eco/thurso_spm_slow.lib"
+built = "build/eco/handoff/thurso_spm_slow.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm_eco/thurso_spm_typ.lib"
+built = "build/eco/handoff/thurso_spm_typ.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm_eco/thurso_spm_fast.lib"
+built = "build/eco/handoff/thurso_spm_fast.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm_eco/thurso_spm.sdc"
+built = "build/eco/handoff/thurso_spm.sdc"
+
+[[rebuilt]]
+committed = "views/thurso_spm_eco/thurso_spm_shift.sdc"
+built = "build/eco/handoff/thurso_spm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/thurso_spm_eco/pin_order.tcl"
+built = "build/eco/handoff/pin_order.tcl"
+
+[[rebuilt]]
+committed = "views/thurso_spm_eco/thurso_spm_scan.txt"
+built = "build/eco/handoff/thurso_spm_scan.txt"
+
+[[rebuilt]]
+committed = "views/thurso_spm_eco/thurso_spm_spares.txt"
+built = "build/eco/handoff/thurso_spm_spares.txt"

@@ -1,0 +1,3 @@
+# BEFORE LEGALISATION
+source [file join [file dirname [info script]] constraints.tcl]
+source [file join [file dirname [info script]] spares.tcl]
