@@ -9,8 +9,11 @@ sample. The ECO revision (``thurso_spm_eco``) waits for the waveform
 buffers' wrap to address 0 and reloads the band phases there, and reads its
 pending switch in GROUP bit 15 (interface note, Group switch in the ECO
 revision). Only one of the two is placed on the chip, and the choice waits
-for the clinical partner's approval of the new sequence timing. Figures
-below come from run r14 (base) and e01 (ECO) unless another run is named.
+for the clinical partner's approval of the new sequence timing. Since
+release 1.1 the ECO revision differs from the base in metal alone: it is
+wired onto spare cells that the base carries, so both revisions share one
+set of base layers. Figures below come from run r21, the whole sign-off of
+the release 1.1 build, unless another run is named.
 
 Views
 -----
@@ -120,17 +123,19 @@ net. A different chip strap pitch changes the drop and must be checked
 again.
 
 The requirements allow 3% of static drop per rail across the hierarchy,
-and the drops of the levels add. The base measured 0.095% (1.15 mV) at
-the workload's 47.5 mW with the feed points above (runs r16 and r19), so we ask the chip to hold
-its own grid, from the pads to our TopMetal1 straps, to 2.5%, and keep
-0.5% for the block. That leaves the block five times its measured drop as
-margin for a sparser strap pitch.
+and the drops of the levels add. The base measured 0.172% (2.06 mV) at
+the workload's 47.5 mW with the feed points above (run r21; 0.095% at
+release 1.0), so we ask the chip to hold its own grid, from the pads to our
+TopMetal1 straps, to 2.5%, and keep 0.5% for the block. That leaves the
+block almost three times its measured drop as margin for a sparser strap
+pitch.
 
 Clocks and timing
 -----------------
 
-Clock arrivals are the flow's, on its extracted base layout (run r14). The
-ECO revision keeps the base's tree, with six more sinks on core_clk leaves.
+Clock arrivals are the flow's, on its extracted base layout (run r21). The
+ECO revision keeps the base's tree as it is: its new registers are spare
+flops that were sinks of the tree from the start.
 
 .. list-table::
    :header-rows: 1
@@ -141,16 +146,16 @@ ECO revision keeps the base's tree, with six more sinks on core_clk leaves.
      - skew, slow / fast (ns)
    * - core_clk
      - 8.51 ns
-     - 2.119 / 0.829
-     - 0.218 / 0.122
+     - 2.388 / 0.922
+     - 0.232 / 0.087
    * - rx_clk
      - 10 ns
-     - 0.957 / 0.410
-     - 0.028 / 0.022
+     - 0.912 / 0.379
+     - 0.024 / 0.013
    * - ring_clk
      - 50 ns
-     - 0.562 / 0.227
-     - 0.011 / 0.014
+     - 0.722 / 0.277
+     - 0.010 / 0.008
 
 The three clocks are asynchronous to each other, and the chip's constraints
 must not time paths between them. Port budgets are counted from the mean
@@ -174,9 +179,25 @@ Resets and modes
   one does). The SRAMs keep their contents through every reset.
 - In scan shift (scan_mode = 1, scan_en = 1) every clock runs at 20 MHz and
   the 16 chains run from scan_in[i] to scan_out[i]: chains 0 to 13 on
-  core_clk (534 flops each), chain 14 on rx_clk (260) and chain 15 on
-  ring_clk (95). After shift every domain must be reset before functional
+  core_clk (534 flops each in the base; the ECO revision adds its six
+  flops to chain 8, which then holds 540), chain 14 on rx_clk (260) and
+  chain 15 on ring_clk (95). The 42 spare flops stand outside the chains
+  until an ECO takes them. After shift every domain must be reset before functional
   use. scan_out is 0 while scan_mode is 0.
+
+Spare cells
+-----------
+
+The base carries 830 spare cells for changes made in metal alone, in two
+islands at the group switch's locus and a grid of 27 small islands over
+the core (Thurso-SPM design plan, Spare cells). ``thurso_spm_spares.txt``
+lists each one with its type, island, role (spare, or tie for the tie
+cells that hold the spares' inputs) and place; the ECO revision's list adds
+each spare's state (free, or the patch's gate that it now is). A spare's
+inputs sit on tie cells and its output is open. The spare flops are sinks
+of core_clk's tree and stand outside the scan chains. A later metal change
+on either revision takes free spares from this list. After the group
+switch, 716 spares are free, among them every delay cell and diode.
 
 What the views rest on
 ----------------------
@@ -188,21 +209,23 @@ What the views rest on
 - The SRAMs are timed by the kit's Liberty views at each corner. The SRAM
   fast view is characterised at -55 C while the standard cells' is at
   -40 C, and the sign-off combines them as the kit provides them.
-- The ECO revision is the base's routed database edited by a script: 100
-  cells added, 68 removed, none moved (run e01). Its placement, clock tree
-  and pins are checked against the base's by the sign-off's frozen check.
+- The ECO revision is the base's routed database rewired by a script onto
+  its spare cells: no cell added, removed, moved or resized (run r21). Its
+  base layers (every cell and fill cell in its place), clock tree and pins
+  are checked against the base's by the sign-off's frozen check.
 
 Crosstalk and electromigration
 ------------------------------
 
 The sign-off extracts the routed block with coupling capacitance, and
-grounds a coupling capacitor below 0.1 fF. In the release 1.0 build of the
-base the coupling capacitors make up 25.9% of the nets' capacitance,
-summed over all nets. The timer then grounds each of them at its own value,
-which is right only while the neighbour is quiet. The sign-off does not
-time a switching neighbour, and it does not look for crosstalk noise. Its
-IR check writes the current of every grid segment but compares it with no
-limit, and no check looks at the current in signal or clock wires.
+grounds a coupling capacitor below 0.1 fF. In the release 1.1 build of the
+base (run r21) the coupling capacitors make up 27.8% of the nets'
+capacitance, summed over all nets. The timer then grounds each of them at
+its own value, which is right only while the neighbour is quiet. The
+sign-off does not time a switching neighbour, and it does not look for
+crosstalk noise. Its IR check writes the current of every grid segment but
+compares it with no limit, and no check looks at the current in signal or
+clock wires.
 
 Two make targets stand in. Both read a sign-off's outputs, the current
 build's unless ``SI_SIGNOFF`` names another folder.
@@ -215,7 +238,8 @@ take one factor on every path. The split runs take 2 on late paths and 0 on
 early ones at once, so the capture clock also arrives early at setup and
 late at hold. The unscaled SPEF gives the sign-off's own figures back, which
 checks the set-up. The six runs take about 4 minutes on two threads. On the
-release 1.0 build of the base:
+base of release 1.1 (run r21), with release 1.0's (run r19) for
+comparison:
 
 .. list-table::
    :header-rows: 1
@@ -224,63 +248,70 @@ release 1.0 build of the base:
      - corner
      - coupling factor, early / late
      - check
-     - worst slack
-     - failing endpoints (total)
+     - worst slack, 1.1
+     - failing endpoints, 1.1
+     - worst slack, 1.0
    * - as extracted
      - slow
      - 1 / 1
      - setup
-     - +0.816 ns
+     - +0.566 ns
      - 0
+     - +0.816 ns
    * - as extracted
      - fast
      - 1 / 1
      - hold
-     - +0.083 ns
+     - +0.087 ns
      - 0
+     - +0.083 ns
    * - plain
      - slow
      - 2 / 2
      - setup
+     - -0.943 ns
+     - 35 (-12.889 ns)
      - -0.926 ns
-     - 13 (-3.685 ns)
    * - plain
      - fast
      - 0 / 0
      - hold
-     - +0.064 ns
+     - +0.037 ns
      - 0
+     - +0.064 ns
    * - split
      - slow
      - 0 / 2
      - setup
+     - -0.952 ns
+     - 35 (-13.269 ns)
      - -0.932 ns
-     - 13 (-3.728 ns)
    * - split
      - fast
      - 0 / 2
      - hold
-     - +0.064 ns
+     - +0.037 ns
      - 0
+     - +0.064 ns
    * - plain
      - slow
      - 1.5 / 1.5
      - setup
-     - +0.006 ns
+     - +0.159 ns
      - 0
+     - +0.006 ns
 
-Hold keeps +0.064 ns under the bound. Setup does not. It fails at 13
-endpoints: eight address and enable registers of ``u_weight[1].u_sram``,
-four data registers of ``u_control.u_regs`` and one of lane 0. The worst
-path runs from the core reset synchroniser through single-drive gates
-(sg13g2_a22oi_1, nand4_1, a21oi_1), of which the first drives 102 fF as
-extracted and 142 fF under the bound. With a factor of 1.5 on every
-coupling capacitor (``scripts/crosstalk.py --late-factor 1.5 --only
-plain``) setup is met by 6 ps. The bound takes every neighbour
-as switching against the victim in the same window, which a real layout
-seldom sees, but the block is not shown to meet setup against it.
-A chip that needs that must run its own crosstalk analysis with timing
-windows, or have those drivers sized up.
+Hold keeps +0.037 ns under the bound. Setup does not. It fails at 35
+endpoints, led by the frame slot counter's paths into the geometry SRAM's
+address registers (``u_frame.slot[0]`` to ``u_geometry.addr_q[6]``), where
+single-drive gates drive long wires. In release 1.0 the worst paths ran
+from the core reset synchroniser into the weight SRAM's address and enable
+registers (13 endpoints). With a factor of 1.5 on every coupling capacitor
+(``scripts/crosstalk.py --late-factor 1.5 --only plain``) setup is met by
+159 ps. The bound takes every neighbour as switching against the victim in
+the same window, which a real layout seldom sees, but the block is not
+shown to meet setup against it. A chip that needs that must run its own
+crosstalk analysis with timing windows, or have those drivers sized up.
 
 ``make em`` compares mean currents with the DC limits (DCCURRENTDENSITY
 AVERAGE) of the kit's technology LEF. They are those of the kit's process
@@ -310,7 +341,8 @@ For the grid, each segment's current from the sign-off's IR run (the
 workload's 47.5 mW, fed at the chip strap crossings of Power) is divided
 by the limit of the net's narrowest stripe on that layer, or of its via
 arrays with the fewest cuts. Metal2 to Metal4 carry no stripe and take the
-LEF's width of 0.2 um. The worst of VDD and VSS:
+LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.1
+(run r21):
 
 .. list-table::
    :header-rows: 1
@@ -322,39 +354,39 @@ LEF's width of 0.2 um. The worst of VDD and VSS:
      - margin
    * - Metal1 rails
      - 0.44 um
-     - 0.053 mA
+     - 0.068 mA
      - 0.44 mA
-     - 8.3
+     - 6.5
    * - Via1 to Via4
      - 5 cuts
-     - 0.054 mA
+     - 0.062 mA
      - 2.0 mA
-     - 37
+     - 32
    * - Metal2, Metal3
      - 0.2 um
-     - 0.001 mA
+     - 0.0015 mA
      - 0.4 mA
-     - 336
+     - 273
    * - Metal4
      - 0.2 um
-     - 0.021 mA
+     - 0.020 mA
      - 0.4 mA
-     - 19
+     - 20
    * - Metal5 straps
      - 0.62 um
-     - 0.078 mA
+     - 0.072 mA
      - 1.24 mA
-     - 16
+     - 17
    * - TopVia1
      - 2 cuts
-     - 0.054 mA
+     - 0.062 mA
      - 2.8 mA
-     - 52
+     - 45
    * - TopMetal1 straps
      - 2.2 um
-     - 0.311 mA
+     - 0.321 mA
      - 33 mA
-     - 106
+     - 103
 
 For signal and clock nets, a net's mean current is its capacitance times
 the supply times its transitions a second in the workload, which gives
@@ -364,7 +396,7 @@ Liberty pin capacitances, and the supply is the fast corner's 1.32 V, so
 the figure bounds every corner. The whole current is taken through the
 narrowest wire or via that the net uses. Every net is routed at the
 default widths (the clock rule widens only the spacing) with single-cut
-vias, and none on Metal1, so every net's limit is 0.4 mA. Of 64,986
+vias, and none on Metal1, so every net's limit is 0.4 mA. Of 65,154
 routed nets the worst are clock nets:
 
 .. list-table::
@@ -374,22 +406,24 @@ routed nets the worst are clock nets:
      - capacitance
      - mean current
      - margin
-   * - clknet_5_8__f_core_clk
-     - 224 fF
-     - 0.069 mA
-     - 5.8
-   * - clknet_leaf_0_core_clk
-     - 199 fF
-     - 0.062 mA
-     - 6.5
-   * - clknet_5_1__f_rx_clk
-     - 202 fF
-     - 0.053 mA
-     - 7.5
+   * - clknet_7_1_0_core_clk
+     - 255 fF
+     - 0.079 mA
+     - 5.0
+   * - clknet_8_6__f_core_clk
+     - 236 fF
+     - 0.073 mA
+     - 5.5
+   * - clknet_7_0_0_core_clk
+     - 212 fF
+     - 0.066 mA
+     - 6.1
 
 If every data net switched twice a cycle, like a clock, the worst margin
-would be 2.9. The check fails on any net or segment over its limit, and was
-seen failing with every limit scaled to a tenth (38 over).
+would be 2.4. The check fails on any net or segment over its limit, and was
+seen failing with every limit scaled to a tenth (38 over, on the release
+1.0 build). Release 1.0's worst margins were 8.3 on the grid and 5.8 on a
+clock net.
 
 Not run
 -------

@@ -286,8 +286,9 @@ The base's armed bit is reused, so the ECO adds 6 flops. The logic is the
 9-bit zero compare, the take, the armed bit's next state, the pending load
 and the 6-bit group select, some 25 to 40 cells. The tag's group register
 already fans out to the geometry and both weight address selects, so the
-new cells are placed beside the tag's group flops, and new flops take
-clock leaves there with fanout below the library's limit of 8.
+change's logic sits beside the tag's group flops. Release 1.0 added its
+cells there (82 gates and 6 flops). Since release 1.1 the change is wired
+onto spare cells of the base instead (below).
 
 Spare cells
 -----------
@@ -383,8 +384,9 @@ takes 106 gates and 6 flops (run r20):
 - Inputs are tied low and the flops' reset high, on tie cells of their own
   island with at most eight loads each. The tie cells are listed as the
   spares' ties, not as spares.
-- In all 1,053 cells (784 spares and 269 ties) take 11,284 um2, 1.1% of
-  the standard-cell area.
+- In all 1,052 cells take 11,284 um2, 1.1% of the standard-cell area
+  (1,044,837 um2, run r21): 830 spares, 60 of them spare tie cells, and
+  222 tie cells that hold the spares' inputs.
 
 The spare flops hang on core_clk from the start. The tree builder
 clusters them like any other sink, so every spare flop sits on a leaf of

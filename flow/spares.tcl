@@ -87,7 +87,10 @@ proc spare_place { island master_name role } {
       continue
     }
     set row_name "[$row getName] [$box xMin] [$box yMin]"
-    set x [expr { [dict exists $::spare_cursor $row_name] ? [dict get $::spare_cursor $row_name] : max($x0, [$box xMin]) }]
+    set x [expr { max($x0, [$box xMin]) }]
+    if { [dict exists $::spare_cursor $row_name] } {
+      set x [expr { max($x, [dict get $::spare_cursor $row_name]) }]
+    }
     set origin [lindex [$row getOrigin] 0]
     set x [expr { $origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width }]
     while { $x + $width <= min($x1, [$box xMax]) } {

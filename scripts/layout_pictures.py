@@ -267,11 +267,22 @@ def draw_units(args):
     alpha = np.ceil(np.minimum(logic / 0.4, 1) * 4)[..., None] / 4
     picture.paste(ground * (1 - alpha) + mixed * alpha)
 
-    # Spare cells get a dark edge, so that a single one can be seen.
-    for box in boxes.get("spare cells", []):
-        x0, y0, x1, y1 = picture.box(box)
-        picture.fill((x0, y0, x1 + 1, y1 + 1), SPARE)
-        picture.frame((x0 - 1, y0 - 1, x1 + 2, y1 + 2), SPARE_EDGE)
+    # Spare cells get a dark edge, so that a single one can be seen, and
+    # each island (the name's second word) a frame a few pixels out.
+    islands = {}
+    for name, cell in layout["cells"].items():
+        if name.startswith("spare_") and not cell["block"]:
+            x0, y0, x1, y1 = picture.box(cell["box"])
+            picture.fill((x0, y0, x1 + 1, y1 + 1), SPARE)
+            picture.frame((x0 - 1, y0 - 1, x1 + 2, y1 + 2), SPARE_EDGE)
+            island = name.split("_")[1] + ("_" + "_".join(name.split("_")[2:4]) if name.split("_")[1] == "grid" else "")
+            if island in islands:
+                a, b, c, d = islands[island]
+                islands[island] = (min(a, x0), min(b, y0), max(c, x1), max(d, y1))
+            else:
+                islands[island] = (x0, y0, x1, y1)
+    for x0, y0, x1, y1 in islands.values():
+        picture.frame((x0 - 4, y0 - 4, x1 + 5, y1 + 5), SPARE, 2)
 
     for box, density in layout["blockages"]:
         if density is None:
@@ -313,6 +324,9 @@ def draw_units(args):
     y += 21
     picture.frame((x, y, x + 22, y + 14), PARTIAL, 2)
     picture.text(x + 30, y + 13, "density limit", 12)
+    y += 21
+    picture.frame((x, y, x + 22, y + 14), SPARE, 2)
+    picture.text(x + 30, y + 13, f"spare island {len(islands)}", 12)
     y += 34
     for line in ("numbered logic takes the unit", "of the cells that it drives"):
         picture.text(x, y, line, 11, "#404040")
