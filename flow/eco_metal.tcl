@@ -568,6 +568,53 @@ dict for {net_name pins} $patch_pins {
   lappend buffers [buffer_loads $net $pins]
 }
 utl::report "Fanout: [llength $buffers] spare buffers on layout nets that the patch loads."
+
+# LONG BRANCHES
+# A layout net whose driver lies far from every pin that the patch hangs
+# on it would carry the whole branch to the spares on its own driver. The
+# first build of release 1.1 took 0.5 ns of setup so, on the core reset
+# synchroniser's output (84 fF on a mux2_1, up from 3 fF). Such a net gives
+# the patch's pins to the free spare buffer nearest its driver, where that
+# buffer lies at most half as far from the driver.
+set reach [expr { round(150 * $dbu) }]
+set branches {}
+dict for {net_name pins} $patch_pins {
+  set net [$block findNet $net_name]
+  if { $net == "NULL" || [dict exists $new_nets $net_name] } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver == "NULL" || [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi} } {
+    continue
+  }
+  set source [center [$driver getInst]]
+  set here [lmap iterm $pins { expr { [$iterm getNet] == $net ? $iterm : [continue] } }]
+  if { [llength $here] == 0 } {
+    continue
+  }
+  set nearest [tcl::mathfunc::min {*}[lmap iterm $here { distance $source [center [$iterm getInst]] }]]
+  if { $nearest <= $reach } {
+    continue
+  }
+  set closest 1e18
+  foreach inst [dict get $spares sg13g2_buf_2] {
+    if { ![dict exists $used [$inst getName]] && [is_free $inst] } {
+      set closest [expr { min($closest, [distance $source [center $inst]]) }]
+    }
+  }
+  if { $closest > $nearest / 2 } {
+    continue
+  }
+  set buffer [take_spare sg13g2_buf_2 $source]
+  set output [odb::dbNet_create $block eco_branch_[$buffer getName]]
+  join_pin [$buffer findITerm A] $net
+  join_pin [$buffer findITerm X] $output
+  foreach iterm $here {
+    join_pin $iterm $output
+  }
+  lappend branches $buffer
+}
+utl::report "Long branches: [llength $branches] spare buffers near the drivers of layout nets."
 global_connect
 
 # ROUTING
@@ -774,6 +821,7 @@ dict for {master count} $by_master {
 puts $stream "dead_gates [llength $dead] [join $dead { }]"
 puts $stream "hold_delays [llength $delays] [join $delays { }]"
 puts $stream "fanout_buffers [llength $buffers] [join [lmap inst $buffers { $inst getName }] { }]"
+puts $stream "branch_buffers [llength $branches] [join [lmap inst $branches { $inst getName }] { }]"
 puts $stream "antenna_diodes [llength $diodes] [join $diodes { }]"
 puts $stream [format "endpoints setup %.3f hold %.3f" $setup_worst $hold_worst]
 close $stream

@@ -177,6 +177,25 @@ every grid island at its pitch. The ECO took 96 spares of the locus band
 and 18 of the grid's west islands, and met its endpoints by +1.373 ns of
 setup and +0.174 ns of hold. r21's figures no longer describe a layout,
 so the logic, timing, layout and goal checks of both revisions were run
-again with ``--record`` on the fixed build (their figures went into
-``runs/signoff.csv``), and the whole sign-off of the fixed build is the
-release run r22.
+again with ``--record`` on the fixed build. The base read +0.766 ns of
+setup and +0.116 ns of hold.
+
+The ECO read only +0.255 ns of setup there, 0.51 ns below the base. Its
+worst path was the base's own, from the core reset synchroniser into
+``u_control.u_regs.mem_data[3]``, and the whole loss lay on one net:
+
+::
+
+   base  1    2.9915    0.0557    0.1775    2.3791 ^ u_control.u_core_reset_sync.u_bypass/X (sg13g2_mux2_1)
+   ECO   2   84.0075    0.5386    0.5415    2.7437 ^ u_control.u_core_reset_sync.u_bypass/X (sg13g2_mux2_1)
+
+The patch reads the synchronised reset, and its inverter had taken a spare
+of the locus band 470 um from the synchroniser, so the mux at the root of
+the reset tree drove that whole branch. The ECO script now gives the
+patch's pins on a layout net whose driver lies over 150 um from all of
+them to the free spare buffer nearest the driver, where that buffer lies
+at most half as far. Five nets took such a buffer (three from grid
+islands near ``u_control``), the endpoints of the change met setup by
++1.942 ns, and the ECO's setup came back to +0.600 ns. Its logic, timing,
+layout and goal checks were run again with ``--record``, and the whole
+sign-off of this build is the release run r22.

@@ -29,8 +29,8 @@ thurso_spm_eco,hold_slack_ns,0.115933
 thurso_spm_eco,lane_sample_cycles,192
 thurso_spm_eco,max_delays_ns,8.51
 thurso_spm_eco,period_ns,8.51
-thurso_spm_eco,power_mw,46.5263
-thurso_spm_eco,setup_slack_ns,0.255211
+thurso_spm_eco,power_mw,46.5255
+thurso_spm_eco,setup_slack_ns,0.600073
 thurso_spm_eco,synth_cells,49512
 thurso_spm_eco,timed_endpoints,33034
-thurso_spm_eco,wire_length_um,4.03254e+06
+thurso_spm_eco,wire_length_um,4.03342e+06
