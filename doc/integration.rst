@@ -12,8 +12,9 @@ revision). Only one of the two is placed on the chip, and the choice waits
 for the clinical partner's approval of the new sequence timing. Since
 release 1.1 the ECO revision differs from the base in metal alone: it is
 wired onto spare cells that the base carries, so both revisions share one
-set of base layers. Figures below come from run r21, the whole sign-off of
-the release 1.1 build, unless another run is named.
+set of base layers. Figures below come from run r22, the release run of
+1.1 (one clean ``make signoff`` of both revisions), unless another run is
+named.
 
 Views
 -----
@@ -123,17 +124,17 @@ net. A different chip strap pitch changes the drop and must be checked
 again.
 
 The requirements allow 3% of static drop per rail across the hierarchy,
-and the drops of the levels add. The base measured 0.172% (2.06 mV) at
-the workload's 47.5 mW with the feed points above (run r21; 0.095% at
-release 1.0), so we ask the chip to hold its own grid, from the pads to our
-TopMetal1 straps, to 2.5%, and keep 0.5% for the block. That leaves the
-block almost three times its measured drop as margin for a sparser strap
-pitch.
+and the drops of the levels add. The base measured 0.110% (1.32 mV) at
+the workload's 46.5 mW with the feed points above (run r22, the ECO
+revision the same; 0.095% at 47.5 mW in release 1.0), so we ask the chip
+to hold its own grid, from the pads to our TopMetal1 straps, to 2.5%, and
+keep 0.5% for the block. That leaves the block over four times its
+measured drop as margin for a sparser strap pitch.
 
 Clocks and timing
 -----------------
 
-Clock arrivals are the flow's, on its extracted base layout (run r21). The
+Clock arrivals are the flow's, on its extracted base layout (run r22). The
 ECO revision keeps the base's tree as it is: its new registers are spare
 flops that were sinks of the tree from the start.
 
@@ -146,16 +147,16 @@ flops that were sinks of the tree from the start.
      - skew, slow / fast (ns)
    * - core_clk
      - 8.51 ns
-     - 2.388 / 0.922
-     - 0.232 / 0.087
+     - 1.859 / 0.753
+     - 0.193 / 0.076
    * - rx_clk
      - 10 ns
-     - 0.912 / 0.379
-     - 0.024 / 0.013
+     - 0.892 / 0.367
+     - 0.022 / 0.013
    * - ring_clk
      - 50 ns
-     - 0.722 / 0.277
-     - 0.010 / 0.008
+     - 0.630 / 0.261
+     - 0.006 / 0.010
 
 The three clocks are asynchronous to each other, and the chip's constraints
 must not time paths between them. Port budgets are counted from the mean
@@ -165,9 +166,9 @@ pass-through 4.5 ns in and 5.0 ns out, ring 20 ns). Inputs are expected to
 be driven by a cell as strong as sg13g2_buf_4 and outputs see 10 fF each in
 our constraints.
 
-The SRAM clock pins are clocked 0.6 ns (0.7 ns on the 256x64 macro) ahead
-of the block's registers at the slow corner, which the Liberty views
-contain.
+The SRAM clock pins are clocked 0.615 ns ahead of the block's registers at
+the slow corner and 0.235 ns at the fast one, as means over the 14 macros,
+which the Liberty views contain.
 
 Resets and modes
 ----------------
@@ -197,7 +198,7 @@ each spare's state (free, or the patch's gate that it now is). A spare's
 inputs sit on tie cells and its output is open. The spare flops are sinks
 of core_clk's tree and stand outside the scan chains. A later metal change
 on either revision takes free spares from this list. After the group
-switch, 716 spares are free, among them every delay cell and diode.
+switch, 711 spares are free, among them every delay cell and diode.
 
 What the views rest on
 ----------------------
@@ -210,7 +211,7 @@ What the views rest on
   fast view is characterised at -55 C while the standard cells' is at
   -40 C, and the sign-off combines them as the kit provides them.
 - The ECO revision is the base's routed database rewired by a script onto
-  its spare cells: no cell added, removed, moved or resized (run r21). Its
+  its spare cells: no cell added, removed, moved or resized (run r22). Its
   base layers (every cell and fill cell in its place), clock tree and pins
   are checked against the base's by the sign-off's frozen check.
 
@@ -218,14 +219,13 @@ Crosstalk and electromigration
 ------------------------------
 
 The sign-off extracts the routed block with coupling capacitance, and
-grounds a coupling capacitor below 0.1 fF. In the release 1.1 build of the
-base (run r21) the coupling capacitors make up 27.8% of the nets'
-capacitance, summed over all nets. The timer then grounds each of them at
-its own value, which is right only while the neighbour is quiet. The
-sign-off does not time a switching neighbour, and it does not look for
-crosstalk noise. Its IR check writes the current of every grid segment but
-compares it with no limit, and no check looks at the current in signal or
-clock wires.
+grounds a coupling capacitor below 0.1 fF. In the release 1.1 base (run
+r22) the coupling capacitors make up 27.3% of the nets' capacitance,
+summed over all nets. The timer then grounds each of them at its own
+value, which is right only while the neighbour is quiet. The sign-off does
+not time a switching neighbour, and it does not look for crosstalk noise.
+Its IR check writes the current of every grid segment but compares it with
+no limit, and no check looks at the current in signal or clock wires.
 
 Two make targets stand in. Both read a sign-off's outputs, the current
 build's unless ``SI_SIGNOFF`` names another folder.
@@ -237,9 +237,9 @@ other way, and a factor of 0 when it switches the same way. The plain runs
 take one factor on every path. The split runs take 2 on late paths and 0 on
 early ones at once, so the capture clock also arrives early at setup and
 late at hold. The unscaled SPEF gives the sign-off's own figures back, which
-checks the set-up. The six runs take about 4 minutes on two threads. On the
-base of release 1.1 (run r21), with release 1.0's (run r19) for
-comparison:
+checks the set-up. The six runs take about 4 minutes on two threads. Both
+revisions of release 1.1 (run r22), with release 1.0's base (run r19) for
+comparison; failing endpoints and their total slack in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -248,70 +248,81 @@ comparison:
      - corner
      - coupling factor, early / late
      - check
-     - worst slack, 1.1
-     - failing endpoints, 1.1
-     - worst slack, 1.0
+     - 1.1 base
+     - 1.1 ECO
+     - 1.0 base
    * - as extracted
      - slow
      - 1 / 1
      - setup
-     - +0.566 ns
-     - 0
+     - +0.766 ns
+     - +0.600 ns
      - +0.816 ns
    * - as extracted
      - fast
      - 1 / 1
      - hold
-     - +0.087 ns
-     - 0
+     - +0.116 ns
+     - +0.116 ns
      - +0.083 ns
    * - plain
      - slow
      - 2 / 2
      - setup
-     - -0.943 ns
-     - 35 (-12.889 ns)
+     - -1.049 ns (11, -5.632 ns)
+     - -1.099 ns (19, -8.138 ns)
      - -0.926 ns
    * - plain
      - fast
      - 0 / 0
      - hold
-     - +0.037 ns
-     - 0
+     - +0.075 ns
+     - +0.076 ns
      - +0.064 ns
    * - split
      - slow
      - 0 / 2
      - setup
-     - -0.952 ns
-     - 35 (-13.269 ns)
+     - -1.079 ns (11, -5.722 ns)
+     - -1.101 ns (21, -8.292 ns)
      - -0.932 ns
    * - split
      - fast
      - 0 / 2
      - hold
-     - +0.037 ns
-     - 0
+     - +0.075 ns
+     - +0.075 ns
      - +0.064 ns
    * - plain
      - slow
      - 1.5 / 1.5
      - setup
-     - +0.159 ns
-     - 0
+     - -0.066 ns (2, -0.106 ns)
+     - -0.232 ns (5, -0.490 ns)
      - +0.006 ns
 
-Hold keeps +0.037 ns under the bound. Setup does not. It fails at 35
-endpoints, led by the frame slot counter's paths into the geometry SRAM's
-address registers (``u_frame.slot[0]`` to ``u_geometry.addr_q[6]``), where
-single-drive gates drive long wires. In release 1.0 the worst paths ran
-from the core reset synchroniser into the weight SRAM's address and enable
-registers (13 endpoints). With a factor of 1.5 on every coupling capacitor
-(``scripts/crosstalk.py --late-factor 1.5 --only plain``) setup is met by
-159 ps. The bound takes every neighbour as switching against the victim in
-the same window, which a real layout seldom sees, but the block is not
-shown to meet setup against it. A chip that needs that must run its own
-crosstalk analysis with timing windows, or have those drivers sized up.
+Hold keeps +0.075 ns under the bound. Setup does not, in either revision,
+and not even with a factor of 1.5 on every coupling capacitor
+(``scripts/crosstalk.py --late-factor 1.5 --only plain``). The failing
+endpoints are the enable registers of the last waveform SRAMs
+(``u_wave[7].u_sram.men_q`` and ``wen_q``, ``u_wave[6].u_sram.wen_q``), the
+register file's memory data registers (``u_control.u_regs.mem_data``) and
+read-back (``reply_data``), and two weight SRAM address registers. The
+worst path runs from the frame slot counter (``u_frame.slot[2]``) across
+the core to ``u_wave[7].u_sram.men_q``, through three single-drive gates
+(``sg13g2_nand2_1``, ``sg13g2_inv_1`` and ``sg13g2_and2_1``) that drive
+159 to 264 fF each with slews of 1.0 to 1.7 ns at the slow corner: long
+wires on the weakest drivers, which the timing repair left because they
+meet the sign-off's slew, capacitance and setup limits as extracted. The
+ECO's list adds more of the register file's memory data bits and
+``u_control.u_refill.buffer_go``; its setup as extracted is already
+0.17 ns below the base's.
+
+The bound takes every neighbour as switching against the victim in the
+same window, which a real layout seldom sees, but the block is not shown
+to meet setup against it, nor against half of it. A chip that needs that
+must run its own crosstalk analysis with timing windows, or have those
+drivers sized up in a later release.
 
 ``make em`` compares mean currents with the DC limits (DCCURRENTDENSITY
 AVERAGE) of the kit's technology LEF. They are those of the kit's process
@@ -338,11 +349,11 @@ derating to the slow corner's 125 C. The check takes a few seconds.
      - 1.4 and 10 mA per cut
 
 For the grid, each segment's current from the sign-off's IR run (the
-workload's 47.5 mW, fed at the chip strap crossings of Power) is divided
+workload's 46.5 mW, fed at the chip strap crossings of Power) is divided
 by the limit of the net's narrowest stripe on that layer, or of its via
 arrays with the fewest cuts. Metal2 to Metal4 carry no stripe and take the
 LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.1
-(run r21):
+(run r22; the ECO revision's figures are the same to the digits shown):
 
 .. list-table::
    :header-rows: 1
@@ -354,19 +365,19 @@ LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.1
      - margin
    * - Metal1 rails
      - 0.44 um
-     - 0.068 mA
+     - 0.064 mA
      - 0.44 mA
-     - 6.5
+     - 6.9
    * - Via1 to Via4
      - 5 cuts
-     - 0.062 mA
+     - 0.050 mA
      - 2.0 mA
-     - 32
+     - 40
    * - Metal2, Metal3
      - 0.2 um
      - 0.0015 mA
      - 0.4 mA
-     - 273
+     - 261
    * - Metal4
      - 0.2 um
      - 0.020 mA
@@ -374,19 +385,19 @@ LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.1
      - 20
    * - Metal5 straps
      - 0.62 um
-     - 0.072 mA
+     - 0.065 mA
      - 1.24 mA
-     - 17
+     - 19
    * - TopVia1
      - 2 cuts
-     - 0.062 mA
+     - 0.050 mA
      - 2.8 mA
-     - 45
+     - 57
    * - TopMetal1 straps
      - 2.2 um
-     - 0.321 mA
+     - 0.302 mA
      - 33 mA
-     - 103
+     - 109
 
 For signal and clock nets, a net's mean current is its capacitance times
 the supply times its transitions a second in the workload, which gives
@@ -396,8 +407,9 @@ Liberty pin capacitances, and the supply is the fast corner's 1.32 V, so
 the figure bounds every corner. The whole current is taken through the
 narrowest wire or via that the net uses. Every net is routed at the
 default widths (the clock rule widens only the spacing) with single-cut
-vias, and none on Metal1, so every net's limit is 0.4 mA. Of 65,154
-routed nets the worst are clock nets:
+vias, and none on Metal1, so every net's limit is 0.4 mA. Of 65,083
+routed nets in the base (65,161 in the ECO revision, the same worst
+three) the worst are clock nets:
 
 .. list-table::
    :header-rows: 1
@@ -406,21 +418,21 @@ routed nets the worst are clock nets:
      - capacitance
      - mean current
      - margin
-   * - clknet_7_1_0_core_clk
-     - 255 fF
-     - 0.079 mA
-     - 5.0
-   * - clknet_8_6__f_core_clk
-     - 236 fF
-     - 0.073 mA
-     - 5.5
-   * - clknet_7_0_0_core_clk
-     - 212 fF
-     - 0.066 mA
-     - 6.1
+   * - clknet_6_7__f_core_clk
+     - 237 fF
+     - 0.074 mA
+     - 5.4
+   * - clknet_4_2_0_core_clk
+     - 195 fF
+     - 0.061 mA
+     - 6.6
+   * - clknet_8_7_0_core_clk
+     - 193 fF
+     - 0.060 mA
+     - 6.7
 
 If every data net switched twice a cycle, like a clock, the worst margin
-would be 2.4. The check fails on any net or segment over its limit, and was
+would be 2.5. The check fails on any net or segment over its limit, and was
 seen failing with every limit scaled to a tenth (38 over, on the release
 1.0 build). Release 1.0's worst margins were 8.3 on the grid and 5.8 on a
 clock net.
@@ -441,5 +453,3 @@ Not run
   windows. Crosstalk delay is bounded only by the coupling factors above.
 - RMS and peak current in any wire, for which the kit gives no limits, and
   current inside the cells and SRAMs.
-- The crosstalk and current checks on the ECO revision. They were run on
-  the base only.

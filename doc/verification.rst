@@ -171,9 +171,14 @@ Mutants
 -------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 in
-control logic. The benches catch 28 of 30 and 20 of 20 (run r13). The two
-survivors were each worked through by hand. Neither can be caught from the
-ports, so both stay listed as survivors.
+control logic. The benches caught 28 of 30 and 20 of 20 in release 1.0
+(run r13, the same in r19). The two survivors were each worked through by
+hand. Neither can be caught from the ports, so both stay listed as
+survivors. In the release 1.1 run (r22) the benches caught 29 of 30 and 20
+of 20 in both revisions: the sign-off's own proof now found the second
+survivor, the stuck bit in the saturation compare, equal to the design and
+drew another mutant in its place, which the benches caught. The inverted
+clock at the clock gate survives as before.
 
 .. list-table::
    :header-rows: 1

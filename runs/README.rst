@@ -274,3 +274,58 @@ Records of the runs that decided something are linked in the last column.
      - 67,128
      - 1,035,429
      - `r18 <r18_release.rst>`_
+   * - r20
+     - 4
+     - release 1.1 base with spares and metal-only ECO, partial sign-offs (flow figures)
+     - +0.551
+     - 0
+     - +0.076
+     - 0
+     - 
+     - 
+     - 
+     - `r20 <r20_spares.rst>`_
+   * - r21
+     - 4
+     - same build, make signoff, base: sign-off PASS
+     - +0.566
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 68,102
+     - 1,044,837
+     - `r20 <r20_spares.rst>`_
+   * - r21
+     - 4
+     - same build, make signoff, ECO: sign-off PASS
+     - +0.492
+     - 0
+     - +0.087
+     - 
+     - 0
+     - 68,102
+     - 1,044,837
+     - `r20 <r20_spares.rst>`_
+   * - r22
+     - 4
+     - release 1.1, clean make signoff, base: sign-off PASS
+     - +0.766
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 68,033
+     - 1,041,384
+     - `r22 <r22_release11.rst>`_
+   * - r22
+     - 4
+     - release 1.1, clean make signoff, ECO: sign-off PASS
+     - +0.600
+     - 0
+     - +0.116
+     - 
+     - 0
+     - 68,033
+     - 1,041,384
+     - `r22 <r22_release11.rst>`_
