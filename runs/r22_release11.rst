@@ -243,6 +243,26 @@ islands) and ``runs/congestion_r22.png`` (the router's use of the free
 tracks) were drawn from the base's final DEF of this run by ``make
 image-units`` and ``make image-congestion``.
 
+Release 1.0 from its tag
+------------------------
+
+``make eco`` on a clean clone of tag v1.0 (commit 807620b), with an empty
+build folder and an empty HOME, rebuilt both revisions of release 1.0 to
+GDS in 2 min 34 s. Their final DEFs are byte for byte those of r19:
+
+::
+
+   8e24965476ddc7f160c8c69275044f88  base final DEF
+   fd7602f8e33c434e1198b1adb479536a  ECO final DEF (the cell-adding ECO)
+
+The sign-off was not run again on them.
+
+CI
+--
+
+``.ci/run`` on a clean clone of the commit that adds this record, with
+HOME unset: ``ci: 7 passed, 0 failed`` in 8 min 48 s.
+
 Not run
 -------
 
