@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
-  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco antenna-strict equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff release
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco antenna-strict density equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff release
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -185,6 +185,20 @@ antenna-strict:
 	/usr/bin/time -f 'antenna-strict: %e s, %M kB' klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
 	  -rd topcell=$(DESIGN) -rd report=$(abspath $(ANTENNA_WORK))/antenna.lyrdb 2>&1 | tee $(ANTENNA_WORK)/antenna.log
 	python3 scripts/count_markers.py $(ANTENNA_WORK)/antenna.lyrdb
+
+# DENSITY
+# The kit's density deck alone, on the base's final GDS unless DENSITY_GDS
+# names another. The block carries no fill, so this fails until the chip's
+# fill step has run (integration notes, Fill and density).
+DENSITY_GDS  ?= $(FINAL)/$(DESIGN).gds
+DENSITY_WORK ?= build/density
+
+density:
+	rm -rf $(DENSITY_WORK) && mkdir -p $(DENSITY_WORK)
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(DENSITY_GDS)) \
+	  --topcell=$(DESIGN) --density_only --density_thr=8 --run_dir=$(abspath $(DENSITY_WORK)) \
+	  > $(DENSITY_WORK)/density.log 2>&1; status=$$?; \
+	  grep -h 'Density %\|Violated rules' $(DENSITY_WORK)/density.log | sed -e 's/.*: //'; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The sign-off's source checks, the model's own checks, the flow through

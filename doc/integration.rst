@@ -437,14 +437,66 @@ seen failing with every limit scaled to a tenth (38 over, on the release
 1.0 build). Release 1.0's worst margins were 8.3 on the grid and 5.8 on a
 clock net.
 
+Fill and density
+----------------
+
+The block carries no metal or active fill: its rows hold filler cells
+only, and no fill shapes are drawn. That is on purpose for a block that
+may take a metal-only change (the group switch): fill on the routing
+layers would have to be cut back wherever such a change routes, so the
+chip's fill step, run once after the last change, should fill the block's
+area with the rest of the die. The sign-off's DRC does not check density.
+``make density`` runs the kit's density deck alone on a GDS (the base's
+final GDS unless ``DENSITY_GDS`` names another) and fails on the unfilled
+block. Its global densities, the same in both revisions to within 0.1
+point (run r22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit's range
+   * - Activ
+     - 31.4%
+     - 35% to 55%
+   * - GatPoly
+     - 22.5%
+     - at least 15%
+   * - Metal1
+     - 25.9%
+     - 35% to 60%
+   * - Metal2
+     - 14.9%
+     - 35% to 60%
+   * - Metal3
+     - 17.2%
+     - 35% to 60%
+   * - Metal4
+     - 18.5%
+     - 35% to 60%
+   * - Metal5
+     - 10.0%
+     - 35% to 60%
+   * - TopMetal1
+     - 6.5%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+
+The deck also fails the 800 x 800 um window minimum of 25% on Metal1 to
+Metal5 (M1Fil.h to M5Fil.h). The chip's fill must bring the block's area
+within these ranges, and the chip must time the block again with the
+fill's capacitance, which the views here do not contain.
+
 Not run
 -------
 
 - Timing of either revision inside the chip, and flat timing across the
   chip's hierarchy. The chip must read the Liberty views with the
   parasitics of its own wires to our pins.
-- Metal density on its own. The sign-off's DRC deck was run on both GDS
-  files, and the flow fills the rows with filler cells only.
+- Timing with fill. The block has none (Fill and density).
 - Any check inside the SRAM macros, which are black boxes to LVS and are
   timed only by the kit's views.
 - Scan capture and fault coverage. Scan shift is simulated on both final

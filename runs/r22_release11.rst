@@ -217,6 +217,17 @@ Strict antenna rules
    ECO:  antenna-strict: 847.82 s, 3314892 kB
          markers: 0 in 31 rules
 
+Density
+-------
+
+The kit's density deck alone (its ``run_drc.py --density_only`` on 8
+threads, by hand; ``make density`` now runs the same) on both final GDS
+files of this run, 640 s and 670 s. Both fail, as an unfilled block must (integration notes, Fill
+and density): base Activ 31.39%, Metal1 25.85%, Metal2 14.86%, Metal3
+17.18%, Metal4 18.53%, Metal5 10.04%, TopMetal1 6.51%, TopMetal2 0%; the
+ECO within 0.05 point of these. Violated rules: AFil.g, M1.j to M5.j,
+M1Fil.h to M5Fil.h, TM1.c and TM2.c.
+
 Crosstalk and current stand-ins
 -------------------------------
 
