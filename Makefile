@@ -94,7 +94,7 @@ cts: place
 
 # GLOBAL ROUTING
 # The stock step, then one whole route of the repaired netlist.
-GRT_INPUTS := flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/macro_antennas.tcl \
+GRT_INPUTS := flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/macro_antennas.tcl \
   flow/route_again.tcl
 
 grt: cts

@@ -60,6 +60,13 @@ export PLACE_DENSITY ?= 0.50
 # limits.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
+# A transition limit of the flow's own, below the cells' 2.5 ns at the
+# slow corner, which every repair holds to in the functional mode (set in
+# flow/constraints.tcl and flow/modes.tcl, never in the constraints that the
+# sign-off and the chip read). Without it the repairs leave single-drive
+# gates on long wires, with slews of 1.0 to 1.7 ns, whose delay a switching
+# neighbour moves most (integration notes, Crosstalk and electromigration).
+export FLOW_MAX_TRANSITION = 1.0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl

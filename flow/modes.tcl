@@ -14,3 +14,11 @@ foreach corner $::env(CORNERS) {
   define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
 }
 set_mode func
+
+# The flow's own transition limit, stricter than the library's, in both
+# modes (flow/config.mk). In the functional mode the scan enables are
+# constants, so only the shift mode's limit reaches their nets.
+foreach mode {shift func} {
+  set_mode $mode
+  set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
+}

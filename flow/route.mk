@@ -19,6 +19,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 # The stock flow drops MACRO_PLACE_HALO after placement, so the diodes in
 # front of the SRAM pins read it under a name of the project's own.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SRAM_HALO = $(MACRO_PLACE_HALO)
 
 # DETAILED ROUTING
