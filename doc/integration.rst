@@ -12,7 +12,7 @@ revision). Only one of the two is placed on the chip, and the choice waits
 for the clinical partner's approval of the new sequence timing. Since
 release 1.1 the ECO revision differs from the base in metal alone: it is
 wired onto spare cells that the base carries, so both revisions share one
-set of base layers. Figures below come from run r22, the release run of
+set of base layers. Figures below come from run r23, the release run of
 1.1 (one clean ``make signoff`` of both revisions), unless another run is
 named.
 
@@ -125,7 +125,7 @@ again.
 
 The requirements allow 3% of static drop per rail across the hierarchy,
 and the drops of the levels add. The base measured 0.110% (1.32 mV) at
-the workload's 46.5 mW with the feed points above (run r22, the ECO
+the workload's 46.9 mW with the feed points above (run r23, the ECO
 revision the same; 0.095% at 47.5 mW in release 1.0), so we ask the chip
 to hold its own grid, from the pads to our TopMetal1 straps, to 2.5%, and
 keep 0.5% for the block. That leaves the block over four times its
@@ -134,7 +134,7 @@ measured drop as margin for a sparser strap pitch.
 Clocks and timing
 -----------------
 
-Clock arrivals are the flow's, on its extracted base layout (run r22). The
+Clock arrivals are the flow's, on its extracted base layout (run r23). The
 ECO revision keeps the base's tree as it is: its new registers are spare
 flops that were sinks of the tree from the start.
 
@@ -147,16 +147,16 @@ flops that were sinks of the tree from the start.
      - skew, slow / fast (ns)
    * - core_clk
      - 8.51 ns
-     - 1.859 / 0.753
-     - 0.193 / 0.076
+     - 2.445 / 0.955
+     - 0.180 / 0.097
    * - rx_clk
      - 10 ns
-     - 0.892 / 0.367
-     - 0.022 / 0.013
+     - 0.921 / 0.387
+     - 0.016 / 0.012
    * - ring_clk
      - 50 ns
-     - 0.630 / 0.261
-     - 0.006 / 0.010
+     - 0.600 / 0.253
+     - 0.007 / 0.008
 
 The three clocks are asynchronous to each other, and the chip's constraints
 must not time paths between them. Port budgets are counted from the mean
@@ -166,8 +166,8 @@ pass-through 4.5 ns in and 5.0 ns out, ring 20 ns). Inputs are expected to
 be driven by a cell as strong as sg13g2_buf_4 and outputs see 10 fF each in
 our constraints.
 
-The SRAM clock pins are clocked 0.615 ns ahead of the block's registers at
-the slow corner and 0.235 ns at the fast one, as means over the 14 macros,
+The SRAM clock pins are clocked 0.698 ns ahead of the block's registers at
+the slow corner and 0.272 ns at the fast one, as means over the 14 macros,
 which the Liberty views contain.
 
 Resets and modes
@@ -211,7 +211,7 @@ What the views rest on
   fast view is characterised at -55 C while the standard cells' is at
   -40 C, and the sign-off combines them as the kit provides them.
 - The ECO revision is the base's routed database rewired by a script onto
-  its spare cells: no cell added, removed, moved or resized (run r22). Its
+  its spare cells: no cell added, removed, moved or resized (run r23). Its
   base layers (every cell and fill cell in its place), clock tree and pins
   are checked against the base's by the sign-off's frozen check.
 
@@ -220,7 +220,7 @@ Crosstalk and electromigration
 
 The sign-off extracts the routed block with coupling capacitance, and
 grounds a coupling capacitor below 0.1 fF. In the release 1.1 base (run
-r22) the coupling capacitors make up 27.3% of the nets' capacitance,
+r23) the coupling capacitors make up 25.2% of the nets' capacitance,
 summed over all nets. The timer then grounds each of them at its own
 value, which is right only while the neighbour is quiet. The sign-off does
 not time a switching neighbour, and it does not look for crosstalk noise.
@@ -238,8 +238,9 @@ take one factor on every path. The split runs take 2 on late paths and 0 on
 early ones at once, so the capture clock also arrives early at setup and
 late at hold. The unscaled SPEF gives the sign-off's own figures back, which
 checks the set-up. The six runs take about 4 minutes on two threads. Both
-revisions of release 1.1 (run r22), with release 1.0's base (run r19) for
-comparison; failing endpoints and their total slack in brackets:
+revisions of release 1.1 (run r23), with the first release 1.1 build
+before the flow's transition limit (run r22) and release 1.0's base (run
+r19) for comparison; failing endpoints and their total slack in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -250,79 +251,85 @@ comparison; failing endpoints and their total slack in brackets:
      - check
      - 1.1 base
      - 1.1 ECO
+     - r22 base
      - 1.0 base
    * - as extracted
      - slow
      - 1 / 1
      - setup
+     - +0.757 ns
+     - +0.756 ns
      - +0.766 ns
-     - +0.600 ns
      - +0.816 ns
    * - as extracted
      - fast
      - 1 / 1
      - hold
-     - +0.116 ns
+     - +0.081 ns
+     - +0.081 ns
      - +0.116 ns
      - +0.083 ns
    * - plain
      - slow
      - 2 / 2
      - setup
+     - +0.349 ns
+     - -0.314 ns (1)
      - -1.049 ns (11, -5.632 ns)
-     - -1.099 ns (19, -8.138 ns)
      - -0.926 ns
    * - plain
      - fast
      - 0 / 0
      - hold
+     - +0.054 ns
+     - +0.054 ns
      - +0.075 ns
-     - +0.076 ns
      - +0.064 ns
    * - split
      - slow
      - 0 / 2
      - setup
+     - +0.345 ns
+     - -0.330 ns (1)
      - -1.079 ns (11, -5.722 ns)
-     - -1.101 ns (21, -8.292 ns)
      - -0.932 ns
    * - split
      - fast
      - 0 / 2
      - hold
-     - +0.075 ns
+     - +0.054 ns
+     - +0.054 ns
      - +0.075 ns
      - +0.064 ns
    * - plain
      - slow
      - 1.5 / 1.5
      - setup
+     - +0.681 ns
+     - +0.648 ns
      - -0.066 ns (2, -0.106 ns)
-     - -0.232 ns (5, -0.490 ns)
      - +0.006 ns
 
-Hold keeps +0.075 ns under the bound. Setup does not, in either revision,
-and not even with a factor of 1.5 on every coupling capacitor
-(``scripts/crosstalk.py --late-factor 1.5 --only plain``). The failing
-endpoints are the enable registers of the last waveform SRAMs
-(``u_wave[7].u_sram.men_q`` and ``wen_q``, ``u_wave[6].u_sram.wen_q``), the
-register file's memory data registers (``u_control.u_regs.mem_data``) and
-read-back (``reply_data``), and two weight SRAM address registers. The
-worst path runs from the frame slot counter (``u_frame.slot[2]``) across
-the core to ``u_wave[7].u_sram.men_q``, through three single-drive gates
-(``sg13g2_nand2_1``, ``sg13g2_inv_1`` and ``sg13g2_and2_1``) that drive
-159 to 264 fF each with slews of 1.0 to 1.7 ns at the slow corner: long
-wires on the weakest drivers, which the timing repair left because they
-meet the sign-off's slew, capacitance and setup limits as extracted. The
-ECO's list adds more of the register file's memory data bits and
-``u_control.u_refill.buffer_go``; its setup as extracted is already
-0.17 ns below the base's.
+The base meets setup and hold under the bound. In run r22 it did not:
+the timing repair left single-drive gates on long wires (the frame slot
+counter's paths into the last waveform SRAMs' enable registers, through
+``sg13g2_nand2_1``, ``sg13g2_inv_1`` and ``sg13g2_and2_1`` driving 159 to
+264 fF with slews of 1.0 to 1.7 ns), which met every sign-off limit as
+extracted. The flow now holds every net to 1.0 ns of transition (Layout
+flow, Routing), a limit that no constraint the chip reads contains.
+
+The ECO revision misses the bound at one endpoint, by 0.314 ns, on the
+group switch's own logic: the path from ``u_control.u_regs.run`` into
+``u_frame.frame_group[2]`` runs through seven spare gates of the locus
+band, all of single drive, with slews up to 1.2 ns at the slow corner. As
+extracted the change's endpoints meet setup by +1.585 ns or more, and
+with 1.5 times the coupling the ECO revision meets setup by +0.648 ns.
+Spares of higher drive would be needed to meet the full bound on such a
+path.
 
 The bound takes every neighbour as switching against the victim in the
-same window, which a real layout seldom sees, but the block is not shown
-to meet setup against it, nor against half of it. A chip that needs that
-must run its own crosstalk analysis with timing windows, or have those
-drivers sized up in a later release.
+same window, which a real layout seldom sees. A chip that needs more must
+run its own crosstalk analysis with timing windows.
 
 ``make em`` compares mean currents with the DC limits (DCCURRENTDENSITY
 AVERAGE) of the kit's technology LEF. They are those of the kit's process
@@ -349,11 +356,11 @@ derating to the slow corner's 125 C. The check takes a few seconds.
      - 1.4 and 10 mA per cut
 
 For the grid, each segment's current from the sign-off's IR run (the
-workload's 46.5 mW, fed at the chip strap crossings of Power) is divided
+workload's 46.9 mW, fed at the chip strap crossings of Power) is divided
 by the limit of the net's narrowest stripe on that layer, or of its via
 arrays with the fewest cuts. Metal2 to Metal4 carry no stripe and take the
 LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.1
-(run r22; the ECO revision's figures are the same to the digits shown):
+(run r23; the ECO revision's figures are the same to the digits shown):
 
 .. list-table::
    :header-rows: 1
@@ -365,19 +372,19 @@ LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.1
      - margin
    * - Metal1 rails
      - 0.44 um
-     - 0.064 mA
+     - 0.054 mA
      - 0.44 mA
-     - 6.9
+     - 8.1
    * - Via1 to Via4
      - 5 cuts
-     - 0.050 mA
+     - 0.059 mA
      - 2.0 mA
-     - 40
+     - 34
    * - Metal2, Metal3
      - 0.2 um
-     - 0.0015 mA
+     - 0.0014 mA
      - 0.4 mA
-     - 261
+     - 290
    * - Metal4
      - 0.2 um
      - 0.020 mA
@@ -385,19 +392,19 @@ LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.1
      - 20
    * - Metal5 straps
      - 0.62 um
-     - 0.065 mA
+     - 0.069 mA
      - 1.24 mA
-     - 19
+     - 18
    * - TopVia1
      - 2 cuts
-     - 0.050 mA
+     - 0.059 mA
      - 2.8 mA
-     - 57
+     - 47
    * - TopMetal1 straps
      - 2.2 um
-     - 0.302 mA
+     - 0.320 mA
      - 33 mA
-     - 109
+     - 103
 
 For signal and clock nets, a net's mean current is its capacitance times
 the supply times its transitions a second in the workload, which gives
@@ -407,9 +414,9 @@ Liberty pin capacitances, and the supply is the fast corner's 1.32 V, so
 the figure bounds every corner. The whole current is taken through the
 narrowest wire or via that the net uses. Every net is routed at the
 default widths (the clock rule widens only the spacing) with single-cut
-vias, and none on Metal1, so every net's limit is 0.4 mA. Of 65,083
-routed nets in the base (65,161 in the ECO revision, the same worst
-three) the worst are clock nets:
+vias, and none on Metal1, so every net's limit is 0.4 mA. Of 67,050
+routed nets in the base (67,128 in the ECO revision, the same worst three)
+the worst are clock nets:
 
 .. list-table::
    :header-rows: 1
@@ -418,21 +425,21 @@ three) the worst are clock nets:
      - capacitance
      - mean current
      - margin
-   * - clknet_6_7__f_core_clk
-     - 237 fF
-     - 0.074 mA
-     - 5.4
-   * - clknet_4_2_0_core_clk
-     - 195 fF
-     - 0.061 mA
-     - 6.6
-   * - clknet_8_7_0_core_clk
-     - 193 fF
-     - 0.060 mA
-     - 6.7
+   * - clknet_4_0_0_core_clk
+     - 262 fF
+     - 0.081 mA
+     - 4.9
+   * - clknet_leaf_32_core_clk
+     - 219 fF
+     - 0.068 mA
+     - 5.9
+   * - clknet_leaf_5_core_clk
+     - 209 fF
+     - 0.065 mA
+     - 6.2
 
 If every data net switched twice a cycle, like a clock, the worst margin
-would be 2.5. The check fails on any net or segment over its limit, and was
+would be 2.7. The check fails on any net or segment over its limit, and was
 seen failing with every limit scaled to a tenth (38 over, on the release
 1.0 build). Release 1.0's worst margins were 8.3 on the grid and 5.8 on a
 clock net.
@@ -448,8 +455,8 @@ chip's fill step, run once after the last change, should fill the block's
 area with the rest of the die. The sign-off's DRC does not check density.
 ``make density`` runs the kit's density deck alone on a GDS (the base's
 final GDS unless ``DENSITY_GDS`` names another) and fails on the unfilled
-block. Its global densities, the same in both revisions to within 0.1
-point (run r22):
+block. Its global densities on the base of run r23 (the ECO revision's
+differ by at most 0.05 point):
 
 .. list-table::
    :header-rows: 1
@@ -458,25 +465,25 @@ point (run r22):
      - density
      - kit's range
    * - Activ
-     - 31.4%
+     - 31.5%
      - 35% to 55%
    * - GatPoly
-     - 22.5%
+     - 22.4%
      - at least 15%
    * - Metal1
-     - 25.9%
+     - 26.0%
      - 35% to 60%
    * - Metal2
-     - 14.9%
+     - 15.0%
      - 35% to 60%
    * - Metal3
      - 17.2%
      - 35% to 60%
    * - Metal4
-     - 18.5%
+     - 18.6%
      - 35% to 60%
    * - Metal5
-     - 10.0%
+     - 10.3%
      - 35% to 60%
    * - TopMetal1
      - 6.5%

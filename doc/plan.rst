@@ -385,7 +385,7 @@ takes 106 gates and 6 flops (run r20):
   island with at most eight loads each. The tie cells are listed as the
   spares' ties, not as spares.
 - In all 1,052 cells take 11,284 um2, 1.1% of the standard-cell area
-  (1,041,384 um2, run r22): 830 spares, 60 of them spare tie cells, and
+  (1,061,687 um2, run r23): 830 spares, 60 of them spare tie cells, and
   222 tie cells that hold the spares' inputs.
 
 The spare flops hang on core_clk from the start. The tree builder

@@ -174,11 +174,13 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic. The benches caught 28 of 30 and 20 of 20 in release 1.0
 (run r13, the same in r19). The two survivors were each worked through by
 hand. Neither can be caught from the ports, so both stay listed as
-survivors. In the release 1.1 run (r22) the benches caught 29 of 30 and 20
-of 20 in both revisions: the sign-off's own proof now found the second
+survivors. In release 1.1 the sign-off's own proof found the second
 survivor, the stuck bit in the saturation compare, equal to the design and
-drew another mutant in its place, which the benches caught. The inverted
-clock at the clock gate survives as before.
+drew another mutant in its place, which the benches caught, in both
+revisions of run r22 and in the base of run r23: 29 of 30 and 20 of 20.
+In the ECO revision of run r23 the same mutant was drawn, the proof did
+not settle it, and it survived: 28 of 30 and 20 of 20. The inverted clock
+at the clock gate survives in every run.
 
 .. list-table::
    :header-rows: 1

@@ -309,7 +309,7 @@ Records of the runs that decided something are linked in the last column.
      - `r20 <r20_spares.rst>`_
    * - r22
      - 4
-     - release 1.1, clean make signoff, base: sign-off PASS
+     - first release run of 1.1, clean make signoff, base: sign-off PASS
      - +0.766
      - 0
      - +0.116
@@ -320,7 +320,7 @@ Records of the runs that decided something are linked in the last column.
      - `r22 <r22_release11.rst>`_
    * - r22
      - 4
-     - release 1.1, clean make signoff, ECO: sign-off PASS
+     - first release run of 1.1, clean make signoff, ECO: sign-off PASS
      - +0.600
      - 0
      - +0.116
@@ -329,3 +329,25 @@ Records of the runs that decided something are linked in the last column.
      - 68,033
      - 1,041,384
      - `r22 <r22_release11.rst>`_
+   * - r23
+     - 4
+     - release 1.1 with the flow's transition limit, clean make signoff, base: sign-off PASS
+     - +0.757
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 69,994
+     - 1,061,687
+     - `r23 <r23_release11.rst>`_
+   * - r23
+     - 4
+     - release 1.1 with the flow's transition limit, clean make signoff, ECO: sign-off PASS
+     - +0.756
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 69,994
+     - 1,061,687
+     - `r23 <r23_release11.rst>`_

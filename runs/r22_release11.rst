@@ -1,11 +1,15 @@
-r22: release 1.1, spare cells in the base and the metal-only group switch
-=========================================================================
+r22: first release run of 1.1, spare cells and the metal-only group switch
+==========================================================================
 
-The release run of 1.1: ``make signoff`` on a clean clone of commit
-a6a3480 (tag v1.1), with ``build`` linked to a new empty folder and an
-empty HOME, on 15 cores. It rebuilt both revisions from the RTL to GDS and
-their hand-off views, ran the project's own checks on both final layouts
-and the whole sign-off of each, the kit's extra DRC rules included.
+The first release run of 1.1: ``make signoff`` on a clean clone of commit
+a6a3480, with ``build`` linked to a new empty folder and an empty HOME, on
+15 cores. It passed, but its base missed the project's crosstalk bound
+(below), so the flow gained a transition limit and release 1.1 was run
+again as r23 (``runs/r23_release11.rst``) on commit ab4ce50, which is the
+release. The figures here are those of a6a3480. The run rebuilt both
+revisions from the RTL to GDS and their hand-off views, ran the project's
+own checks and the whole sign-off of each, the kit's extra DRC rules
+included.
 
 ::
 
@@ -14,7 +18,9 @@ and the whole sign-off of each, the kit's extra DRC rules included.
    real	73m15.161s
    EXIT 0
 
-Project checks in the same run, on each revision's final layout:
+Project checks in the same run: scan shift and the floorplan check on
+both final layouts, and the four-state reset simulation on the base's
+synthesized netlist and the ECO's final one:
 
 ::
 
