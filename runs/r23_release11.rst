@@ -227,6 +227,12 @@ The pictures ``runs/units_r23.png`` and ``runs/congestion_r23.png`` were
 drawn from the base's final DEF by ``make image-units`` and ``make
 image-congestion``.
 
+CI
+--
+
+``.ci/run`` on a clean clone of the commit that adds this record, with
+HOME unset: ``ci: 7 passed, 0 failed`` in 11 min 26 s.
+
 Not run
 -------
 
