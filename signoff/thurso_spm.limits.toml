@@ -109,3 +109,37 @@ min = 1099000
 figure = "die_area_um2"            # 2534.88 x 1583.82 um, 1.6:1, 52% starting utilization on the scan-swapped netlist
 min = 4014700
 max = 4014900
+
+# CORNERS
+# The kit's three corners, with their extraction corners.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+
+# POWER, ON THE LOCKED WORKLOAD BENCH
+# Measured on the final netlist with its parasitics, at the typical corner, in
+# the functional mode, over the whole of the bench's workload run.
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+from_ns = 0.0
+
+[[goal]]
+figure = "workload_ns"             # the whole run: 39,340 core_clk cycles, 334.8 us
+min = 331000
+
+[[goal]]
+figure = "power_mw"                # release 1.1 measured 46.91 mW (run r23); at least 10% below it
+max = 42.0
