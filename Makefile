@@ -239,7 +239,9 @@ ci:
 # Every stage to the hand-off views, the whole sign-off, then the project's
 # own checks.
 # Both revisions are judged even when the first fails, and the target
-# fails if either does.
+# fails if either does. Each revision's sign-off is followed by the
+# crosstalk bound on its extraction (integration notes, Crosstalk and
+# electromigration), which fails the target too.
 # RELEASE=1 (make release) applies the sign-off's release bars: no item may
 # be open. At a release of this size the sign-off's DRC leaves out the kit's
 # extra rules, which every other whole run checks.
@@ -248,7 +250,9 @@ SIGNOFF_FLAGS := -j 8 $(if $(filter 1,$(RELEASE)),--release)
 signoff: handoff verif scan-sim-final floorplan-final
 	@status=0; \
 	signoff run signoff/thurso_spm.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN) SI_WORK=build/si/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN)_eco SI_WORK=build/si/$(DESIGN)_eco || status=1; \
 	exit $$status
 
 floorplan-final: final
