@@ -23,9 +23,11 @@ module spm_lane #(
   localparam int LAST = UNLOAD + 8 * (PASSES - 1);
 
   logic [31:0]        phasor_q;
+  logic               phasor_clock;
   logic               start_q;
   logic [4:0]         step;
   logic [4:0]         position;
+  logic [4:0]         next_position;
   logic [3:0]         tail;
   logic               busy;
   logic               rotate;
@@ -41,7 +43,12 @@ module spm_lane #(
   logic [31:0]        right;
   logic [31:0]        left_q;
   logic [31:0]        right_q;
+  logic               operand_load;
   logic               operand_clock;
+  logic [1:3]         stage_load;
+  logic               product_clock;
+  logic               part_clock;
+  logic               rotated_clock;
   logic signed [31:0] product_ii;
   logic signed [31:0] product_qq;
   logic signed [31:0] product_iq;
@@ -54,9 +61,6 @@ module spm_lane #(
   logic               sum_clock;
 
   // BROADCAST INPUT
-  always_ff @(posedge clk)
-    phasor_q <= phasor;
-
   always_ff @(posedge clk) begin
     if (reset)
       start_q <= 1'b0;
@@ -82,6 +86,7 @@ module spm_lane #(
   assign band = position[1:0];
   assign rotate = busy && position < 5'(8 * PASSES) && position[2:0] < 3'(WEIGH);
   assign weigh = busy && position < 5'(8 * PASSES) && position[2:0] >= 3'(WEIGH);
+  assign next_position = position + 5'd1;
 
   assign tail = 4'(position - 5'(ACCUMULATE));
   assign tail_pass = PASSES > 1 && tail[3];
@@ -139,12 +144,24 @@ module spm_lane #(
     assign band_weight = weight_q[pass][band];
   end
 
+  // phasor_q is read only in rotate cycles, so it loads only in the cycle before each one.
+  spm_clock_gate u_phasor_gate (
+    .clk(clk),
+    .enable(phasor_start || (busy && next_position < 5'(8 * PASSES) && next_position[2:0] < 3'(WEIGH))),
+    .test_enable(test_enable),
+    .gclk(phasor_clock)
+  );
+
+  always_ff @(posedge phasor_clock)
+    phasor_q <= phasor;
+
   assign left = rotate ? channel_wave : rotated;
   assign right = rotate ? phasor_q : band_weight;
+  assign operand_load = rotate | weigh;
 
   spm_clock_gate u_operand_gate (
     .clk(clk),
-    .enable(rotate | weigh),
+    .enable(operand_load),
     .test_enable(test_enable),
     .gclk(operand_clock)
   );
@@ -155,20 +172,46 @@ module spm_lane #(
   end
 
   // COMPLEX MULTIPLIER
-  always_ff @(posedge clk) begin
+  // Each stage loads one cycle after the one before it, and holds otherwise. The enables
+  // have no reset, like the data they follow, so a reset leaves the stages as before.
+  always_ff @(posedge clk)
+    stage_load <= {operand_load, stage_load[1:2]};
+
+  spm_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(stage_load[1]),
+    .test_enable(test_enable),
+    .gclk(product_clock)
+  );
+
+  spm_clock_gate u_part_gate (
+    .clk(clk),
+    .enable(stage_load[2]),
+    .test_enable(test_enable),
+    .gclk(part_clock)
+  );
+
+  spm_clock_gate u_rotated_gate (
+    .clk(clk),
+    .enable(stage_load[3]),
+    .test_enable(test_enable),
+    .gclk(rotated_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_ii <= $signed(left_q[31:16]) * $signed(right_q[31:16]);
     product_qq <= $signed(left_q[15:0]) * $signed(right_q[15:0]);
     product_iq <= $signed(left_q[31:16]) * $signed(right_q[15:0]);
     product_qi <= $signed(left_q[15:0]) * $signed(right_q[31:16]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge part_clock) begin
     real_part <= 33'(product_ii) - 33'(product_qq);
     imag_part <= 33'(product_iq) + 33'(product_qi);
   end
 
   // ROTATED WAVEFORM
-  always_ff @(posedge clk)
+  always_ff @(posedge rotated_clock)
     rotated <= {round(real_part), round(imag_part)};
 
   // BAND SUM

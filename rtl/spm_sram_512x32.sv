@@ -3,6 +3,7 @@ module spm_sram_512x32 (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_mode,
+  input  logic        test_enable,
   input  logic        men,
   input  logic        wen,
   input  logic [8:0]  addr,
@@ -15,6 +16,10 @@ module spm_sram_512x32 (
   logic [8:0]  addr_q;
   logic [31:0] din_q;
   logic [31:0] macro_dout;
+  logic        read_q;
+  logic        address_clock;
+  logic        data_clock;
+  logic        read_clock;
 
   // PIN REGISTERS
   // These have no asynchronous reset, so the macro pins only change on a clock edge.
@@ -28,10 +33,27 @@ module spm_sram_512x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address loads only with a request and the data only with a write, because the
+  // macro ignores both pins in every other cycle.
+  spm_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(men),
+    .test_enable(test_enable),
+    .gclk(address_clock)
+  );
+
+  spm_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(men & wen),
+    .test_enable(test_enable),
+    .gclk(data_clock)
+  );
+
+  always_ff @(posedge address_clock)
     addr_q <= addr;
+
+  always_ff @(posedge data_clock)
     din_q <= din;
-  end
 
   // MACRO
   // A_MEN is held low in scan mode so that shifting never writes the array.
@@ -56,8 +78,19 @@ module spm_sram_512x32 (
   );
 
   // READ REGISTER
-  always_ff @(posedge clk) begin
+  // A_DOUT changes only on the edge that ends a read and holds through writes and idle
+  // cycles, so the register loads only in the cycle after a read.
+  always_ff @(posedge clk)
+    read_q <= men_q & ~wen_q;
+
+  spm_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_q),
+    .test_enable(test_enable),
+    .gclk(read_clock)
+  );
+
+  always_ff @(posedge read_clock)
     dout <= macro_dout;
-  end
 
 endmodule
