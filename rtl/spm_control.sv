@@ -135,6 +135,7 @@ module spm_control #(
   spm_refill u_refill (
     .clk(core_clk),
     .reset(core_reset),
+    .scan_mode(scan_mode),
     .slot(slot),
     .refill_valid(refill_valid),
     .refill_ready(refill_ready),

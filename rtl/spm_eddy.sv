@@ -38,6 +38,10 @@ module spm_eddy (
   logic        sum_restart;
   logic        sum_enable;
   logic        sum_clock;
+  logic        product_enable;
+  logic        product_clock;
+  logic        gradient_clock;
+  logic        b0_clock;
   logic [5:0]  state_enable;
   logic [5:0]  state_clock;
 
@@ -91,6 +95,31 @@ module spm_eddy (
     .gclk(sum_clock)
   );
 
+  // the products load one cycle after their operands and hold otherwise
+  always_ff @(posedge clk)
+    product_enable <= error_enable;
+
+  spm_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_enable),
+    .test_enable(test_enable),
+    .gclk(product_clock)
+  );
+
+  spm_clock_gate u_gradient_gate (
+    .clk(clk),
+    .enable(running && slot == 6'(CORRECTED)),
+    .test_enable(test_enable),
+    .gclk(gradient_clock)
+  );
+
+  spm_clock_gate u_b0_gate (
+    .clk(clk),
+    .enable(running && slot == 6'(B0_DONE)),
+    .test_enable(test_enable),
+    .gclk(b0_clock)
+  );
+
   assign rate = product_index >= 4'(TERMS);
 
   for (genvar j = 0; j < TERMS; j++) begin : u_term
@@ -142,7 +171,7 @@ module spm_eddy (
     end
 
     // multiplier, the sum or update that follows has a stage of its own
-    always_ff @(posedge clk)
+    always_ff @(posedge product_clock)
       product <= coefficient_q * error_q;
 
     // terms 0 to 3 correct the axis, terms 4 and 5 go to the B0 step
@@ -155,10 +184,8 @@ module spm_eddy (
 
     assign corrected = 20'(grad) + 20'(sum[42:23]);
 
-    always_ff @(posedge clk) begin
-      if (running && slot == 6'(CORRECTED))
-        gradient[a*16 +: 16] <= saturate(corrected);
-    end
+    always_ff @(posedge gradient_clock)
+      gradient[a*16 +: 16] <= saturate(corrected);
 
     // state update, the step fits 24 bits because the state moves toward the gradient
     assign update_state = state[product_term];
@@ -178,10 +205,8 @@ module spm_eddy (
   end
 
   // B0 STEP
-  always_ff @(posedge clk) begin
-    if (running && slot == 6'(B0_DONE))
-      b0_step <= 32'((u_axis[0].sum + u_axis[1].sum + u_axis[2].sum) >>> 8);
-  end
+  always_ff @(posedge b0_clock)
+    b0_step <= 32'((u_axis[0].sum + u_axis[1].sum + u_axis[2].sum) >>> 8);
 
   function automatic logic [15:0] saturate(input logic signed [19:0] value);
     if (value > 20'sd32767)

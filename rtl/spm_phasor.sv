@@ -4,6 +4,7 @@ module spm_phasor #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
   input  logic [5:0]  slot,
   input  logic        running,
   input  logic        dither,
@@ -93,20 +94,38 @@ module spm_phasor #(
     logic [31:0] held [4];
     logic        hold;
     logic        replay;
+    logic        broadcast;
+    logic        held_clock;
+    logic        phasor_clock;
 
     assign hold = running && slot >= 6'(PHASOR_OUT - 2) && slot < 6'(PHASOR_OUT + 2);
     assign replay = running && slot >= 6'(REPLAY - 1) && slot < 6'(REPLAY + 3);
+    assign broadcast = running && slot >= 6'(PHASOR_OUT - 1) && slot < 6'(PHASOR_OUT + 3);
 
-    always_ff @(posedge clk) begin
-      if (hold || replay) begin
-        held[0] <= held[1];
-        held[1] <= held[2];
-        held[2] <= held[3];
-        held[3] <= replay ? held[0] : folded;
-      end
+    spm_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(hold || replay),
+      .test_enable(test_enable),
+      .gclk(held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      held[0] <= held[1];
+      held[1] <= held[2];
+      held[2] <= held[3];
+      held[3] <= replay ? held[0] : folded;
     end
 
-    always_ff @(posedge clk)
+    // The lanes take the phasor only in cycles 23 to 26 and 31 to 34, so it loads only
+    // in the cycle before each of them and holds in between.
+    spm_clock_gate u_phasor_gate (
+      .clk(clk),
+      .enable(broadcast || replay),
+      .test_enable(test_enable),
+      .gclk(phasor_clock)
+    );
+
+    always_ff @(posedge phasor_clock)
       phasor <= replay ? held[0] : delayed;
   end
 

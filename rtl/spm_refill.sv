@@ -2,6 +2,7 @@
 module spm_refill (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_mode,
   input  logic [5:0]       slot,
   input  logic             refill_valid,
   output logic             refill_ready,
@@ -46,6 +47,9 @@ module spm_refill (
   logic [8:0]  buffer_address;
   logic [31:0] buffer_data;
   logic [31:0] staging;
+  logic        stage_low;
+  logic        buffer_clock;
+  logic        staging_clock;
 
   logic        waiting;
   logic        candidate_valid;
@@ -144,19 +148,33 @@ module spm_refill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (incoming_write) begin
-      buffer_memory <= incoming_memory;
-      buffer_address <= refill_data[40:32];
-      buffer_data <= refill_data[31:0];
-    end
+  spm_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(incoming_write),
+    .test_enable(scan_mode),
+    .gclk(buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
+    buffer_memory <= incoming_memory;
+    buffer_address <= refill_data[40:32];
+    buffer_data <= refill_data[31:0];
   end
 
   // GEOMETRY STAGING
-  always_ff @(posedge clk) begin
+  assign stage_low = incoming && incoming_target == TARGET_LOW;
+
+  spm_clock_gate u_staging_gate (
+    .clk(clk),
+    .enable(stage_low | reset),
+    .test_enable(scan_mode),
+    .gclk(staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
     if (reset)
       staging <= '0;
-    else if (incoming && incoming_target == TARGET_LOW)
+    else
       staging <= refill_data[31:0];
   end
 

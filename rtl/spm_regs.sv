@@ -65,6 +65,9 @@ module spm_regs (
 
   logic [12:0]  mem_select;
   logic [63:0]  mem_data;
+  logic         mem_data_clear;
+  logic         mem_data_enable;
+  logic         mem_data_clock;
   logic [15:0]  coefficient_next;
   logic [15:0]  coefficient [TERMS];
   logic [TERMS-1:0] coefficient_enable;
@@ -206,12 +209,20 @@ module spm_regs (
 
   // MEM_DATA capture
   // Target 15 names no memory, so its word reads as zero.
-  always_ff @(posedge clk) begin
-    if (reset)
+  assign mem_data_clear = write_strobe && command_address == MEM_SELECT && command_data[12:9] == TARGET_NONE;
+  assign mem_data_enable = reset | mem_data_clear | (memory_wait & read_done);
+
+  spm_clock_gate u_mem_data_gate (
+    .clk(clk),
+    .enable(mem_data_enable),
+    .test_enable(scan_mode),
+    .gclk(mem_data_clock)
+  );
+
+  always_ff @(posedge mem_data_clock) begin
+    if (reset || mem_data_clear)
       mem_data <= '0;
-    else if (write_strobe && command_address == MEM_SELECT && command_data[12:9] == TARGET_NONE)
-      mem_data <= '0;
-    else if (memory_wait && read_done)
+    else
       mem_data <= read_word;
   end
 

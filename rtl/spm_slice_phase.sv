@@ -39,6 +39,10 @@ module spm_slice_phase (
   logic               request;
   logic               update;
   logic               accumulator_clock;
+  logic               product_load;
+  logic               offset_load;
+  logic               product_clock;
+  logic               offset_clock;
 
   // GEOMETRY READ
   assign request = running && slot >= 6'(GEOMETRY_READ - 2) && slot < 6'(GEOMETRY_READ + 2);
@@ -65,15 +69,35 @@ module spm_slice_phase (
   assign geometry_y = geometry[47:32];
   assign geometry_z = geometry[31:16];
 
-  always_ff @(posedge clk) begin
+  // The products and the offset load only for the four steps that the updates take.
+  assign product_load = running && slot >= 6'(UPDATE - 4) && slot < 6'(UPDATE);
+  assign offset_load = running && slot >= 6'(UPDATE - 3) && slot < 6'(UPDATE + 1);
+
+  spm_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_load),
+    .test_enable(test_enable),
+    .gclk(product_clock)
+  );
+
+  spm_clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(offset_load),
+    .test_enable(test_enable),
+    .gclk(offset_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_x <= gradient_x * geometry_x;
     product_y <= gradient_y * geometry_y;
     product_z <= gradient_z * geometry_z;
-    start_phase[0] <= geometry[15:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge offset_clock)
     offset <= 34'(product_x) + 34'(product_y) + 34'(product_z);
+
+  always_ff @(posedge clk) begin
+    start_phase[0] <= geometry[15:0];
     start_phase[1] <= start_phase[0];
   end
 

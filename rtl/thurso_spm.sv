@@ -195,6 +195,7 @@ module thurso_spm #(
   ) u_phasor (
     .clk(core_clk),
     .reset(core_reset),
+    .test_enable(test_enable),
     .slot(slot),
     .running(running),
     .dither(dither),
@@ -272,6 +273,9 @@ module thurso_spm #(
     logic        request_q;
     logic [8:0]  address_q;
     logic [31:0] near_side_q;
+    logic [31:0] far_side_q;
+    logic        near_side_clock;
+    logic        far_side_clock;
 
     always_ff @(posedge core_clk) begin
       if (core_reset)
@@ -301,10 +305,29 @@ module thurso_spm #(
 
     assign mem_dout[M*32 +: 32] = weight_dout[b];
 
-    always_ff @(posedge core_clk) begin
+    // Each crossing stage loads only when the channel tag beside it is valid, because the
+    // lanes take the far word only then.
+    spm_clock_gate u_near_side_gate (
+      .clk(core_clk),
+      .enable(weight_tag[4][3]),
+      .test_enable(test_enable),
+      .gclk(near_side_clock)
+    );
+
+    spm_clock_gate u_far_side_gate (
+      .clk(core_clk),
+      .enable(weight_tag[5][3]),
+      .test_enable(test_enable),
+      .gclk(far_side_clock)
+    );
+
+    always_ff @(posedge near_side_clock)
       near_side_q <= weight_dout[b];
-      weight_far[b] <= near_side_q;
-    end
+
+    always_ff @(posedge far_side_clock)
+      far_side_q <= near_side_q;
+
+    assign weight_far[b] = far_side_q;
   end
 
   // the channel tag runs beside the weight words, near side in cycle 18 + c, far side in 20 + c
