@@ -242,3 +242,128 @@ read-back. The ECO bench runs are named by their plusargs too.
        three selects, and take clock leaves there with fanout headroom.
      - the ECO layout stage's own counts, the scan shift simulation on the
        ECO layout and the ECO sign-off
+
+Clock gating for release 1.2
+----------------------------
+
+Release 1.2 must hold the workload power to 42.0 mW, and release 1.1 drew
+46.91 mW (run r23). Its power report showed groups of registers clocked on
+every edge while their data changed in a few cycles of each frame. We put
+those groups behind clock gates. A gated register still loads the same value
+in every cycle in which a consumer reads it, so no port changes. The table
+gives each change, the r23 figure behind it, the hazard we checked and the
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 18 28 22
+
+   * - id
+     - change
+     - r23 figure
+     - hazard
+     - covered by
+   * - P1
+     - Each SRAM wrapper's ``addr_q`` loads only with a request (``men``).
+     - 8 or 9 bits in each of 14 wrappers, clocked every cycle while the
+       wave memories are enabled in 3.1% of cycles and the weight memories
+       in 13.6%.
+     - The macro reads ``A_ADDR`` only when ``A_MEN`` is high, and
+       ``men_q`` loads on the same edge as ``addr_q``. The enable of a
+       refill access is decoded from ``refill_data``, which arrives late,
+       and it now has to meet the gate's earlier clock.
+     - ``+test=workload``, ``+test=refill``, the flow's timing
+   * - P2
+     - ``din_q`` loads only with a write (``men & wen``).
+     - 0.23 to 0.25 mW a wrapper (0.41 mW for geometry), toggling in 25% of
+       cycles against writes in 1.5%, and it drove the macros' ``A_DIN``
+       pins as well.
+     - A write takes ``din_q`` from the edge that loads ``wen_q``. The
+       wrapper never asks for a write-through, since ``A_REN`` is
+       ``men_q & ~wen_q``.
+     - ``+test=refill``, ``+test=refill_reset``
+   * - P3
+     - ``dout`` loads only in the cycle after a read, from a read flag
+       (``men_q & ~wen_q`` registered).
+     - 0.14 to 0.18 mW a wrapper (0.32 mW for geometry).
+     - This rests on ``A_DOUT`` holding between reads and through writes,
+       which the kit's model and the macro's datasheet both give. The flag
+       has no reset, so a read in the first cycle of a reset still lands
+       as before. Every consumer, debug reads included, sees the same word
+       in every cycle as before.
+     - ``+test=workload``, ``+test=refill`` (MEM_SELECT reads of every
+       memory), ``+test=reset_core``, the reset simulation
+   * - P4
+     - The lane's products, real and imaginary parts and rotated word load
+       one, two and three cycles after the operand stage.
+     - About 1.1 mW a lane in 226 bits that were busy in some 20 of 65
+       cycles, against an operand gate enabled in 24.6%.
+     - A stage that missed a load would feed a stale word to the weigh step
+       or the band sum. The stage enables have no reset, like the data they
+       follow, so a reset in mid-sample leaves the stages as the ungated
+       ones would.
+     - ``+test=workload`` (600 frames against the model), ``+test=freq``,
+       ``+test=reset_core``
+   * - P5
+     - The lane's ``phasor_q`` loads only in the cycle before a rotate step.
+     - 32 bits a lane, clocked every cycle.
+     - The look-ahead must cover the step after ``phasor_start`` and both
+       passes (positions 7 to 10 load for 8 to 11).
+     - ``+test=workload``, ``+test=group``, ``+test=freq``
+   * - P6
+     - The phasor's replay store loads on its hold and replay steps, and
+       its output only in the cycles before the lanes take it.
+     - ``held`` 4 x 32 bits, 0.58 mW, and ``phasor`` 32 bits.
+     - The output loads only in cycles 22 to 25 and 30 to 33, so the lanes
+       must take it in the cycle after each of them. At LANES = 8 that
+       window wraps the frame, so only the four-lane replay is gated.
+     - ``+test=workload``, ``+test=freq``
+   * - P7
+     - The eddy products load one cycle after their operands, and
+       ``gradient`` and ``b0_step`` only on their own slot.
+     - ``product`` 3 x 41 bits, 0.6 mW, and ``gradient`` 48 bits.
+     - The two outputs had load enables already, which now drive gates.
+       The product enable is a one-cycle delay of the error enable and has
+       no reset.
+     - ``+test=workload`` (``grad_latency_cycles``), ``+test=reset_core``
+   * - P8
+     - The slice phase's products and offset load only for the four
+       accumulator steps (cycles 10 to 13 and 11 to 14).
+     - ``offset`` 34 bits and ``product_z`` 32 bits.
+     - The products no longer follow geometry words of debug reads in
+       free slots, which no update used.
+     - ``+test=workload``, ``+test=group``, ``+test=freq``
+   * - P9
+     - MEM_DATA loads through a gate opened by reset, the target-15 clear
+       and a debug read's word.
+     - 64 bits whose Q changed in 0.02% of cycles.
+     - Reset and the clear must open the gate, or MEM_DATA would keep a
+       stale word.
+     - ``+test=refill``, the registers scenario, ``+test=reset_core``
+   * - P10
+     - The refill buffer (memory, address, data) and the geometry staging
+       register load through gates.
+     - ``staging`` and ``buffer_data``, 32 bits each.
+     - Both enables come from ``refill_valid`` and ``refill_data``, which
+       arrive 3.8 ns into the cycle.
+     - ``+test=refill``, ``+test=refill_reset``, the flow's timing
+   * - P11
+     - The weight words crossing the middle rows load only when the
+       channel tag beside them is valid.
+     - ``weight_far`` and ``near_side_q``, 8 x 32 bits, about 1.25 mW.
+     - Each stage must load in the cycle its tag marks, or a far lane takes
+       a word of another channel. A debug read of a weight memory no longer
+       reaches the far side, where no lane took it.
+     - ``+test=workload``, ``+test=group``, ``+test=refill``
+
+The pass-through's data stages stay clocked on every rx_clk edge, as the
+interface requires. Every new gate is a ``spm_clock_gate`` with the test
+enable of its unit's other gates, so shift clocks every register.
+
+The layout of these sources has not been signed off. Trial builds through
+the flow stopped at its global-route check in two of four tries, with one
+to three tracks over capacity at two or three gcell edges, in a different
+place each time (the corridor beside the weight memories, the front end's
+east edge). A build that differed from a failing one only in the name of a
+register routed, so the flow's routing margin is thin rather than spent by
+one gate.

@@ -176,6 +176,101 @@ offset is therefore 0.6 ns for the 512x32 and 256x32 macros and 0.7 ns for
 the 256x64 one. The read paths gain it, and the macro inputs keep over 4 ns
 of setup slack.
 
+Release 1.2 adds the clock gates below. Each is a ``spm_clock_gate`` with the
+test enable of its unit's other gates. Duties are those of the r23 workload,
+in which a running frame comes about every 65 cycles, and the predicted
+saving is bits x (1 - duty) x 5.7 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - enable
+     - bits
+     - duty
+     - saving (mW)
+   * - SRAM wrappers, ``addr_q``
+     - ``men``
+     - 124
+     - 3.1 to 13.6%
+     - 0.66
+   * - SRAM wrappers, ``din_q``
+     - ``men & wen``
+     - 480
+     - 0.65 to 1.5%
+     - 2.70
+   * - SRAM wrappers, ``dout``
+     - read flag, ``men_q & ~wen_q`` registered
+     - 480
+     - 1.5 to 12.3%
+     - 2.59
+   * - lanes, products
+     - operand load delayed one cycle
+     - 512
+     - 24.6%
+     - 2.20
+   * - lanes, real and imaginary parts
+     - operand load delayed two cycles
+     - 264
+     - 24.6%
+     - 1.14
+   * - lanes, ``rotated``
+     - operand load delayed three cycles
+     - 128
+     - 24.6%
+     - 0.55
+   * - lanes, ``phasor_q``
+     - ``phasor_start``, or a rotate step next
+     - 128
+     - 12.3%
+     - 0.64
+   * - phasor, ``held``
+     - hold or replay
+     - 128
+     - 12.3%
+     - 0.64
+   * - phasor, ``phasor``
+     - cycles 22 to 25, or replay
+     - 32
+     - 12.3%
+     - 0.16
+   * - eddy, products
+     - error enable delayed one cycle
+     - 123
+     - 18.5%
+     - 0.57
+   * - eddy, ``gradient`` and ``b0_step``
+     - cycle 8, cycle 10
+     - 80
+     - 1.5%
+     - 0.45
+   * - slice phase, products and ``offset``
+     - cycles 10 to 13, cycles 11 to 14
+     - 130
+     - 6.2%
+     - 0.70
+   * - registers, ``mem_data``
+     - reset, clear or debug read word
+     - 64
+     - 0.02%
+     - 0.36
+   * - refill, buffer and ``staging``
+     - accepted write, or reset and low geometry half
+     - 77
+     - 19.5%, 0.65%
+     - 0.39
+   * - weight crossing, near and far side
+     - channel tag valid at that side
+     - 256
+     - 12.3%
+     - 1.28
+
+In all 3,006 bits are gated, for a predicted 15.0 mW. The 76 new gates and
+27 new flops (14 read flags, 13 stage enables) cost part of that. The duties
+of the phasor, eddy and slice phase rows are read from the frame schedule,
+and that of the refill buffer from the workload's count of refill words, so
+they are not measured.
+
 Floorplan
 ---------
 
