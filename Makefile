@@ -387,6 +387,24 @@ em:
 	python3 scripts/em.py --selftest
 	python3 scripts/em.py --signoff $(SI_SIGNOFF)
 
+# POWER AND CLOCK TREE TABLES
+# The power tables read a sign-off's report, instance power, activity and
+# final DEF (SI_SIGNOFF); POWER_RUN names the run on their first line. The
+# clock tree tables compare the core_clk trees of the final DEFs in
+# TREE_RUNS, each given as run=path.
+POWER_RUN ?= build
+POWER_RST ?= $(WORK_HOME)/power.rst
+TREE_RUNS ?= build=$(FINAL)/$(DESIGN).def
+TREE_RST  ?= $(WORK_HOME)/clock_tree.rst
+
+.PHONY: power-tables tree-tables
+
+power-tables:
+	python3 scripts/power_breakdown.py $(SI_SIGNOFF) --run $(POWER_RUN) --lef $(PICTURE_LEFS) --out $(POWER_RST)
+
+tree-tables:
+	python3 scripts/clock_tree.py $(TREE_RUNS) --out $(TREE_RST)
+
 # PICTURE
 # Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
 # another, at IMAGE_RESOLUTION um a pixel.
