@@ -389,7 +389,9 @@ em:
 
 # POWER AND CLOCK TREE TABLES
 # The power tables read a sign-off's report, instance power, activity and
-# final DEF (SI_SIGNOFF); POWER_RUN names the run on their first line. The
+# final DEF (SI_SIGNOFF); POWER_RUN names the run on their first line, and
+# POWER_BEFORE (run=folder) adds a count of cells by reason beside an
+# earlier sign-off. The
 # clock tree tables compare the core_clk trees of the final DEFs in
 # TREE_RUNS, each given as run=path.
 POWER_RUN ?= build
@@ -400,7 +402,8 @@ TREE_RST  ?= $(WORK_HOME)/clock_tree.rst
 .PHONY: power-tables tree-tables
 
 power-tables:
-	python3 scripts/power_breakdown.py $(SI_SIGNOFF) --run $(POWER_RUN) --lef $(PICTURE_LEFS) --out $(POWER_RST)
+	python3 scripts/power_breakdown.py $(SI_SIGNOFF) --run $(POWER_RUN) --lef $(PICTURE_LEFS) --out $(POWER_RST) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
 
 tree-tables:
 	python3 scripts/clock_tree.py $(TREE_RUNS) --out $(TREE_RST)

@@ -1585,3 +1585,100 @@ Registers behind no clock gate, by name, most power first (run r23). Q changes i
      - 4,102
      - 21.371
      - 
+
+Placed cells by the reason that their names give, runs r22 and r23, fill and SRAMs left out. The kinds are those of r23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 9 9 9 33
+
+   * - class
+     - reason
+     - r22
+     - r23
+     - change
+     - kinds in r23
+   * - clock tree
+     - clock tree builder
+     - 2,901
+     - 2,888
+     - -13
+     - 1,721 inverters, 1,167 buffers
+   * - hold buffers
+     - hold repair
+     - 2,532
+     - 3,024
+     - +492
+     - 2,267 buffers, 757 delay cells
+   * - repair: setup rebuffering
+     - setup repair, rebuffering
+     - 6,785
+     - 7,236
+     - +451
+     - 4,165 buffers, 3,070 inverters, 1 delay cell
+   * - repair: fanout
+     - fanout limit of 8
+     - 1,043
+     - 1,360
+     - +317
+     - 1,360 buffers
+   * - repair: slew
+     - slew limits, the library's and the flow's
+     - 43
+     - 573
+     - +530
+     - 573 buffers
+   * - repair: capacitance
+     - capacitance limit
+     - 23
+     - 15
+     - -8
+     - 15 buffers
+   * - port buffers
+     - a buffer at each port
+     - 598
+     - 594
+     - -4
+     - 522 buffers, 72 delay cells
+   * - scan port cells
+     - scan ports
+     - 45
+     - 48
+     - +3
+     - 29 buffers, 16 gates, 3 delay cells
+   * - antenna diodes at the SRAMs
+     - diodes in front of the SRAM pins
+     - 2,774
+     - 2,774
+     - +0
+     - 2,774 diodes
+   * - antenna diodes of the router
+     - antenna repair of the router
+     - 83
+     - 77
+     - -6
+     - 77 diodes
+   * - spares and their ties
+     - spare cells
+     - 1,052
+     - 1,052
+     - +0
+     - 485 gates, 282 tie cells, 116 inverters, 47 delay cells, 43 buffers, 42 registers, 37 diodes
+   * - numbered logic
+     - synthesis, or cloned and rebuilt by repairs
+     - 38,937
+     - 39,136
+     - +199
+     - 35,692 gates, 3,443 inverters, 1 tie cell
+   * - named logic and registers
+     - synthesis
+     - 11,217
+     - 11,217
+     - +0
+     - 7,831 registers, 3,296 tie cells, 90 gates
+   * - placed cells
+     - 
+     - 68,033
+     - 69,994
+     - +1,961
+     - 

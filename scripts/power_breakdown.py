@@ -38,6 +38,23 @@ CLASSES = [
 ]
 FLAT_ORDER = list(dict.fromkeys(name for _, name in CLASSES)) + ["tie cells", "top level"]
 
+# REASONS, AS THE FLOW NAMES ITS CELLS
+REASONS = {
+    "clock tree": "clock tree builder",
+    "hold buffers": "hold repair",
+    "repair: setup rebuffering": "setup repair, rebuffering",
+    "repair: fanout": "fanout limit of 8",
+    "repair: slew": "slew limits, the library's and the flow's",
+    "repair: capacitance": "capacitance limit",
+    "port buffers": "a buffer at each port",
+    "scan port cells": "scan ports",
+    "antenna diodes at the SRAMs": "diodes in front of the SRAM pins",
+    "antenna diodes of the router": "antenna repair of the router",
+    "spares and their ties": "spare cells",
+    "numbered logic": "synthesis, or cloned and rebuilt by repairs",
+    "named logic and registers": "synthesis",
+}
+
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 TRAILER = "foreach {objects setter}"
 
@@ -132,6 +149,28 @@ def class_of(name, cell):
     return "top level"
 
 
+def kind_of(cell):
+    base = re.sub(r"^sg13g2_", "", cell)
+    for prefix, kind in (("buf_", "buffers"), ("inv_", "inverters"), ("dlygate", "delay cells"),
+                         ("antennanp", "diodes"), ("sdf", "registers"), ("tie", "tie cells")):
+        if base.startswith(prefix):
+            return kind
+    return "gates"
+
+
+def census(instances):
+    """Placed cells by class and kind, fill and SRAMs left out."""
+    counts = collections.defaultdict(collections.Counter)
+    for name, entry in instances.items():
+        if name.startswith("FILLER_") or entry["cell"].startswith("RM_"):
+            continue
+        label = class_of(name, entry["cell"])
+        if label in (None, "tie cells", "top level"):
+            label = "numbered logic" if NUMBERED.match(name) else "named logic and registers"
+        counts[label][kind_of(entry["cell"])] += 1
+    return counts
+
+
 def unit_label(unit):
     return re.sub(r"\[\d+\]$", "[*]", unit)
 
@@ -170,8 +209,12 @@ def main():
     parser.add_argument("--run", required=True, help="run name for the first line")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--before", metavar="RUN=FOLDER", help="an earlier sign-off whose cells are counted beside")
     args = parser.parse_args()
     folder = Path(args.signoff)
+    before_run, _, before_folder = (args.before or "").partition("=")
+    if args.before and not before_folder:
+        fail("--before wants RUN=FOLDER")
 
     figures = read_report(folder)
     instances = read_instances(folder)
@@ -330,6 +373,25 @@ def main():
                "the mean share of the register's own clock cycles in which its Q changes. A name written "
                "``[*]`` covers every copy of an array.\n")
     out.append(table(["register", "clock", "bits", "mW", "Q changes %"], rows, [56, 10, 8, 10, 12]))
+
+    if args.before:
+        earlier = census(read_instances(Path(before_folder)))
+        later = census(instances)
+        order = [label for label in list(REASONS) if label in later or label in earlier]
+        rows = []
+        for label in order:
+            kinds = ", ".join(f"{count:,} {kind if count > 1 else kind.removesuffix('s')}"
+                              for kind, count in later[label].most_common())
+            old_count, new_count = sum(earlier[label].values()), sum(later[label].values())
+            rows.append([label, REASONS[label], f"{old_count:,}", f"{new_count:,}", f"{new_count - old_count:+,}", kinds])
+        old_total = sum(sum(counts.values()) for counts in earlier.values())
+        new_total = sum(sum(counts.values()) for counts in later.values())
+        rows.append(["placed cells", "", f"{old_total:,}", f"{new_total:,}", f"{new_total - old_total:+,}", ""])
+        out.append(f"Placed cells by the reason that their names give, runs {before_run} and {args.run}, "
+                   "fill and SRAMs left out. The kinds are those of "
+                   f"{args.run}.\n")
+        out.append(table(["class", "reason", before_run, args.run, "change", f"kinds in {args.run}"], rows,
+                         [18, 22, 9, 9, 9, 33]))
 
     Path(args.out).write_text("\n".join(out))
     print(f"{args.out}: {count} gates over {gate_sum['registers']} registers ({gate_sum['mw']:.2f} mW), "
