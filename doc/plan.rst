@@ -415,3 +415,149 @@ block (runs r10 to r12), together with the outline above. From here on an
 RTL change needs a reason from a sign-off report, a review finding or a
 failing test, and the ECO revision changes the frozen design only through
 its patch and its script on the routed database.
+
+Power
+-----
+
+Release 1.2 must take at most 42.0 mW on the workload bench. Release 1.1
+took 46.91 mW (run r23, typical corner, activity of the zero-delay
+workload run, so glitches are not counted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+     - share
+   * - registers
+     - 23.94
+     - 51%
+   * - clock network
+     - 10.91
+     - 23%
+   * - combinational logic
+     - 9.26
+     - 20%
+   * - SRAM macros
+     - 2.80
+     - 6%
+
+The tables at the end of this section break r23's figure down by unit,
+by clock gate and by register. What they show:
+
+- The registers take half of the power, and most of it is the internal
+  power of their clock pins. A register that holds still costs about
+  60% of one that changes: ``u_wave[*].u_sram.dout`` takes 4.4 uW a bit
+  with Q changing in 0.4% of cycles, ``u_wave[*].u_sram.din_q`` 7.4 uW a
+  bit at 24.6%.
+- The 87 clock gates cover 3,771 of the 7,873 registers, which take
+  2.57 mW. The 4,102 registers behind no gate take 21.37 mW. The largest
+  groups are the data and address registers of the SRAM wrappers
+  (6.79 mW together), the lanes' product, rotation and part registers
+  (4.59 mW, Q changing in about 6% of cycles) and the pass-through stages
+  on rx_clk (1.77 mW).
+- The clock tree's own cells take 10.74 mW. The gates and the tree cells
+  below them take 0.56 mW.
+- The flow's repair cells (12,801 buffers, inverters and delay cells)
+  take 5.23 mW, most of it the setup rebuffering (2.89 mW).
+- The 42 spare flops take 0.21 mW, 0.5% of the block, because each
+  clock pin toggles every cycle. That is more than the spare cells'
+  estimate above of under 0.1% of the clock power.
+
+Cells by reason
+~~~~~~~~~~~~~~~
+
+The flow names every cell that it adds by the step that added it, so we
+count r23's cells by name and compare them with r22's. The 12,801 repair
+cells are 7,236 setup rebuffers, 3,024 hold cells, 1,360 fanout buffers,
+573 slew buffers, 15 capacitance buffers and 593 port buffers. The 2,851
+antenna diodes are 2,774 in front of the SRAM pins and 77 from the
+router. Of the 1,961 cells that r23 has over r22 (68,033 to 69,994
+placed), the flow's transition limit of 1.0 ns accounts directly for the
+530 slew buffers. The 492 hold cells, 451 setup rebuffers, 317 fanout
+buffers and 199 numbered cells came from the later repairs on the
+changed layout, so we count them against the limit as well, but the
+logs do not tie each one to it.
+
+Clock tree latency
+~~~~~~~~~~~~~~~~~~
+
+core_clk's mean latency at the slow corner rose from 1.76 ns (r22) to
+2.32 ns (r23), as the sign-off's port skew items report. We traced the
+tree from the core_clk port through buffers, inverters and clock gates
+in the final DEFs of r23, r22 and release 1.0 (run r19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk tree
+     - v1.0 (r19)
+     - r22
+     - r23
+   * - tree buffers and inverters
+     - 2,717
+     - 2,796
+     - 2,781
+   * - leaf nets (at most 8 sinks)
+     - 2,019
+     - 2,147
+     - 2,138
+   * - cells from the port to a sink
+     - 8 to 15
+     - 8 to 15
+     - 10 to 18
+   * - mean cells to a register
+     - 12.57
+     - 12.61
+     - 15.49
+   * - cells at levels 1 to 10
+     - 1, 1, 1, 2, 5, 15, 25, 52, 90, 118
+     - 1, 1, 1, 2, 5, 13, 14, 27, 61, 128
+     - 1, 1, 1, 1, 1, 3, 4, 7, 16, 23
+   * - routed tree wire
+     - 253,057 um
+     - 253,723 um
+     - 257,069 um
+   * - hold, repair or port buffers on clock nets
+     - none
+     - none
+     - none
+
+- Both release 1.1 trees have the same 7,532 sinks, about the same
+  number of cells, leaves and wire, and the same 87 gates. No repair has
+  put a cell on a clock net in any of the three.
+- The difference is the trunk. In r23 the first four levels are one
+  chain of inverters (``inv_8``, ``inv_8``, ``inv_4``, ``inv_8``) from the
+  west port to about (1127, 756) um, and the tree first branches at
+  level 5. r22 branches at level 3. At level 10 r23 holds 23 cells
+  against 128, so every register lies about three cells deeper. At the
+  slow corner 0.56 ns over 2.9 cells is about 0.19 ns a cell.
+- The tree builder already reported the rise: latency 1083.5 to
+  1868.2 ps at depth 8 to 15 in r22, 1673.0 to 2404.6 ps at depth 10 to
+  18 in r23.
+- Its command, its settings and the constraints that it read are the
+  same in both runs (the placement's SDC is equal, and the tree settings
+  did not change between a6a3480 and ab4ce50). The flow's 1.0 ns limit
+  is not in that SDC, and the clock stage sets it only once the tree is
+  built. So the limit reached the tree builder only through the placed
+  database. At placement it found 702 slew violations (27 in r22) and
+  inserted 1,627 buffers (1,145).
+- The spares are the same 1,052 cells in both runs, with the 42 spare
+  flops on leaves in each, so they are not the cause.
+- Which property of the new placement made the builder take the longer
+  trunk is a guess (more cells near the port's row, or less free room
+  where it would branch). A tree built on r22's placement under r23's
+  flow, and the reverse, would settle it. Neither was run.
+
+The clock power rose from 10.73 mW (r22) to 10.91 mW (r23), so the deeper
+trunk cost little power. Its cost is the 0.56 ns of latency, which the
+port budgets carry.
+
+Tables of run r23
+~~~~~~~~~~~~~~~~~
+
+.. include:: power_r23.rst
+
+core_clk tree of runs r23, r22 and v1.0 (r19):
+
+.. include:: clock_tree_r23.rst
