@@ -427,13 +427,18 @@ PICTURE_DEF    ?= $(FINAL)/$(DESIGN).def
 UNITS_PNG      ?= $(WORK_HOME)/units.png
 CONGESTION_PNG ?= $(WORK_HOME)/congestion.png
 CONGESTION_DIR ?= $(WORK_HOME)/congestion
+TREE_PNG       ?= $(WORK_HOME)/clock_tree.png
 PICTURE_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach size,512x32 256x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 
-.PHONY: image-units image-congestion
+.PHONY: image-units image-congestion image-tree
 
 image-units:
 	python3 scripts/layout_pictures.py units $(PICTURE_DEF) $(UNITS_PNG) --lef $(PICTURE_LEFS)
+
+# The core_clk tree, wires and cells coloured by level, over the SRAMs.
+image-tree:
+	python3 scripts/layout_pictures.py tree $(PICTURE_DEF) $(TREE_PNG) --lef $(PICTURE_LEFS)
 
 image-congestion:
 	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion \

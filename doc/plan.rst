@@ -549,6 +549,13 @@ in the final DEFs of r23, r22 and release 1.0 (run r19):
   where it would branch). A tree built on r22's placement under r23's
   flow, and the reverse, would settle it. Neither was run.
 
+.. image:: ../runs/clock_tree_r23.png
+   :width: 640
+
+The picture shows r23's tree, with each wire in the colour of its
+driver's level. The chain of the first levels runs from the port near
+the south-west corner to the middle of the die before the tree branches.
+
 The clock power rose from 10.73 mW (r22) to 10.91 mW (r23), so the deeper
 trunk cost little power. Its cost is the 0.56 ns of latency, which the
 port budgets carry.

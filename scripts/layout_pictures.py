@@ -9,6 +9,7 @@ from pathlib import Path
 import klayout.db as db
 import numpy as np
 
+import clock_tree
 from check_floorplan import read_lef, statements, unescape
 
 # COLOURS
@@ -416,17 +417,92 @@ def heat(share):
     return stops[-1][1]
 
 
+# CLOCK TREE
+def draw_tree(args):
+    layout = read_layout(args.def_file, args.lef)
+    design = clock_tree.read_def(args.def_file)
+    tree, nets, sinks, _ = clock_tree.walk(design, args.clock)
+    routes = clock_tree.read_routes(args.def_file, set(nets))
+    deepest = max(nets.values())
+    colour = {level: heat(level / deepest) for level in range(deepest + 1)}
+
+    picture = Picture(layout["die"], layout["scale"], args.resolution, 300)
+    for name, cell in layout["cells"].items():
+        if cell["block"]:
+            picture.fill(picture.box(cell["box"]), SRAM)
+
+    # Leaves are drawn first, so that the trunk stays on top.
+    for net, level in sorted(nets.items(), key=lambda item: -item[1]):
+        for _, x0, y0, x1, y1 in routes[net]:
+            left, top = picture.pixel(min(x0, x1), max(y0, y1))
+            right, bottom = picture.pixel(max(x0, x1), min(y0, y1))
+            picture.fill((left, top, right + 1, bottom + 1), colour[level])
+    for name, cell in sorted(tree.items(), key=lambda item: -item[1]["level"]):
+        x0, y0, x1, y1 = picture.box(layout["cells"][name]["box"])
+        x, y = (x0 + x1) // 2, (y0 + y1) // 2
+        if cell["kind"] == "clock gate":
+            picture.fill((x - 3, y - 3, x + 4, y + 4), "#000000")
+            picture.fill((x - 2, y - 2, x + 3, y + 3), "#ffffff")
+        elif cell["level"] <= args.trunk:
+            picture.fill((x - 4, y - 4, x + 5, y + 5), "#000000")
+            picture.fill((x - 3, y - 3, x + 4, y + 4), colour[cell["level"]])
+
+    for name, cell in layout["cells"].items():
+        if cell["block"]:
+            x0, y0, x1, y1 = picture.box(cell["box"])
+            picture.frame((x0, y0, x1, y1), "#808080", 1)
+            unit = re.sub(r"\.(u_sram\.)?u_macro$", "", name)
+            picture.text((x0 + x1) // 2, (y0 + y1) // 2, unit, 14, "#606060", centre=True)
+    picture.frame(picture.box(layout["die"]), "#000000")
+
+    # LEGEND
+    counts = collections.Counter(cell["level"] for cell in tree.values())
+    x = picture.width - 280
+    y = picture.margin
+    picture.text(x, y + 12, f"{Path(args.def_file).name} {args.clock}", 12)
+    y += 22
+    picture.text(x, y + 12, "level: cells it holds", 12)
+    y += 24
+    for level in range(deepest + 1):
+        picture.fill((x, y, x + 22, y + 12), colour[level])
+        label = "port net" if level == 0 else f"{level}: {counts[level]}"
+        picture.text(x + 30, y + 12, label, 12)
+        y += 18
+    y += 10
+    picture.fill((x + 6, y, x + 15, y + 9), "#000000")
+    picture.fill((x + 7, y + 1, x + 14, y + 8), colour[1])
+    picture.text(x + 30, y + 11, f"tree cell, levels 1 to {args.trunk}", 12)
+    y += 20
+    picture.fill((x + 7, y, x + 14, y + 7), "#000000")
+    picture.fill((x + 8, y + 1, x + 13, y + 6), "#ffffff")
+    picture.text(x + 30, y + 9, "clock gate", 12)
+    y += 20
+    picture.fill((x, y, x + 22, y + 12), SRAM)
+    picture.text(x + 30, y + 12, "SRAM", 12)
+    y += 30
+    depths = [depth for _, _, depth, _ in sinks]
+    for line in (f"{len(sinks)} sinks, {min(depths)} to {max(depths)}", "cells from the port",
+                 "a wire takes the level", "of its driver"):
+        picture.text(x, y, line, 11, "#404040")
+        y += 17
+    picture.save(args.png)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("picture", choices=["units", "congestion"])
+    parser.add_argument("picture", choices=["units", "congestion", "tree"])
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--congestion", help="folder of the heat maps from flow/congestion.tcl")
     parser.add_argument("--resolution", type=float, default=2.2, help="um a pixel")
+    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--trunk", type=int, default=10, help="tree cells are marked down to this level")
     args = parser.parse_args()
     if args.picture == "units":
         draw_units(args)
+    elif args.picture == "tree":
+        draw_tree(args)
     else:
         draw_congestion(args)
 
