@@ -408,6 +408,36 @@ power-tables:
 tree-tables:
 	python3 scripts/clock_tree.py $(TREE_RUNS) --out $(TREE_RST)
 
+# EARLY POWER
+# The workload's power on a database of the flow, the clock tree's unless
+# POWER_ODB names another, with its SDC. Its netlist and DEF are written,
+# the workload bench runs on the netlist at zero delay, and the power is
+# estimated on the DEF with parasitics from placement. The estimate runs
+# in OpenROAD: on the same activity and the sign-off's own parasitics of
+# r23, the layout tool's timer gave 39.04 mW against OpenROAD's 46.83 mW,
+# a third less internal power in the registers. POWER_CALIBRATION is the
+# sign-off's 46.91 mW over the 48.39 mW estimated on r23's final layout.
+POWER_ODB         ?= $(RESULTS)/4_cts.odb
+POWER_STAGE_SDC   ?= $(RESULTS)/4_cts.sdc
+POWER_WORK        ?= $(WORK_HOME)/power
+POWER_CALIBRATION ?= 0.9695
+POWER_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach size,512x32 256x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+POWER_DIR         := $(abspath $(POWER_WORK))
+
+.PHONY: power-estimate
+
+power-estimate:
+	mkdir -p $(POWER_DIR)
+	DEF_FILE=$(POWER_DIR)/design.def tools/netlist.sh $(abspath $(POWER_ODB)) $(POWER_DIR)/design.v
+	POWER_SIM_DIR=$(POWER_DIR)/sim tools/power_sim.sh $(POWER_DIR)/design.v $(POWER_DIR)/workload.saif
+	sed -e '/^set_driving_cell/d' $(POWER_STAGE_SDC) > $(POWER_DIR)/design.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate \
+	  OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=4 LOG_DIR=$(POWER_DIR) POWER_DEF=$(POWER_DIR)/design.def \
+	  POWER_SDC=$(POWER_DIR)/design.sdc POWER_SAIF=$(POWER_DIR)/workload.saif \
+	  POWER_LIB_FILES="$(POWER_LIBS)" POWER_CALIBRATION=$(POWER_CALIBRATION)
+	grep -q '^POWER ESTIMATE' $(POWER_DIR)/power_estimate.log
+
 # PICTURE
 # Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
 # another, at IMAGE_RESOLUTION um a pixel.
