@@ -464,6 +464,11 @@ by clock gate and by register. What they show:
   clock pin toggles every cycle. That is more than the spare cells'
   estimate above of under 0.1% of the clock power.
 
+We can estimate the power on the clock tree's database in about two
+minutes (Layout flow, Early power estimate). On r23's it reads 46.58 mW
+against the signed-off 46.91 mW, so a change to the clock gates or the
+tree can be judged before routing.
+
 Cells by reason
 ~~~~~~~~~~~~~~~
 
@@ -553,8 +558,8 @@ in the final DEFs of r23, r22 and release 1.0 (run r19):
    :width: 640
 
 The picture shows r23's tree, with each wire in the colour of its
-driver's level. The chain of the first levels runs from the port near
-the south-west corner to the middle of the die before the tree branches.
+driver's level. The chain of the first levels runs from the port, low on
+the west edge, to the middle of the die before the tree branches.
 
 The clock power rose from 10.73 mW (r22) to 10.91 mW (r23), so the deeper
 trunk cost little power. Its cost is the 0.56 ns of latency, which the
