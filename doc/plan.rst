@@ -445,9 +445,9 @@ workload run, so glitches are not counted):
 The tables at the end of this section break r23's figure down by unit,
 by clock gate and by register. What they show:
 
-- The registers take half of the power, and most of it is the internal
-  power of their clock pins. A register that holds still costs about
-  60% of one that changes: ``u_wave[*].u_sram.dout`` takes 4.4 uW a bit
+- The registers take half of the power, and most of it is spent whether
+  Q changes or not. A register that holds still costs about 60% of one
+  that changes: ``u_wave[*].u_sram.dout`` takes 4.4 uW a bit
   with Q changing in 0.4% of cycles, ``u_wave[*].u_sram.din_q`` 7.4 uW a
   bit at 24.6%.
 - The 87 clock gates cover 3,771 of the 7,873 registers, which take
@@ -475,14 +475,16 @@ Cells by reason
 The flow names every cell that it adds by the step that added it, so we
 count r23's cells by name and compare them with r22's. The 12,801 repair
 cells are 7,236 setup rebuffers, 3,024 hold cells, 1,360 fanout buffers,
-573 slew buffers, 15 capacitance buffers and 593 port buffers. The 2,851
+573 slew buffers, 15 capacitance buffers and 593 input and output
+buffers (``input`` and ``output`` in their names). The 2,851
 antenna diodes are 2,774 in front of the SRAM pins and 77 from the
 router. Of the 1,961 cells that r23 has over r22 (68,033 to 69,994
 placed), the flow's transition limit of 1.0 ns accounts directly for the
-530 slew buffers. The 492 hold cells, 451 setup rebuffers, 317 fanout
-buffers and 199 numbered cells came from the later repairs on the
-changed layout, so we count them against the limit as well, but the
-logs do not tie each one to it.
+530 more slew buffers. The other 1,431 are 492 hold cells, 451 setup
+rebuffers, 317 fanout buffers and 199 numbered cells. They came from the
+later repairs, and that they follow from the limit through the changed
+placement and tree is likely but a guess, because the logs do not tie
+each cell to it.
 
 Clock tree latency
 ~~~~~~~~~~~~~~~~~~
