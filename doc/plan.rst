@@ -480,8 +480,9 @@ buffers (``input`` and ``output`` in their names). The 2,851
 antenna diodes are 2,774 in front of the SRAM pins and 77 from the
 router. Of the 1,961 cells that r23 has over r22 (68,033 to 69,994
 placed), the flow's transition limit of 1.0 ns accounts directly for the
-530 more slew buffers. The other 1,431 are 492 hold cells, 451 setup
-rebuffers, 317 fanout buffers and 199 numbered cells. They came from the
+530 more slew buffers. The rest are 492 more hold cells, 451 setup
+rebuffers, 317 fanout buffers and 199 numbered cells, less 28 in the
+smaller classes. They came from the
 later repairs, and that they follow from the limit through the changed
 placement and tree is likely but a guess, because the logs do not tie
 each cell to it.
