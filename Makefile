@@ -391,6 +391,57 @@ em:
 	python3 scripts/em.py --selftest
 	python3 scripts/em.py --signoff $(SI_SIGNOFF)
 
+# POWER AND CLOCK TREE TABLES
+# The power tables read a sign-off's report, instance power, activity and
+# final DEF (SI_SIGNOFF); POWER_RUN names the run on their first line, and
+# POWER_BEFORE (run=folder) adds a count of cells by reason beside an
+# earlier sign-off. The
+# clock tree tables compare the core_clk trees of the final DEFs in
+# TREE_RUNS, each given as run=path.
+POWER_RUN ?= build
+POWER_RST ?= $(WORK_HOME)/power.rst
+TREE_RUNS ?= build=$(FINAL)/$(DESIGN).def
+TREE_RST  ?= $(WORK_HOME)/clock_tree.rst
+
+.PHONY: power-tables tree-tables
+
+power-tables:
+	python3 scripts/power_breakdown.py $(SI_SIGNOFF) --run $(POWER_RUN) --lef $(PICTURE_LEFS) --out $(POWER_RST) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
+
+tree-tables:
+	python3 scripts/clock_tree.py $(TREE_RUNS) --out $(TREE_RST)
+
+# EARLY POWER
+# The workload's power on a database of the flow, the clock tree's unless
+# POWER_ODB names another, with its SDC. Its netlist and DEF are written,
+# the workload bench runs on the netlist at zero delay, and the power is
+# estimated on the DEF with parasitics from placement. The estimate runs
+# in OpenROAD: on the same activity and the sign-off's own parasitics of
+# r23, the layout tool's timer gave 39.04 mW against OpenROAD's 46.83 mW,
+# a third less internal power in the registers. POWER_CALIBRATION is the
+# sign-off's 46.91 mW over the 48.39 mW estimated on r23's final layout.
+POWER_ODB         ?= $(RESULTS)/4_cts.odb
+POWER_STAGE_SDC   ?= $(RESULTS)/4_cts.sdc
+POWER_WORK        ?= $(WORK_HOME)/power
+POWER_CALIBRATION ?= 0.9695
+POWER_LIBS         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach size,512x32 256x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+POWER_DIR         := $(abspath $(POWER_WORK))
+
+.PHONY: power-estimate
+
+power-estimate:
+	mkdir -p $(POWER_DIR)
+	DEF_FILE=$(POWER_DIR)/design.def tools/netlist.sh $(abspath $(POWER_ODB)) $(POWER_DIR)/design.v
+	POWER_SIM_DIR=$(POWER_DIR)/sim tools/power_sim.sh $(POWER_DIR)/design.v $(POWER_DIR)/workload.saif
+	sed -e '/^set_driving_cell/d' $(POWER_STAGE_SDC) > $(POWER_DIR)/design.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate \
+	  OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=4 LOG_DIR=$(POWER_DIR) POWER_DEF=$(POWER_DIR)/design.def \
+	  POWER_SDC=$(POWER_DIR)/design.sdc POWER_SAIF=$(POWER_DIR)/workload.saif \
+	  POWER_LIB_FILES="$(POWER_LIBS)" POWER_CALIBRATION=$(POWER_CALIBRATION)
+	grep -q '^POWER ESTIMATE' $(POWER_DIR)/power_estimate.log
+
 # PICTURE
 # Drawn by OpenROAD itself from a DEF, the placed one unless IMAGE_DEF names
 # another, at IMAGE_RESOLUTION um a pixel.
@@ -410,13 +461,18 @@ PICTURE_DEF    ?= $(FINAL)/$(DESIGN).def
 UNITS_PNG      ?= $(WORK_HOME)/units.png
 CONGESTION_PNG ?= $(WORK_HOME)/congestion.png
 CONGESTION_DIR ?= $(WORK_HOME)/congestion
+TREE_PNG       ?= $(WORK_HOME)/clock_tree.png
 PICTURE_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach size,512x32 256x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 
-.PHONY: image-units image-congestion
+.PHONY: image-units image-congestion image-tree
 
 image-units:
 	python3 scripts/layout_pictures.py units $(PICTURE_DEF) $(UNITS_PNG) --lef $(PICTURE_LEFS)
+
+# The core_clk tree, wires and cells coloured by level, over the SRAMs.
+image-tree:
+	python3 scripts/layout_pictures.py tree $(PICTURE_DEF) $(TREE_PNG) --lef $(PICTURE_LEFS)
 
 image-congestion:
 	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion \
