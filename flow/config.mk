@@ -44,7 +44,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # MACRO AND PIN PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export CORRIDOR_WIDTH ?= 70
-export POCKET_DENSITY ?= 25
+export POCKET_DENSITY ?= 15
 export MACRO_PLACE_HALO ?= 10 10
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER ?= $(WORK_HOME)/pin_order.tcl

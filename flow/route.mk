@@ -1,12 +1,16 @@
 # CLOCK TREES
 # The library's fanout limit of 8 binds the tree, so leaf clusters hold 8
-# sinks at most. The SRAM clock pins get their own latency ahead of the
-# registers, by type (ns, derived in flow/README.rst), built as skew on
+# sinks at most, with no bound on their span: a 60 um bound left most
+# leaves with two to four sinks once the clock gates split the registers
+# into domains. Buffers alone, no inverter pairs, and leaves aimed at a
+# slew of 0.15 ns at the slow corner, about 0.1 ns typical (the plan's
+# clock tree section). The SRAM clock pins get their own latency ahead of
+# the registers, by type (ns, derived in flow/README.rst), built as skew on
 # purpose by flow/clock_offset.tcl.
 export MACRO_CLOCK_OFFSETS ?= RM_IHPSG13_1P_512x32_c2_bm_bist 0.6 RM_IHPSG13_1P_256x32_c2_bm_bist 0.6 \
   RM_IHPSG13_1P_256x64_c2_bm_bist 0.7
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -repair_clock_nets \
-  -latency_as_skew -max_skew 0.15
+export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -latency_as_skew -max_skew 0.15 \
+  -max_slew 0.15 -no_inverters
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_offset.tcl
 
 # Port budgets follow the tree, so the functional constraints are read
