@@ -253,7 +253,20 @@ signoff: handoff verif scan-sim-final floorplan-final
 	$(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN) SI_WORK=build/si/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN)_eco SI_WORK=build/si/$(DESIGN)_eco || status=1; \
+	$(MAKE) --no-print-directory view-pins || status=1; \
 	exit $$status
+
+# Both revisions' LEF pins and pin order stay those of release 1.1
+# (commit ab4ce50); only the antenna figures of the pins may change.
+PINS_RELEASE := ab4ce50
+
+.PHONY: view-pins
+
+view-pins:
+	python3 scripts/check_view_pins.py --selftest
+	python3 scripts/check_view_pins.py --revision $(PINS_RELEASE) --lef $(HANDOFF)/$(DESIGN).lef --pin-order $(HANDOFF)/pin_order.tcl
+	python3 scripts/check_view_pins.py --revision $(PINS_RELEASE) --views views/$(DESIGN)_eco --lef $(ECO_HANDOFF)/$(DESIGN).lef \
+	  --pin-order $(ECO_HANDOFF)/pin_order.tcl
 
 floorplan-final: final
 	python3 scripts/check_floorplan.py $(FINAL)/$(DESIGN).def --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def \
