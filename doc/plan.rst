@@ -564,6 +564,128 @@ minutes (Layout flow, Early power estimate). On r23's it reads 46.58 mW
 against the signed-off 46.91 mW, so a change to the clock gates or the
 tree can be judged before routing.
 
+Power plan
+~~~~~~~~~~
+
+Each measure below was weighed against the r23 tables before a layout was
+made. The prediction for a register is its bits x (1 - enable duty) x
+5.7 uW, the measured cost of a register and its share of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - what the tables show
+     - predicted
+     - outcome
+   * - clock gates on registers that hold (the list in Clocks and resets)
+     - 4,102 registers behind no gate take 21.37 mW, most of it with Q
+       still
+     - 15.0 mW
+     - taken: 3,006 bits behind 76 new gates
+   * - gated SRAM address and data registers
+     - A_MEN is high only in request cycles (3.1 to 13.6%), but A_DIN and
+       A_ADDR change in a quarter of all cycles, and those pins' internal
+       power is most of the macros' 2.80 mW
+     - most of 2.8 mW
+     - taken with the wrapper gates; no change to the SRAM enables
+   * - a tree of buffers with fuller leaves (Clock tree plan below)
+     - the tree's own cells take 10.74 mW, most of it in the wire and sink
+       pins that any tree drives
+     - under 1 mW
+     - taken
+   * - repair buffers and antenna diodes
+     - the 12,801 repair cells take 5.23 mW, mostly setup rebuffers on
+       data that toggles; diodes draw no switching power
+     - little
+     - not taken; the 1,961 cells of the 1.0 ns transition limit stay,
+       because the crosstalk bound needs them
+   * - pass-through data flops
+     - 256 flops on rx_clk take 1.77 mW
+     - 1.7 mW
+     - ruled out: the interface loads them on every rx_clk edge
+   * - spare flops
+     - the 42 spare flops take 0.21 mW, because they stay on the tree
+     - 0.2 mW
+     - not taken: the ECO needs them clocked from the start
+
+The runs of release 1.2 measured the measures together and apart, each
+with the sign-off's power check on a routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - total mW
+     - clock
+     - registers
+     - logic
+     - macros
+   * - r23
+     - release 1.1
+     - 46.91
+     - 10.91
+     - 23.94
+     - 9.26
+     - 2.80
+   * - t1
+     - tree of buffers aimed at 0.15 ns, 60 um leaves
+     - 46.03
+     - 10.03
+     - 23.87
+     - 9.33
+     - 2.80
+   * - t2
+     - t1 and the gates of the SRAM wrappers and lanes
+     - 33.54
+     - 9.05
+     - 15.84
+     - 8.16
+     - 0.49
+   * - t4
+     - all gates, leaves without a span bound
+     - 27.16
+     - 6.24
+     - 12.82
+     - 7.62
+     - 0.49
+
+From t1 to t4 the power fell by 18.9 mW, against 15.0 mW predicted for
+the gates. Part of the difference is the fuller leaves of t4, and part is
+logic: a gated register's output holds, so the logic that it feeds stops
+toggling too (logic 9.33 to 7.62 mW).
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+core_clk drives about 7,545 sinks: the registers, the 14 SRAM clock pins
+and the 163 clock gates of release 1.2. The gates split the registers into
+163 domains of their own and one free domain (the ungated registers, the
+SRAM pins and the gates' clock pins, 945 sinks in run t4). The plan:
+
+- Every cell of the tree drives at most eight pins (the library's fanout
+  limit), the leaves too. A gate drives its registers itself where it has
+  eight or fewer, and otherwise the leaf buffers of its own subtree, so
+  each gate stands at the root of its domain.
+- With eight sinks on every leaf and eight leaves on every branch, the
+  domains need at least 982 leaf buffers and 1,054 buffers in all. We aim
+  within 1.6 times that. The rest is the trunk from the west port and the
+  delay that balances gated domains against free ones and builds the SRAM
+  offsets.
+- Buffers only. Inverter pairs double the cells of a level for no gain
+  in power.
+- Leaves are aimed at a slew of 0.15 ns at the slow corner, about 0.1 ns
+  at the typical one, where the specification's limit is 150 ps.
+- Skew within 0.15 ns in the tree builder, the routing reserve included.
+  The SRAM pins arrive 0.6 ns (0.7 ns for geometry) before the registers,
+  as in Clocks and resets.
+- Latency is what the trunk and the offsets take: about 2.1 ns at the
+  slow corner.
+
+The built trees of this release and their figures are in the release
+record, with the band that they held over its runs.
+
 Cells by reason
 ~~~~~~~~~~~~~~~
 
