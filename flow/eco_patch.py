@@ -198,6 +198,15 @@ def random_word(key):
     return int.from_bytes(hashlib.shake_256(key.encode()).digest(PATTERNS // 8), "little")
 
 
+# Each source (input port, register, macro output) has one bit, the same in
+# both netlists, so that a net's support is the set of sources it reads.
+SOURCES = {}
+
+
+def source_bit(key):
+    return 1 << SOURCES.setdefault(key, len(SOURCES))
+
+
 def register_name(instance):
     return SUFFIX.sub("", instance)
 
@@ -228,9 +237,11 @@ class Design:
 
     def simulate(self):
         value = {}
+        support = {}
         for port, direction in self.ports.items():
             if direction == "input":
                 value[port] = random_word(f"port:{port}")
+                support[port] = source_bit(f"port:{port}")
         waiting = {}
         ready = deque()
         compiled = {}
@@ -254,8 +265,10 @@ class Design:
                         if info and info["sequential"]:
                             word = random_word(f"reg:{register_name(name)}")
                             value[net] = MASK ^ word if pin in ("Q_N", "QN") else word
+                            support[net] = source_bit(f"reg:{register_name(name)}")
                         else:
                             value[net] = random_word(f"inst:{name}/{pin}/{bit}")
+                            support[net] = source_bit(f"inst:{name}/{pin}/{bit}")
                 continue
             waiting[position] = len(set(inputs))
             if waiting[position] == 0:
@@ -277,6 +290,7 @@ class Design:
             settle(net)
         for net in {net for position in waiting for net in self.input_nets(position)} - set(value) - set(self.driver):
             value[net] = random_word(f"undriven:{net}")
+            support[net] = source_bit(f"undriven:{net}")
             settle(net)
         while ready:
             position = ready.popleft()
@@ -285,13 +299,19 @@ class Design:
             output = next(pin for pin in pins if info["pins"].get(pin) == "output")
             inputs = {pin: value[nets[0]] for pin, nets in pins.items() if info["pins"].get(pin) == "input" and nets}
             result = eval(compiled[(cell, output)], {"M": MASK}, {"v": inputs}) & MASK
+            reads = 0
+            for pin, nets in pins.items():
+                if info["pins"].get(pin) == "input" and nets:
+                    reads |= support[nets[0]]
             for net in pins[output]:
                 value[net] = result
+                support[net] = reads
                 settle(net)
         stuck = [self.instances[position][1] for position, count in waiting.items() if count > 0]
         if stuck:
             fail(f"{len(stuck)} gates on a loop or an unknown net, such as {stuck[:5]}")
         self.value = value
+        self.support = support
 
     def input_nets(self, position):
         cell, name, pins = self.instances[position]
@@ -446,16 +466,23 @@ def main():
     new = [register for register in changed if register not in layout.registers]
 
     # LAYOUT NETS BY SIGNATURE
-    # A net of the patched netlist whose signature equals a layout net's is
-    # taken from the layout. Among equal nets the one with fewest loads wins.
-    known = {}
+    # A net of the patched netlist is taken from the layout where a layout net
+    # has the same signature and reads the same sources. Signatures alone mix
+    # up nets that differ only on rare inputs: the core reset and a term that
+    # also clears on one register write agreed on every vector, and the patch
+    # took the second for the first. Among equal nets the one with fewest
+    # loads wins.
+    known = defaultdict(list)
     for net, word in layout.value.items():
         if net not in layout.driver and layout.ports.get(net) != "input":
             continue
         if word in (0, MASK):
             continue
-        if word not in known or len(layout.loads[net]) < len(layout.loads[known[word]]):
-            known[word] = net
+        known[word].append(net)
+
+    def layout_equal(word, support):
+        found = [net for net in known.get(word, ()) if layout.support[net] == support]
+        return min(found, key=lambda net: len(layout.loads[net])) if found else None
 
     cells = []
     nets = {}
@@ -468,15 +495,18 @@ def main():
         if net in nets:
             return nets[net]
         word = patched.value[net]
+        support = patched.support[net]
+        equal = layout_equal(word, support)
+        inverse = layout_equal(MASK ^ word, support)
         if net in flop_outputs:
             reference = ("new", flop_outputs[net])
-        elif word == 0 or word == MASK:
+        elif support == 0 and word in (0, MASK):
             reference = ("const", 1 if word else 0)
-        elif word in known:
-            reference = ("layout", known[word])
-        elif MASK ^ word in known:
+        elif equal:
+            reference = ("layout", equal)
+        elif inverse:
             output = f"eco_net_{len(cells)}"
-            cells.append((f"eco_{len(cells)}", "sg13g2_inv_1", {"A": ("layout", known[MASK ^ word]), "Y": ("new", output)}))
+            cells.append((f"eco_{len(cells)}", "sg13g2_inv_1", {"A": ("layout", inverse), "Y": ("new", output)}))
             reference = ("new", output)
         else:
             if net not in patched.driver:
