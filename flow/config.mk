@@ -73,12 +73,15 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 
 # SPARE CELLS
 # Islands at the group switch's locus hold twice what its patch takes when
-# mapped to these types; the grid's islands hold a small set each. The
-# sizes are derived in doc/plan.rst.
+# mapped to these types, and the band also holds a drive-2 spare for each
+# gate of the patch, for its long nets; the grid's islands hold a small set
+# each. The sizes are derived in doc/plan.rst.
 export SPARE_LIST ?= $(WORK_HOME)/spares.txt
-export SPARE_LOCUS_BAND = 300 34
+export SPARE_LOCUS_BAND = 450 34
 export SPARE_LOCUS_CELLS = sg13g2_inv_1 50 sg13g2_nand2_1 66 sg13g2_nand3_1 16 sg13g2_nor2_1 26 \
   sg13g2_nor3_1 8 sg13g2_a21oi_1 8 sg13g2_o21ai_1 28 sg13g2_mux2_1 12 sg13g2_xor2_1 8 sg13g2_buf_2 12 \
+  sg13g2_inv_2 22 sg13g2_nand2_2 35 sg13g2_nor2_2 14 sg13g2_nor3_2 4 sg13g2_a21oi_2 4 sg13g2_mux2_2 6 \
+  sg13g2_and2_2 8 sg13g2_or2_2 8 sg13g2_buf_4 28 \
   sg13g2_dlygate4sd3_1 16 sg13g2_sdfrbpq_1 12 sg13g2_antennanp 8 sg13g2_tiehi 2 sg13g2_tielo 2
 export SPARE_PINS_ROOM = 150 30
 export SPARE_PINS_CELLS = sg13g2_inv_1 12 sg13g2_nand2_1 16 sg13g2_nand3_1 4 sg13g2_nor2_1 6 \

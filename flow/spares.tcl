@@ -114,27 +114,36 @@ proc spare_place { island master_name role } {
   utl::error FLW 991 "Island $island has no room left for $master_name."
 }
 
+# The kinds are interleaved, each spread evenly over the island's rows, so
+# that a gate of any kind finds every other kind near it. Filled kind by
+# kind, the locus band put each kind in a stretch of its own up to 300 um
+# from the next, and the group switch's nets ran that far between gates.
 proc spare_fill { island counts } {
   set clock [[$::spare_block findBTerm core_clk] getNet]
+  set order {}
   dict for {master_name count} $counts {
     for {set index 0} {$index < $count} {incr index} {
-      set inst [spare_place $island $master_name spare]
-      if { $master_name == "sg13g2_antennanp" } {
+      lappend order [list [expr { ($index + 0.5) / $count }] $master_name]
+    }
+  }
+  foreach item [lsort -real -index 0 $order] {
+    set master_name [lindex $item 1]
+    set inst [spare_place $island $master_name spare]
+    if { $master_name == "sg13g2_antennanp" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if { [$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] != "INPUT" } {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if { [$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] != "INPUT" } {
-          continue
-        }
-        set pin [$mterm getName]
-        if { $pin == "CLK" } {
-          $iterm connect $clock
-        } elseif { $pin == "RESET_B" } {
-          spare_tie $island 1 $inst $pin
-        } else {
-          spare_tie $island 0 $inst $pin
-        }
+      set pin [$mterm getName]
+      if { $pin == "CLK" } {
+        $iterm connect $clock
+      } elseif { $pin == "RESET_B" } {
+        spare_tie $island 1 $inst $pin
+      } else {
+        spare_tie $island 0 $inst $pin
       }
     }
   }
