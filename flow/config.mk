@@ -66,7 +66,9 @@ export CAP_MARGIN = 15
 # sign-off and the chip read). Without it the repairs leave single-drive
 # gates on long wires, with slews of 1.0 to 1.7 ns, whose delay a switching
 # neighbour moves most (integration notes, Crosstalk and electromigration).
-export FLOW_MAX_TRANSITION = 1.0
+# At 1.0 ns a base with moved spares missed twice the coupling by 0.154 ns
+# on the slot counter's paths to the SRAM enables, so the limit is 0.8 ns.
+export FLOW_MAX_TRANSITION = 0.8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
