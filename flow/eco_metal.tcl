@@ -332,6 +332,136 @@ while { [llength $waiting] > 0 } {
   settle_places
 }
 
+# DRIVE
+# A gate whose output net spans more than 100 um over the chosen spares and
+# the registers that it feeds takes the drive-2 spare of its function. At
+# that length the net holds about 28 fF at the slow corner with its
+# coupling doubled, where the weakest drive-1 spares (nor3_1, o21ai_1)
+# reach a slew of 0.5 to 0.6 ns. A gate is moved only where its own wiring
+# grows by at most half the reach. The kit has no drive-2 o21ai, nand3 or
+# xor2, so those gates, and the ones with no drive-2 spare near, get a
+# buffer after them once the patch is wired (below).
+set drive_reach [expr { round(100 * $dbu) }]
+set twins {
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_2
+  sg13g2_nor3_1 sg13g2_nor3_2 sg13g2_a21oi_1 sg13g2_a21oi_2 sg13g2_mux2_1 sg13g2_mux2_2
+  sg13g2_buf_2 sg13g2_buf_4
+}
+
+set flops_on_net {}
+foreach flop $eco_flops {
+  lassign $flop name master clock output pins
+  dict for {pin reference} $pins {
+    if { [lindex $reference 0] == "new" } {
+      dict lappend flops_on_net [lindex $reference 1] $output
+    }
+  }
+}
+
+proc output_pin { name } {
+  global cell_pins
+  foreach pin {Y X} {
+    if { [dict exists [dict get $cell_pins $name] $pin] } {
+      return $pin
+    }
+  }
+  utl::error FLW 979 "Gate $name of the patch has no output pin."
+}
+
+# A new register's place is not chosen yet: it will take the spare flop
+# nearest the gates that read it.
+proc reader_mean { output } {
+  global on_net
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach other [dict get $on_net $output] {
+    if { [place_of $other] != "" } {
+      lassign [place_of $other] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr count
+    }
+  }
+  return [expr { $count ? [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]] : "" }]
+}
+
+proc net_span { net_name } {
+  global on_net fixed_on_net flops_on_net
+  set places {}
+  foreach name [dict get $on_net $net_name] {
+    if { [place_of $name] != "" } {
+      lappend places [place_of $name]
+    }
+  }
+  if { [dict exists $fixed_on_net $net_name] } {
+    lappend places {*}[dict get $fixed_on_net $net_name]
+  }
+  if { [dict exists $flops_on_net $net_name] } {
+    foreach output [dict get $flops_on_net $net_name] {
+      if { [reader_mean $output] != "" } {
+        lappend places [reader_mean $output]
+      }
+    }
+  }
+  set xs [lmap place $places { lindex $place 0 }]
+  set ys [lmap place $places { lindex $place 1 }]
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+proc free_of { master } {
+  global spares used
+  if { ![dict exists $spares $master] } {
+    return {}
+  }
+  return [lmap inst [dict get $spares $master] { expr { [dict exists $used [$inst getName]] || ![is_free $inst] ? [continue] : $inst } }]
+}
+
+set long_nets {}
+foreach cell $eco_cells {
+  set name [lindex $cell 0]
+  set net_name [lindex [dict get $cell_pins $name [output_pin $name]] 1]
+  set span [net_span $net_name]
+  if { $span > $drive_reach } {
+    lappend long_nets [list $span $name $net_name]
+  }
+}
+
+set drive_two {}
+set drive_waiting {}
+foreach item [lsort -integer -decreasing -index 0 $long_nets] {
+  lassign $item span name net_name
+  set master [dict get $masters $name]
+  set current [dict get $chosen $name]
+  set allowed [expr { [cost $name [center $current]] + $drive_reach / 2 }]
+
+  if { [dict exists $twins $master] } {
+    set twin "NULL"
+    foreach inst [free_of [dict get $twins $master]] {
+      set price [cost $name [center $inst]]
+      if { $price <= $allowed && ($twin == "NULL" || $price < $twin_price) } {
+        set twin $inst
+        set twin_price $price
+      }
+    }
+    if { $twin != "NULL" } {
+      dict unset used [$current getName]
+      $current setDoNotTouch 1
+      dict set used [$twin getName] [dict get $twins $master]
+      $twin setDoNotTouch 0
+      dict set chosen $name $twin
+      dict set masters $name [dict get $twins $master]
+      lappend drive_two $name
+      continue
+    }
+  }
+
+  lappend drive_waiting $name
+}
+utl::report [format "Drive: %d nets over %d um, %d gates on drive-2 spares." \
+  [llength $long_nets] [expr { $drive_reach / $dbu }] [llength $drive_two]]
+
 # WIRING THE GATES
 # Constant inputs keep a tie net of their value: the spare's own where it
 # has one, else the nearest tie net with room.
@@ -615,6 +745,47 @@ dict for {net_name pins} $patch_pins {
   lappend branches $buffer
 }
 utl::report "Long branches: [llength $branches] spare buffers near the drivers of layout nets."
+
+# BUFFERS AFTER WEAK GATES
+# A long net whose gate found no drive-2 spare is driven by a free buffer
+# within half the reach of the gate, a buf_4 where one lies that near, else
+# a buf_2. This comes after the fanout and branch buffers, because a branch
+# left on a base gate costs more: with the buf_2 spares taken here first, a
+# base gate of the slot compare drove a 250 um branch to the locus, and its
+# path lost 0.5 ns.
+set drive_buffers {}
+set drive_kept {}
+foreach name $drive_waiting {
+  set inst [dict get $chosen $name]
+  set buffer "NULL"
+  foreach buffer_master {sg13g2_buf_4 sg13g2_buf_2} {
+    foreach candidate [free_of $buffer_master] {
+      set gap [distance [center $inst] [center $candidate]]
+      if { $gap <= $drive_reach / 2 && ($buffer == "NULL" || $gap < $buffer_gap) } {
+        set buffer $candidate
+        set buffer_gap $gap
+      }
+    }
+    if { $buffer != "NULL" } {
+      break
+    }
+  }
+  if { $buffer == "NULL" } {
+    lappend drive_kept $name
+    continue
+  }
+  dict set used [$buffer getName] $buffer_master
+  $buffer setDoNotTouch 0
+  set output [$inst findITerm [output_pin $name]]
+  set net [$output getNet]
+  set inner [odb::dbNet_create $block eco_drive_[$buffer getName]]
+  join_pin $output $inner
+  join_pin [$buffer findITerm A] $inner
+  join_pin [$buffer findITerm X] $net
+  dict set chosen ${name}_drive $buffer
+  lappend drive_buffers $name
+}
+utl::report "Weak gates: [llength $drive_buffers] with a buffer after them, [llength $drive_kept] kept."
 global_connect
 
 # ROUTING
@@ -823,6 +994,9 @@ puts $stream "hold_delays [llength $delays] [join $delays { }]"
 puts $stream "fanout_buffers [llength $buffers] [join [lmap inst $buffers { $inst getName }] { }]"
 puts $stream "branch_buffers [llength $branches] [join [lmap inst $branches { $inst getName }] { }]"
 puts $stream "antenna_diodes [llength $diodes] [join $diodes { }]"
+puts $stream "drive_two [llength $drive_two] [join $drive_two { }]"
+puts $stream "drive_buffers [llength $drive_buffers] [join $drive_buffers { }]"
+puts $stream "drive_kept [llength $drive_kept] [join $drive_kept { }]"
 puts $stream [format "endpoints setup %.3f hold %.3f" $setup_worst $hold_worst]
 close $stream
 
