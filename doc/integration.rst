@@ -189,16 +189,23 @@ Resets and modes
 Spare cells
 -----------
 
-The base carries 830 spare cells for changes made in metal alone, in two
+The base carries 959 spare cells for changes made in metal alone, in two
 islands at the group switch's locus and a grid of 27 small islands over
-the core (Thurso-SPM design plan, Spare cells). ``thurso_spm_spares.txt``
+the core (Thurso-SPM design plan, Spare cells). Every island holds
+drive-1 gates (``inv_1``, ``nand2_1``, ``nand3_1``, ``nor2_1``, ``nor3_1``,
+``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``), ``buf_2``, delay cells,
+scan flops, diodes and tie cells. The band under the geometry SRAM also
+holds drive-2 gates (``inv_2``, ``nand2_2``, ``nor2_2``, ``nor3_2``,
+``a21oi_2``, ``mux2_2``, ``and2_2``, ``or2_2``) and ``buf_4``, for nets of
+a change that run over 100 um. ``thurso_spm_spares.txt``
 lists each one with its type, island, role (spare, or tie for the tie
 cells that hold the spares' inputs) and place; the ECO revision's list adds
 each spare's state (free, or the patch's gate that it now is). A spare's
 inputs sit on tie cells and its output is open. The spare flops are sinks
 of core_clk's tree and stand outside the scan chains. A later metal change
 on either revision takes free spares from this list. After the group
-switch, 711 spares are free, among them every delay cell and diode.
+switch, 828 spares are free, among them every delay cell and diode
+(run e02).
 
 What the views rest on
 ----------------------
@@ -237,8 +244,9 @@ other way, and a factor of 0 when it switches the same way. The plain runs
 take one factor on every path. The split runs take 2 on late paths and 0 on
 early ones at once, so the capture clock also arrives early at setup and
 late at hold. The unscaled SPEF gives the sign-off's own figures back, which
-checks the set-up. The six runs take about 4 minutes on two threads. Both
-revisions of release 1.1 (run r23), with the first release 1.1 build
+checks the set-up. The six runs take about 5 minutes on two threads. Both
+revisions with the band's drive-2 spares and the flow's limit of 0.8 ns
+(run e02) and of release 1.1 (run r23), with the first release 1.1 build
 before the flow's transition limit (run r22) and release 1.0's base (run
 r19) for comparison; failing endpoints and their total slack in brackets:
 
@@ -249,6 +257,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - corner
      - coupling factor, early / late
      - check
+     - e02 base
+     - e02 ECO
      - 1.1 base
      - 1.1 ECO
      - r22 base
@@ -257,6 +267,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - slow
      - 1 / 1
      - setup
+     - +0.818 ns
+     - +0.818 ns
      - +0.757 ns
      - +0.756 ns
      - +0.766 ns
@@ -265,6 +277,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - fast
      - 1 / 1
      - hold
+     - +0.108 ns
+     - +0.107 ns
      - +0.081 ns
      - +0.081 ns
      - +0.116 ns
@@ -273,6 +287,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - slow
      - 2 / 2
      - setup
+     - +0.590 ns
+     - +0.561 ns
      - +0.349 ns
      - -0.314 ns (1)
      - -1.049 ns (11, -5.632 ns)
@@ -283,12 +299,16 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - hold
      - +0.054 ns
      - +0.054 ns
+     - +0.054 ns
+     - +0.054 ns
      - +0.075 ns
      - +0.064 ns
    * - split
      - slow
      - 0 / 2
      - setup
+     - +0.589 ns
+     - +0.554 ns
      - +0.345 ns
      - -0.330 ns (1)
      - -1.079 ns (11, -5.722 ns)
@@ -297,6 +317,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - fast
      - 0 / 2
      - hold
+     - +0.053 ns
+     - +0.053 ns
      - +0.054 ns
      - +0.054 ns
      - +0.075 ns
@@ -305,27 +327,38 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - slow
      - 1.5 / 1.5
      - setup
+     - +0.735 ns
+     - +0.735 ns
      - +0.681 ns
      - +0.648 ns
      - -0.066 ns (2, -0.106 ns)
      - +0.006 ns
 
-The base meets setup and hold under the bound. In run r22 it did not:
-the timing repair left single-drive gates on long wires (the frame slot
-counter's paths into the last waveform SRAMs' enable registers, through
-``sg13g2_nand2_1``, ``sg13g2_inv_1`` and ``sg13g2_and2_1`` driving 159 to
-264 fF with slews of 1.0 to 1.7 ns), which met every sign-off limit as
-extracted. The flow now holds every net to 1.0 ns of transition (Layout
-flow, Routing), a limit that no constraint the chip reads contains.
+Both revisions meet setup and hold under the bound. In run r22 the base
+did not: the timing repair left single-drive gates on long wires (the
+frame slot counter's paths into the last waveform SRAMs' enable
+registers, through ``sg13g2_nand2_1``, ``sg13g2_inv_1`` and
+``sg13g2_and2_1`` driving 159 to 264 fF with slews of 1.0 to 1.7 ns),
+which met every sign-off limit as extracted. A transition limit of the
+flow's own of 1.0 ns cured that in run r23, but a base with the spares
+moved missed the bound again by 0.154 ns on the same paths, and the flow
+now holds every net to 0.8 ns (Layout flow, Routing), a limit that no
+constraint the chip reads contains.
 
-The ECO revision misses the bound at one endpoint, by 0.314 ns, on the
-group switch's own logic: the path from ``u_control.u_regs.run`` into
-``u_frame.frame_group[2]`` runs through seven spare gates of the locus
-band, all of single drive, with slews up to 1.2 ns at the slow corner. As
-extracted the change's endpoints meet setup by +1.585 ns or more, and
-with 1.5 times the coupling the ECO revision meets setup by +0.648 ns.
-Spares of higher drive would be needed to meet the full bound on such a
-path.
+In release 1.1 the ECO revision missed the bound by 0.314 ns on the group
+switch's own logic: the path from ``u_control.u_regs.run`` into
+``u_frame.frame_group[2]`` ran through seven single-drive spares of the
+locus band, with slews up to 1.2 ns at the slow corner. The band now holds
+its kinds interleaved and drive-2 spares beside them, and the ECO script
+gives the switch's long nets a drive-2 spare or a buffer (Thurso-SPM
+design plan, Spare cells). With the coupling doubled, the frame group's
+endpoints keep +2.853 ns or more, and the change's worst endpoint is the
+GROUP read-back bit (``u_control.u_regs.reply_data[15]``, +0.973 ns),
+whose gates partly stand in grid islands, which hold no drive-2 spares. The
+ECO revision's worst path at twice the coupling, 0.029 ns below the
+base's, is a base path from the core reset synchroniser into the register
+read data (``u_control.u_regs.mem_data[25]``). The patch hangs loads on
+79 base nets, the core reset's buffer tree among them.
 
 The bound takes every neighbour as switching against the victim in the
 same window, which a real layout seldom sees. A chip that needs more must

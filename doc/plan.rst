@@ -303,7 +303,7 @@ later repair sizes or buffers them. The stage writes the list of spares
 hand-off read.
 
 We sized the locus from the group switch itself. Its patch, found against
-the routed base and mapped by synthesis to the spare gate types alone,
+the routed base and mapped by synthesis to the drive-1 spare types alone,
 takes 106 gates and 6 flops (run r20):
 
 .. list-table::
@@ -371,7 +371,7 @@ takes 106 gates and 6 flops (run r20):
      - 1 each
 
 - The two locus islands together hold at least twice what the patch
-  takes of every type. The first is a band 300 x 34 um under the geometry
+  takes of every type. The first is a band 450 x 34 um under the geometry
   SRAM's halo, next to the frame tag, the reload term and the group
   register that feeds the weight and geometry address selects. The second
   fills the room in front of the geometry SRAM's control pins (150 x
@@ -381,12 +381,85 @@ takes 106 gates and 6 flops (run r20):
   of the core, for fixes that are not yet known. A grid place that meets an
   SRAM, a halo or a partial blockage moves along its row by up to half a
   pitch, or is dropped; 27 of 48 places hold an island.
+- Every island holds its kinds interleaved, each spread evenly over the
+  island's rows. Filled kind by kind, as up to release 1.1, the band kept
+  each kind in a stretch of its own, and the group switch's gates were
+  wired up to 300 um apart.
 - Inputs are tied low and the flops' reset high, on tie cells of their own
   island with at most eight loads each. The tie cells are listed as the
   spares' ties, not as spares.
-- In all 1,052 cells take 11,284 um2, 1.1% of the standard-cell area
-  (1,061,687 um2, run r23): 830 spares, 60 of them spare tie cells, and
-  222 tie cells that hold the spares' inputs.
+
+Drive-2 spares
+~~~~~~~~~~~~~~
+
+Single-drive spares on long nets were the weak point of release 1.1. The
+group switch's worst path ran through seven of them, with slews up to
+1.2 ns at the slow corner once the coupling was doubled, and the ECO
+revision missed the crosstalk bound by 0.314 ns (run r23; integration
+notes, Crosstalk and electromigration). The ECO script now gives a gate
+whose output net is long the drive-2 cell of its function, or a buffer
+after it where the kit has no drive-2 cell (Layout flow, ECO revision).
+
+The kit has drive-2 cells for ``inv``, ``nand2``, ``nor2``, ``nor3``,
+``a21oi``, ``mux2``, ``and2`` and ``or2``, and none for ``o21ai``,
+``nand3`` or ``xor2``. The band holds, beside its drive-1 spares:
+
+- one drive-2 spare for every gate of that function that the patch takes,
+- one ``buf_4`` for every gate without a drive-2 cell (15 ``o21ai_1`` and
+  6 ``nand3_1``) and every buffer that the patch took (7),
+- 8 each of ``and2_2`` and ``or2_2``, which no drive-1 spare stands for,
+  as it holds 8 ``xor2_1``, for a later change.
+
+In run e02, 30 of the patch's 106 gates drove a net over the script's
+reach of 100 um, so the band holds at least twice what the switch needs
+of every kind. The pins island and the grid hold no drive-2 spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - the patch takes
+     - locus band
+   * - ``inv_2``
+     - 6
+     - 22
+   * - ``nand2_2``
+     - 4
+     - 35
+   * - ``nor2_2``
+     - 4
+     - 14
+   * - ``nor3_2``
+     - 0
+     - 4
+   * - ``a21oi_2``
+     - 1
+     - 4
+   * - ``mux2_2``
+     - 1
+     - 6
+   * - ``and2_2``, ``or2_2``
+     - 0
+     - 8 each
+   * - ``buf_4``
+     - 7 (after a gate)
+     - 28
+
+The band was first left at 300 um. The spares of both drives then filled
+six of its seven rows, and the global route overflowed by one track at the
+geometry SRAM's south-west corner. At 450 um they fill the lowest four
+rows, as release 1.1's spares did in 300 um.
+
+The interleaving orders the cells by their share of their kind and fills
+the rows one after the other, so a kind with as many spares as the band
+has rows lands at the same place in each. The four ``nor3_2`` and the four
+``a21oi_2`` all stand near the middle of the band, up to 260 um from its
+ends, where every kind with 8 spares or more lies within 70 um of any
+spare of the band (run e02).
+
+In all 1,208 cells take 12,997 um2, 1.2% of the standard-cell area
+(1,069,990 um2, run e02): 959 spares, 60 of them spare tie cells, and 249
+tie cells that hold the spares' inputs.
 
 The spare flops hang on core_clk from the start. The tree builder
 clusters them like any other sink, so every spare flop sits on a leaf of
