@@ -351,3 +351,25 @@ Records of the runs that decided something are linked in the last column.
      - 69,994
      - 1,061,687
      - `r23 <r23_release11.rst>`_
+   * - e02
+     - 4
+     - base with drive-2 spares in the locus band and the flow's limit of 0.8 ns, final (timing and layout sign-off)
+     - +0.818
+     - 0
+     - +0.108
+     - 0
+     - 
+     - 70,148
+     - 1,069,990
+     - `e02 <e02_drive2.rst>`_
+   * - e02
+     - 4
+     - metal-only ECO on drive-2 spares, final (timing, layout and logic sign-off)
+     - +0.818
+     - 0
+     - +0.107
+     - 
+     - 
+     - 70,148
+     - 1,069,990
+     - `e02 <e02_drive2.rst>`_
