@@ -285,8 +285,9 @@ eco-synth: eco-source synth
 
 # The metal-only ECO on the base's routed database. The changed registers'
 # logic is found against the layout's netlist, mapped by synthesis to the
-# spare types alone, and wired onto the base's spares by the ECO script;
-# then the base's own final report and GDS merge run on its result.
+# drive-1 spare types alone, and wired onto the base's spares by the ECO
+# script, which moves the gates of long nets to drive-2 spares; then the
+# base's own final report and GDS merge run on its result.
 # ECO_STYLE=cells runs the cell-adding ECO script of release 1.0 instead.
 ECO_STYLE   ?= metal
 ECO_SCRIPT   = $(if $(filter cells,$(ECO_STYLE)),flow/eco.tcl,flow/eco_metal.tcl)
