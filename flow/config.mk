@@ -66,19 +66,24 @@ export CAP_MARGIN = 15
 # sign-off and the chip read). Without it the repairs leave single-drive
 # gates on long wires, with slews of 1.0 to 1.7 ns, whose delay a switching
 # neighbour moves most (integration notes, Crosstalk and electromigration).
-export FLOW_MAX_TRANSITION = 1.0
+# At 1.0 ns a base with moved spares missed twice the coupling by 0.154 ns
+# on the slot counter's paths to the SRAM enables, so the limit is 0.8 ns.
+export FLOW_MAX_TRANSITION = 0.8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 
 # SPARE CELLS
 # Islands at the group switch's locus hold twice what its patch takes when
-# mapped to these types; the grid's islands hold a small set each. The
-# sizes are derived in doc/plan.rst.
+# mapped to these types, and the band also holds a drive-2 spare for each
+# gate of the patch, for its long nets; the grid's islands hold a small set
+# each. The sizes are derived in doc/plan.rst.
 export SPARE_LIST ?= $(WORK_HOME)/spares.txt
-export SPARE_LOCUS_BAND = 300 34
+export SPARE_LOCUS_BAND = 450 34
 export SPARE_LOCUS_CELLS = sg13g2_inv_1 50 sg13g2_nand2_1 66 sg13g2_nand3_1 16 sg13g2_nor2_1 26 \
   sg13g2_nor3_1 8 sg13g2_a21oi_1 8 sg13g2_o21ai_1 28 sg13g2_mux2_1 12 sg13g2_xor2_1 8 sg13g2_buf_2 12 \
+  sg13g2_inv_2 22 sg13g2_nand2_2 35 sg13g2_nor2_2 14 sg13g2_nor3_2 4 sg13g2_a21oi_2 4 sg13g2_mux2_2 6 \
+  sg13g2_and2_2 8 sg13g2_or2_2 8 sg13g2_buf_4 28 \
   sg13g2_dlygate4sd3_1 16 sg13g2_sdfrbpq_1 12 sg13g2_antennanp 8 sg13g2_tiehi 2 sg13g2_tielo 2
 export SPARE_PINS_ROOM = 150 30
 export SPARE_PINS_CELLS = sg13g2_inv_1 12 sg13g2_nand2_1 16 sg13g2_nand3_1 4 sg13g2_nor2_1 6 \
