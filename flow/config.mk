@@ -44,7 +44,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # MACRO AND PIN PLACEMENT
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export CORRIDOR_WIDTH ?= 70
-export POCKET_DENSITY ?= 15
+export POCKET_DENSITY ?= 12
 export MACRO_PLACE_HALO ?= 10 10
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER ?= $(WORK_HOME)/pin_order.tcl
@@ -67,8 +67,19 @@ export CAP_MARGIN = 15
 # gates on long wires, with slews of 1.0 to 1.7 ns, whose delay a switching
 # neighbour moves most (integration notes, Crosstalk and electromigration).
 # At 1.0 ns a base with moved spares missed twice the coupling by 0.154 ns
-# on the slot counter's paths to the SRAM enables, so the limit is 0.8 ns.
-export FLOW_MAX_TRANSITION = 0.8
+# on the slot counter's paths to the SRAM enables. With the clock gates of
+# release 1.2 the base missed it at 1.0 ns by 0.013 ns (0.082 ns with the
+# coupling split), from an SRAM address register fed through single-drive
+# gates with 0.7 to 0.8 ns slews; 0.75 ns alone missed by 0.225 ns and a
+# 0.8 ns setup margin alone by 0.307 ns, each at another gate with a slew of
+# about 1.0 ns. Together, 0.6 ns and the margin below meet it by +0.53 ns
+# (run t8 in runs/README.rst).
+export FLOW_MAX_TRANSITION = 0.6
+# Setup repairs after the clock tree and the global route work until every
+# path has 0.8 ns of slack at the slow corner as the flow extracts it, so
+# that the few paths near the limit keep room for the delay a switching
+# neighbour adds (the crosstalk bound of the integration notes).
+export SETUP_SLACK_MARGIN = 0.8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl

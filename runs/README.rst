@@ -373,3 +373,36 @@ Records of the runs that decided something are linked in the last column.
      - 70,148
      - 1,069,990
      - `e02 <e02_drive2.rst>`_
+   * - t4
+     - 4
+     - all RTL clock gates, buffer-only clock tree, pocket at 15%: power 27.16 mW
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - `t1 to t8 <t_power12.rst>`_
+   * - t5
+     - 4
+     - t4 as a base sign-off: all but power's record pass; doubled coupling -0.013
+     - +0.795
+     - 
+     - +0.084
+     - 0
+     - 
+     - 
+     - 
+     - `t1 to t8 <t_power12.rst>`_
+   * - t8
+     - 4
+     - t5 with transition limit 0.6 ns and setup margin 0.8 ns: doubled coupling +0.533
+     - +1.084
+     - 
+     - +0.087
+     - 0
+     - 
+     - 
+     - 
+     - `t1 to t8 <t_power12.rst>`_
