@@ -155,11 +155,18 @@ proc net_of { reference } {
 
 # PLACES OF THE GATES
 # A gate's cost at a spare is the sum, over its nets, of the distance to
-# the nearest pin of a layout net, and to each other part of a new net:
-# a gate already on its spare, the register that the net feeds, or the
-# wanted place of a gate still waiting. Wanted places are the mean of
-# those pins, found in rounds so that gates between gates follow their
-# neighbours.
+# the nearest pin of a layout net; for the new net that its output drives,
+# of the distance to each other part of it (a gate already on its spare,
+# the register that the net feeds, or the wanted place of a gate still
+# waiting); and for a new net that one of its inputs reads, of the
+# distance to the nearest part of that net, since a load adds only a
+# branch to the net that it joins. Counting every part of an input's net
+# pulled all the loads of a wide net to that net's middle: on the 1.2
+# base, the drivers of the frame's switch registers went to islands up to
+# 490 um from the registers that they feed, and with the coupling doubled
+# those paths missed setup by 0.139 ns. Wanted places are the mean of the
+# parts of all the gate's nets, found in rounds so that gates between
+# gates follow their neighbours.
 set wanted {}
 set chosen {}
 proc place_of { name } {
@@ -235,7 +242,14 @@ proc cost { name place } {
   global cell_pins
   set total 0
   dict for {pin reference} [dict get $cell_pins $name] {
-    foreach group [net_places $name $reference] {
+    set groups [net_places $name $reference]
+    if { [lindex $reference 0] == "new" && $pin ni {X Y} } {
+      set groups [list [concat {*}$groups]]
+    }
+    foreach group $groups {
+      if { [llength $group] == 0 } {
+        continue
+      }
       set nearest 1e18
       foreach other $group {
         set nearest [expr { min($nearest, [distance $place $other]) }]
