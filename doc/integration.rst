@@ -12,8 +12,8 @@ revision). Only one of the two is placed on the chip, and the choice waits
 for the clinical partner's approval of the new sequence timing. Since
 release 1.1 the ECO revision differs from the base in metal alone: it is
 wired onto spare cells that the base carries, so both revisions share one
-set of base layers. Figures below come from run r23, the release run of
-1.1 (one clean ``make signoff`` of both revisions), unless another run is
+set of base layers. Figures below come from run r24, one whole
+``make signoff`` of both revisions of release 1.2, unless another run is
 named.
 
 Views
@@ -124,17 +124,20 @@ net. A different chip strap pitch changes the drop and must be checked
 again.
 
 The requirements allow 3% of static drop per rail across the hierarchy,
-and the drops of the levels add. The base measured 0.110% (1.32 mV) at
-the workload's 46.9 mW with the feed points above (run r23, the ECO
-revision the same; 0.095% at 47.5 mW in release 1.0), so we ask the chip
+and the drops of the levels add. The base measured 0.120% (1.445 mV) at
+the workload's 28.7 mW with the feed points above (run r24; 0.110% at
+46.9 mW in release 1.1, run r23, and 0.095% at 47.5 mW in release 1.0).
+The worst drop rose while the total power fell by 39%; the cause was not
+traced (the worst point's neighbourhood was not compared between the
+runs). We ask the chip
 to hold its own grid, from the pads to our TopMetal1 straps, to 2.5%, and
-keep 0.5% for the block. That leaves the block over four times its
+keep 0.5% for the block. That leaves the block four times its
 measured drop as margin for a sparser strap pitch.
 
 Clocks and timing
 -----------------
 
-Clock arrivals are the flow's, on its extracted base layout (run r23). The
+Clock arrivals are the flow's, on its extracted base layout (run r24). The
 ECO revision keeps the base's tree as it is: its new registers are spare
 flops that were sinks of the tree from the start.
 
@@ -147,16 +150,16 @@ flops that were sinks of the tree from the start.
      - skew, slow / fast (ns)
    * - core_clk
      - 8.51 ns
-     - 2.445 / 0.955
-     - 0.180 / 0.097
+     - 2.430 / 0.953
+     - 0.235 / 0.116
    * - rx_clk
      - 10 ns
-     - 0.921 / 0.387
-     - 0.016 / 0.012
+     - 0.887 / 0.378
+     - 0.032 / 0.012
    * - ring_clk
      - 50 ns
-     - 0.600 / 0.253
-     - 0.007 / 0.008
+     - 0.710 / 0.264
+     - 0.015 / 0.009
 
 The three clocks are asynchronous to each other, and the chip's constraints
 must not time paths between them. Port budgets are counted from the mean
@@ -166,8 +169,8 @@ pass-through 4.5 ns in and 5.0 ns out, ring 20 ns). Inputs are expected to
 be driven by a cell as strong as sg13g2_buf_4 and outputs see 10 fF each in
 our constraints.
 
-The SRAM clock pins are clocked 0.698 ns ahead of the block's registers at
-the slow corner and 0.272 ns at the fast one, as means over the 14 macros,
+The SRAM clock pins are clocked 0.711 ns ahead of the block's registers at
+the slow corner and 0.261 ns at the fast one, as means over the 14 macros,
 which the Liberty views contain.
 
 Resets and modes

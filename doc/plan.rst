@@ -561,8 +561,11 @@ clusters them like any other sink, so every spare flop sits on a leaf of
 the built tree, and the ECO joins a new register to the clock without
 touching a clock net. A dont_touch flop stops the tree builder, so the
 flops are left free; with their inputs tied and their outputs open, no
-repair has a path through them. The cost is 42 clock pins, under 0.1% of
-the clock power. The alternative, tied clock pins joined to a leaf by the
+repair has a path through them. The cost is 42 clock pins, each
+toggling every cycle: 0.21 mW of the workload's power in release 1.1 (run
+r23, 0.5% of 46.91 mW) and 0.21 mW in release 1.2 (run r24, 0.7% of
+28.74 mW), more than the estimate of under 0.1% of the clock power that
+this section gave before the sign-off measured it. The alternative, tied clock pins joined to a leaf by the
 ECO, would reroute a leaf net of the signed-off tree and change its sinks.
 The spare flops stay off the scan chains, and the ECO stitches the ones it
 takes into the nearest core_clk chain by wiring alone.
@@ -630,7 +633,8 @@ by clock gate and by register. What they show:
   take 5.23 mW, most of it the setup rebuffering (2.89 mW).
 - The 42 spare flops take 0.21 mW, 0.5% of the block, because each
   clock pin toggles every cycle. That is more than the spare cells'
-  estimate above of under 0.1% of the clock power.
+  first estimate of under 0.1% of the clock power (Spare cells above,
+  now corrected).
 
 We can estimate the power on the clock tree's database in about two
 minutes (Layout flow, Early power estimate). On r23's it reads 46.58 mW
@@ -723,11 +727,92 @@ with the sign-off's power check on a routed layout:
      - 12.82
      - 7.62
      - 0.49
+   * - r24
+     - release 1.2: t4, the flow's transition limit at 0.6 ns and setup
+       margin at 0.8 ns (run t8), the locus band's drive-2 spares (run
+       e02) and the row-B pocket at 12%
+     - 28.74
+     - 6.48
+     - 12.70
+     - 9.07
+     - 0.48
 
 From t1 to t4 the power fell by 18.9 mW, against 15.0 mW predicted for
 the gates. Part of the difference is the fuller leaves of t4, and part is
 logic: a gated register's output holds, so the logic that it feeds stops
 toggling too (logic 9.33 to 7.62 mW).
+
+The release 1.2 base (run r24) takes 28.74 mW, 18.17 mW (39%) below
+release 1.1, and 13.26 mW under the goal of 42.0 mW; the ECO revision's
+figure is in the release record. Against t4 it gave back 1.58 mW, nearly
+all in logic (7.62 to 9.07 mW): the transition limit of 0.6 ns and the
+setup margin of 0.8 ns, which the crosstalk bound needs (Layout flow,
+Routing), add slew buffers and rebuffer data nets that toggle. By class,
+r23 against r24 (tables at the end of this section):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r23 cells
+     - r23 mW
+     - r24 cells
+     - r24 mW
+   * - registers (the report's group)
+     - 7,873
+     - 23.94
+     - 7,900
+     - 12.70
+   * - of them behind no clock gate
+     - 4,102
+     - 21.37
+     - 1,123
+     - 5.43
+   * - clock tree and clock gates
+     - 2,888
+     - 10.74
+     - 1,783
+     - 6.15
+   * - SRAM macros
+     - 14
+     - 2.80
+     - 14
+     - 0.48
+   * - setup rebuffering
+     - 7,236
+     - 2.89
+     - 8,294
+     - 3.40
+   * - slew buffers
+     - 573
+     - 0.84
+     - 1,392
+     - 0.90
+   * - hold buffers
+     - 3,024
+     - 0.94
+     - 3,344
+     - 0.16
+   * - spares and their ties
+     - 1,052
+     - 0.21
+     - 1,208
+     - 0.21
+
+- The lanes fell from 9.38 to 6.31 mW, the waveform wrappers from 5.62 to
+  1.63 mW and the weight wrappers from 3.81 to 1.54 mW: most of the saving
+  is the gated SRAM pin and read registers and the lanes' pipeline, as the
+  plan predicted.
+- The SRAMs' power fell from 2.80 to 0.48 mW with their enables
+  unchanged: gated address and data registers no longer toggle the macro
+  pins in cycles with no request.
+- The pass-through stays at 1.80 mW, as the interface requires.
+- Hold buffers take a sixth of their r23 power. That most of them now
+  sit on the outputs of gated registers, which hold, is likely but was
+  not counted.
+- The register counts are the tables' (registers below a gate and below
+  none, the spare flops among them); why r24 counts 27 more than r23 was
+  not traced.
 
 Clock tree plan
 ~~~~~~~~~~~~~~~
@@ -756,8 +841,53 @@ SRAM pins and the gates' clock pins, 945 sinks in run t4). The plan:
 - Latency is what the trunk and the offsets take: about 2.1 ns at the
   slow corner.
 
-The built trees of this release and their figures are in the release
-record, with the band that they held over its runs.
+The release 1.2 base's tree against this plan (run r24, final DEF and
+sign-off report; tables at the end of this section):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - r24
+   * - cells that drive a clock net
+     - buffers only, each within the fanout limit of 8
+     - 1,713 buffers and 163 gates, no inverter, no other cell on a clock
+       net; the sign-off's fanout check passes
+   * - buffers in all
+     - 1,054 at least, aimed within 1.6 times (1,686)
+     - 1,713, 1.63 times: 27 over the aim
+   * - leaf nets
+     - 982 at least
+     - 1,133
+   * - cells from the port to a sink
+     -
+     - 7 to 12, 11.14 to a register on average
+   * - clock slew at the sinks
+     - 0.15 ns at the slow corner
+     - 0.093 ns, the sign-off's worst (clocks check)
+   * - skew, slow corner
+     - 0.15 ns in the tree builder
+     - 0.229 ns in the sign-off, 0.235 ns in the flow's extracted report:
+       over the aim
+   * - latency, slow corner (mean)
+     - about 2.1 ns
+     - 2.306 ns in the sign-off, 2.430 ns in the flow's report
+   * - SRAM clock pins ahead of the registers
+     - 0.6 ns, 0.7 ns for geometry
+     - 0.711 ns slow, 0.261 ns fast (means, flow's report)
+
+The skew is above the tree builder's aim because the gated domains are
+balanced against the free one only coarsely, as the tree builder is
+known to do with gated branches; it costs setup nothing that the sign-off
+sees (+0.979 ns) and hold keeps +0.104 ns. Over this release's routed
+runs, core_clk held a latency of 2.08 to 2.31 ns and a skew of 0.23 to
+0.34 ns at the slow corner in the sign-off: t4 2.077 and 0.335 ns (before
+the transition limit of 0.6 ns and the drive-2 spares), r24 2.306 and
+0.229 ns. t5 to t8 did not record these figures. The same commit built at
+six threads for placement and routing (scratch run k6) gave a final DEF
+equal byte for byte to r24's, so the tree repeats exactly; the release
+run's figures are in its record.
 
 Cells by reason
 ~~~~~~~~~~~~~~~
@@ -857,6 +987,15 @@ the west edge, to the middle of the die before the tree branches.
 The clock power rose from 10.73 mW (r22) to 10.91 mW (r23), so the deeper
 trunk cost little power. Its cost is the 0.56 ns of latency, which the
 port budgets carry.
+
+Tables of run r24
+~~~~~~~~~~~~~~~~~
+
+.. include:: power_r24.rst
+
+core_clk tree of run r24:
+
+.. include:: clock_tree_r24.rst
 
 Tables of run r23
 ~~~~~~~~~~~~~~~~~

@@ -406,3 +406,25 @@ Records of the runs that decided something are linked in the last column.
      - 
      - 
      - `t1 to t8 <t_power12.rst>`_
+   * - r24
+     - 4
+     - release 1.2 design, whole make signoff, base: all checks pass but the rebuilt views (still release 1.1's); power 28.74 mW, doubled coupling +0.299
+     - +0.979
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 70,763
+     - 1,088,733
+     - `r24 <r24_release12.rst>`_
+   * - k6
+     - 4
+     - r24's commit, flow to GDS at 6 threads: final DEF equal to r24's byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 70,763
+     - 
+     - `r24 <r24_release12.rst>`_
