@@ -207,8 +207,8 @@ each spare's state (free, or the patch's gate that it now is). A spare's
 inputs sit on tie cells and its output is open. The spare flops are sinks
 of core_clk's tree and stand outside the scan chains. A later metal change
 on either revision takes free spares from this list. After the group
-switch, 828 spares are free, among them every delay cell and diode
-(run e02).
+switch, 822 spares are free, among them every delay cell and diode
+(release 1.2's ECO, trial x1; 828 on the 1.1 RTL in run e02).
 
 What the views rest on
 ----------------------
@@ -221,7 +221,7 @@ What the views rest on
   fast view is characterised at -55 C while the standard cells' is at
   -40 C, and the sign-off combines them as the kit provides them.
 - The ECO revision is the base's routed database rewired by a script onto
-  its spare cells: no cell added, removed, moved or resized (run r23). Its
+  its spare cells: no cell added, removed, moved or resized (run r24). Its
   base layers (every cell and fill cell in its place), clock tree and pins
   are checked against the base's by the sign-off's frozen check.
 
@@ -229,8 +229,8 @@ Crosstalk and electromigration
 ------------------------------
 
 The sign-off extracts the routed block with coupling capacitance, and
-grounds a coupling capacitor below 0.1 fF. In the release 1.1 base (run
-r23) the coupling capacitors make up 25.2% of the nets' capacitance,
+grounds a coupling capacitor below 0.1 fF. In the release 1.2 base (run
+r24) the coupling capacitors make up 26.2% of the nets' capacitance,
 summed over all nets. The timer then grounds each of them at its own
 value, which is right only while the neighbour is quiet. The sign-off does
 not time a switching neighbour, and it does not look for crosstalk noise.
@@ -248,10 +248,14 @@ take one factor on every path. The split runs take 2 on late paths and 0 on
 early ones at once, so the capture clock also arrives early at setup and
 late at hold. The unscaled SPEF gives the sign-off's own figures back, which
 checks the set-up. The six runs take about 5 minutes on two threads. Both
-revisions with the band's drive-2 spares and the flow's limit of 0.8 ns
-(run e02) and of release 1.1 (run r23), with the first release 1.1 build
-before the flow's transition limit (run r22) and release 1.0's base (run
-r19) for comparison; failing endpoints and their total slack in brackets:
+revisions of release 1.2 (the base of run r24, and the ECO revision as
+built with the spare cost of release 1.2 in trial x1 on that base, the
+layout that the release run rebuilds), of the 1.1 RTL with the band's
+drive-2 spares and the flow's limit of 0.8 ns (run e02) and of release
+1.1 (run r23), with the first release 1.1 build before the flow's
+transition limit (run r22) and release 1.0's base (run r19) for
+comparison; failing endpoints and their total slack in brackets. The 1.5
+times coupling was not run on release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +264,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - corner
      - coupling factor, early / late
      - check
+     - 1.2 base
+     - 1.2 ECO
      - e02 base
      - e02 ECO
      - 1.1 base
@@ -270,6 +276,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - slow
      - 1 / 1
      - setup
+     - +0.979 ns
+     - +0.929 ns
      - +0.818 ns
      - +0.818 ns
      - +0.757 ns
@@ -280,6 +288,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - fast
      - 1 / 1
      - hold
+     - +0.109 ns
+     - +0.109 ns
      - +0.108 ns
      - +0.107 ns
      - +0.081 ns
@@ -290,6 +300,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - slow
      - 2 / 2
      - setup
+     - +0.299 ns
+     - +0.327 ns
      - +0.590 ns
      - +0.561 ns
      - +0.349 ns
@@ -300,6 +312,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - fast
      - 0 / 0
      - hold
+     - +0.050 ns
+     - +0.050 ns
      - +0.054 ns
      - +0.054 ns
      - +0.054 ns
@@ -310,6 +324,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - slow
      - 0 / 2
      - setup
+     - +0.298 ns
+     - +0.326 ns
      - +0.589 ns
      - +0.554 ns
      - +0.345 ns
@@ -320,6 +336,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - fast
      - 0 / 2
      - hold
+     - +0.050 ns
+     - +0.050 ns
      - +0.053 ns
      - +0.053 ns
      - +0.054 ns
@@ -330,6 +348,8 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - slow
      - 1.5 / 1.5
      - setup
+     - not run
+     - not run
      - +0.735 ns
      - +0.735 ns
      - +0.681 ns
@@ -337,7 +357,14 @@ r19) for comparison; failing endpoints and their total slack in brackets:
      - -0.066 ns (2, -0.106 ns)
      - +0.006 ns
 
-Both revisions meet setup and hold under the bound. In run r22 the base
+Both revisions meet setup and hold under the bound. Release 1.2's base
+has a transition limit of 0.6 ns in the flow and a setup margin of 0.8 ns
+in its repairs (Layout flow, Routing); at 0.8 ns and no margin an SRAM
+address register behind single-drive gates missed the bound by 0.013 ns
+(trial t5). Its worst path with the coupling doubled runs from the refill
+port (``refill_data[61]``) to the clock gate of ``u_weight[0]``'s data
+registers, and the ECO revision's from ``refill_data[63]`` to the same
+gate. In run r22 the base
 did not: the timing repair left single-drive gates on long wires (the
 frame slot counter's paths into the last waveform SRAMs' enable
 registers, through ``sg13g2_nand2_1``, ``sg13g2_inv_1`` and
@@ -362,6 +389,17 @@ ECO revision's worst path at twice the coupling, 0.029 ns below the
 base's, is a base path from the core reset synchroniser into the register
 read data (``u_control.u_regs.mem_data[25]``). The patch hangs loads on
 79 base nets, the core reset's buffer tree among them.
+
+On the release 1.2 base the frame's registers lie about 280 um south of
+the locus band, since the clock gates of 1.2 changed the placement. The
+first ECO on it missed the bound by 0.139 ns at six of the frame's switch
+registers (``u_frame.switch_frame[*]``, run r24): the spare cost had
+pulled their drivers to grid islands up to 490 um away, onto single-drive
+gates with slews up to 1.8 ns. The cost now counts only the nearest part
+of a net that a gate reads (Layout flow, ECO revision), and the ECO revision meets
+the bound by +0.327 ns, its worst path a base path (trial x1). The
+change's own endpoints keep +1.234 ns as extracted in the ECO script's
+timing, against +0.616 ns with the old cost.
 
 The bound takes every neighbour as switching against the victim in the
 same window, which a real layout seldom sees. A chip that needs more must
@@ -392,11 +430,11 @@ derating to the slow corner's 125 C. The check takes a few seconds.
      - 1.4 and 10 mA per cut
 
 For the grid, each segment's current from the sign-off's IR run (the
-workload's 46.9 mW, fed at the chip strap crossings of Power) is divided
+workload's 28.7 mW, fed at the chip strap crossings of Power) is divided
 by the limit of the net's narrowest stripe on that layer, or of its via
 arrays with the fewest cuts. Metal2 to Metal4 carry no stripe and take the
-LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.1
-(run r23; the ECO revision's figures are the same to the digits shown):
+LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.2
+(run r24):
 
 .. list-table::
    :header-rows: 1
@@ -408,39 +446,39 @@ LEF's width of 0.2 um. The worst of VDD and VSS on the base of release 1.1
      - margin
    * - Metal1 rails
      - 0.44 um
-     - 0.054 mA
+     - 0.041 mA
      - 0.44 mA
-     - 8.1
+     - 10.9
    * - Via1 to Via4
      - 5 cuts
-     - 0.059 mA
+     - 0.044 mA
      - 2.0 mA
-     - 34
+     - 45
    * - Metal2, Metal3
      - 0.2 um
-     - 0.0014 mA
+     - 0.0010 mA
      - 0.4 mA
-     - 290
+     - 418
    * - Metal4
      - 0.2 um
-     - 0.020 mA
+     - 0.0096 mA
      - 0.4 mA
-     - 20
+     - 42
    * - Metal5 straps
      - 0.62 um
-     - 0.069 mA
+     - 0.039 mA
      - 1.24 mA
-     - 18
+     - 32
    * - TopVia1
      - 2 cuts
-     - 0.059 mA
+     - 0.044 mA
      - 2.8 mA
-     - 47
+     - 64
    * - TopMetal1 straps
      - 2.2 um
-     - 0.320 mA
+     - 0.250 mA
      - 33 mA
-     - 103
+     - 132
 
 For signal and clock nets, a net's mean current is its capacitance times
 the supply times its transitions a second in the workload, which gives
@@ -450,9 +488,8 @@ Liberty pin capacitances, and the supply is the fast corner's 1.32 V, so
 the figure bounds every corner. The whole current is taken through the
 narrowest wire or via that the net uses. Every net is routed at the
 default widths (the clock rule widens only the spacing) with single-cut
-vias, and none on Metal1, so every net's limit is 0.4 mA. Of 67,050
-routed nets in the base (67,128 in the ECO revision, the same worst three)
-the worst are clock nets:
+vias, and none on Metal1, so every net's limit is 0.4 mA. Of 67,745
+routed nets in the base the worst are clock nets:
 
 .. list-table::
    :header-rows: 1
@@ -461,24 +498,26 @@ the worst are clock nets:
      - capacitance
      - mean current
      - margin
-   * - clknet_4_0_0_core_clk
-     - 262 fF
+   * - clknet_3_0_0_core_clk
+     - 287 fF
+     - 0.089 mA
+     - 4.5
+   * - clknet_leaf_0_core_clk
+     - 275 fF
+     - 0.085 mA
+     - 4.7
+   * - clknet_leaf_17_core_clk
+     - 260 fF
      - 0.081 mA
-     - 4.9
-   * - clknet_leaf_32_core_clk
-     - 219 fF
-     - 0.068 mA
-     - 5.9
-   * - clknet_leaf_5_core_clk
-     - 209 fF
-     - 0.065 mA
-     - 6.2
+     - 5.0
 
 If every data net switched twice a cycle, like a clock, the worst margin
-would be 2.7. The check fails on any net or segment over its limit, and was
+would be 4.6. The check fails on any net or segment over its limit, and was
 seen failing with every limit scaled to a tenth (38 over, on the release
-1.0 build). Release 1.0's worst margins were 8.3 on the grid and 5.8 on a
-clock net.
+1.0 build). The worst margins were 8.1 on the grid and 4.9 on a clock net
+in release 1.1 (run r23), and 8.3 and 5.8 in release 1.0. Release 1.2's
+buffer-only tree has fewer and larger clock buffers, and its worst clock
+net carries 287 fF where release 1.1's carried 262 fF.
 
 Fill and density
 ----------------

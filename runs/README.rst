@@ -417,6 +417,28 @@ Records of the runs that decided something are linked in the last column.
      - 70,763
      - 1,088,733
      - `r24 <r24_release12.rst>`_
+   * - r24
+     - 4
+     - the same run, ECO: all pass but the rebuilt views; doubled coupling -0.139 at six frame switch registers
+     - +0.587
+     - 0
+     - +0.104
+     - 
+     - 0
+     - 70,763
+     - 1,088,733
+     - `r24 <r24_release12.rst>`_
+   * - x1
+     - 4
+     - ECO alone on r24's base with the spare cost of commit e27cdf2, sign-off slack check: doubled coupling +0.327
+     - +0.929
+     - 0
+     - +0.104
+     - 
+     - 
+     - 70,763
+     - 
+     - `r24 <r24_release12.rst>`_
    * - k6
      - 4
      - r24's commit, flow to GDS at 6 threads: final DEF equal to r24's byte for byte
@@ -426,5 +448,16 @@ Records of the runs that decided something are linked in the last column.
      - 
      - 
      - 70,763
+     - 
+     - `r24 <r24_release12.rst>`_
+   * - v10
+     - 4
+     - tag v1.0 rebuilt to GDS, its own sign-off's power check: 47.46 mW (clock 11.94, registers 23.91)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - 
      - `r24 <r24_release12.rst>`_
