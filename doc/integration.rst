@@ -530,40 +530,51 @@ chip's fill step, run once after the last change, should fill the block's
 area with the rest of the die. The sign-off's DRC does not check density.
 ``make density`` runs the kit's density deck alone on a GDS (the base's
 final GDS unless ``DENSITY_GDS`` names another) and fails on the unfilled
-block. Its global densities on the base of run r23 (the ECO revision's
-differ by at most 0.05 point):
+block. Its global densities on the base of release 1.2 (run r24; the
+deck was not run on its ECO revision, whose metal differs in 303 nets),
+with release 1.1's base (run r23) beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - density
+     - 1.2 base
+     - 1.1 base
      - kit's range
    * - Activ
+     - 31.6%
      - 31.5%
      - 35% to 55%
    * - GatPoly
+     - 22.3%
      - 22.4%
      - at least 15%
    * - Metal1
+     - 26.2%
      - 26.0%
      - 35% to 60%
    * - Metal2
+     - 14.9%
      - 15.0%
      - 35% to 60%
    * - Metal3
+     - 17.3%
      - 17.2%
      - 35% to 60%
    * - Metal4
+     - 18.8%
      - 18.6%
      - 35% to 60%
    * - Metal5
+     - 9.9%
      - 10.3%
      - 35% to 60%
    * - TopMetal1
      - 6.5%
+     - 6.5%
      - 25% to 70%
    * - TopMetal2
+     - 0%
      - 0%
      - 25% to 70%
 
