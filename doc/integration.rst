@@ -13,8 +13,9 @@ for the clinical partner's approval of the new sequence timing. Since
 release 1.1 the ECO revision differs from the base in metal alone: it is
 wired onto spare cells that the base carries, so both revisions share one
 set of base layers. Figures below come from run r24, one whole
-``make signoff`` of both revisions of release 1.2, unless another run is
-named.
+``make signoff`` of both revisions of release 1.2's design, unless another
+run is named. The release run r25 (commit 52f6b66) rebuilt the same
+layouts, equal byte for byte, and gave the same sign-off figures.
 
 Views
 -----

@@ -886,8 +886,10 @@ runs, core_clk held a latency of 2.08 to 2.31 ns and a skew of 0.23 to
 the transition limit of 0.6 ns and the drive-2 spares), r24 2.306 and
 0.229 ns. t5 to t8 did not record these figures. The same commit built at
 six threads for placement and routing (scratch run k6) gave a final DEF
-equal byte for byte to r24's, so the tree repeats exactly; the release
-run's figures are in its record.
+equal byte for byte to r24's, so the tree repeats exactly, and so did
+the release run r25 (final DEF equal to r24's; latency 2.306 ns and skew
+0.229 ns in the base's sign-off, 2.310 and 0.228 ns in the ECO
+revision's).
 
 Cells by reason
 ~~~~~~~~~~~~~~~

@@ -461,3 +461,25 @@ Records of the runs that decided something are linked in the last column.
      - 
      - 
      - `r24 <r24_release12.rst>`_
+   * - r25
+     - 4
+     - release 1.2, clean make signoff, base: sign-off PASS, power 28.74 mW, doubled coupling +0.299
+     - +0.979
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 70,763
+     - 1,088,733
+     - `r25 <r25_release12.rst>`_
+   * - r25
+     - 4
+     - release 1.2, clean make signoff, ECO: sign-off PASS, power 28.76 mW, doubled coupling +0.327
+     - +0.929
+     - 0
+     - +0.104
+     - 
+     - 0
+     - 70,763
+     - 1,088,733
+     - `r25 <r25_release12.rst>`_
