@@ -3,7 +3,10 @@
 set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-NETLIST=${1:-$ROOT/build/verif/ci_flow.v}
+TOP=${SPM_TOP:-thurso_spm}
+BUILD=${SPM_BUILD:-build}
+DESIGN_JSON=${SPM_DESIGN_JSON:-design.json}
+NETLIST=${1:-$ROOT/$BUILD/verif/ci_flow.v}
 GATESYN=${GATESYN:-gatesyn}
 EQCHECK=${EQCHECK:-eqcheck}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
@@ -17,7 +20,7 @@ fail() {
 }
 
 # The checker refuses a path through a link and inputs in its own folder.
-RUN=$(realpath -m "$ROOT/build/verif/equiv")
+RUN=$(realpath -m "$ROOT/$BUILD/verif/equiv")
 [ -f "$NETLIST" ] || fail "$NETLIST does not exist"
 rm -rf "$RUN"
 mkdir -p "$RUN/in" || fail "cannot make $RUN"
@@ -27,9 +30,13 @@ LIB_ARGS="--lib $LIBS/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 for macro in $MACROS; do
   LIB_ARGS="$LIB_ARGS --lib $LIBS/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
 done
-RTL=$(cd "$ROOT" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json names no RTL"
-(cd "$ROOT" && timeout 300 "$GATESYN" ref --top thurso_spm $LIB_ARGS --remove-port scan_out \
+RTL=$(cd "$ROOT" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN_JSON") \
+  || fail "$DESIGN_JSON names no RTL"
+DEFINES=""
+for name in ${SPM_DEFINES:-}; do
+  DEFINES="$DEFINES -D $name"
+done
+(cd "$ROOT" && timeout 300 "$GATESYN" ref --top "$TOP" $DEFINES $LIB_ARGS --remove-port scan_out \
   --findings "$RUN/in/ref.findings" -o "$RUN/in/ref.v" $RTL) > "$RUN/ref.log" 2>&1 \
   || fail "the reference was not written (see $RUN/ref.log)"
 
@@ -55,7 +62,7 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 
 # CHECK
-sed -e "s|@PDK_ROOT@|$PDK_ROOT|g" "$ROOT/tools/equiv.yaml" > "$RUN/job.yaml"
+sed -e "s|@PDK_ROOT@|$PDK_ROOT|g; s|@TOP@|$TOP|g" "$ROOT/tools/equiv.yaml" > "$RUN/job.yaml"
 cd "$RUN" || fail "cannot enter $RUN"
 timeout 1500 "$EQCHECK" --config job.yaml > eqcheck.out 2>&1
 status=$?

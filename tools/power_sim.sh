@@ -8,7 +8,11 @@ SAIF=${2:?saif}
 POPPY=${POPPY:-poppy}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 LIBS=$PDK_ROOT/ihp-sg13g2/libs.ref
-RUN=${POWER_SIM_DIR:-$ROOT/build/verif/power_sim}
+RUN=${POWER_SIM_DIR:-$ROOT/${SPM_BUILD:-build}/verif/power_sim}
+DEFINES="+define+FUNCTIONAL"
+for name in ${SPM_DEFINES:-}; do
+  DEFINES="$DEFINES +define+$name"
+done
 START=$(date +%s)
 
 fail() {
@@ -40,7 +44,7 @@ done < "$RUN/files.f"
 # RUN
 # The bench reads its case files from the clone's root.
 cd "$ROOT" || fail "no $ROOT"
-timeout "${POWER_SIM_TIMEOUT:-3600}" "$POPPY" sim -f "$RUN/files.f" --top thurso_spm_tb +define+FUNCTIONAL -nospecify \
+timeout "${POWER_SIM_TIMEOUT:-3600}" "$POPPY" sim -f "$RUN/files.f" --top thurso_spm_tb $DEFINES -nospecify \
   +test=workload +period_ns=8.51 --activity "$SAIF" --activity-scope thurso_spm_tb.dut \
   --threads 4 --cache "$RUN/cache" > "$RUN/run.log" 2>&1
 status=$?

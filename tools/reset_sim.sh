@@ -3,12 +3,18 @@
 set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-NETLIST=${1:-$ROOT/build/flow/synth/thurso_spm.v}
+TOP=${SPM_TOP:-thurso_spm}
+BUILD=${SPM_BUILD:-build}
+NETLIST=${1:-$ROOT/$BUILD/flow/synth/$TOP.v}
 POPPY=${POPPY:-poppy}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 LIBS=$PDK_ROOT/ihp-sg13g2/libs.ref
 BENCH=${RESET_BENCH:-$ROOT/tb/thurso_spm_reset_tb.sv}
-RUN=${RESET_SIM_DIR:-$ROOT/build/verif/reset_sim}
+RUN=${RESET_SIM_DIR:-$ROOT/$BUILD/verif/reset_sim}
+DEFINES="+define+FUNCTIONAL"
+for name in ${SPM_DEFINES:-}; do
+  DEFINES="$DEFINES +define+$name"
+done
 START=$(date +%s)
 
 fail() {
@@ -36,7 +42,7 @@ while read -r source; do
 done < "$RUN/files.f"
 
 # RUN
-timeout 600 "$POPPY" sim -f "$RUN/files.f" --top thurso_spm_reset_tb +define+FUNCTIONAL -nospecify \
+timeout 600 "$POPPY" sim -f "$RUN/files.f" --top thurso_spm_reset_tb $DEFINES -nospecify \
   --threads 4 --cache "$RUN/cache" > "$RUN/run.log" 2>&1
 status=$?
 grep -E '^RESET SIM|RESET SIM FAIL' "$RUN/run.log" | head -20
