@@ -1,7 +1,32 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
-WORK      ?= build/flow
-LANES     ?= 4
+
+# DESIGN names the top module and with it the lane count: thurso_spm, the
+# four-lane block, or thurso_spm8, the eight-lane derivative. The
+# derivative keeps the sources, constraints and hierarchy, and takes its
+# own layout settings and build folders.
+DESIGN ?= thurso_spm
+ifeq ($(DESIGN),thurso_spm8)
+LANES       := 8
+DESIGN_JSON := design8.json
+FLOW_CONFIG := flow/thurso_spm8.mk
+BUILD       := build/thurso_spm8
+else ifeq ($(DESIGN),thurso_spm)
+LANES       := 4
+DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.mk
+BUILD       := build
+else
+$(error DESIGN is thurso_spm or thurso_spm8, not $(DESIGN))
+endif
+WORK ?= $(BUILD)/flow
+
+# The project's own scripts take the top's name, defines and folders from
+# these.
+export SPM_TOP         := $(DESIGN)
+export SPM_DEFINES     := $(if $(filter thurso_spm8,$(DESIGN)),THURSO_SPM8)
+export SPM_DESIGN_JSON := $(DESIGN_JSON)
+export SPM_BUILD       := $(BUILD)
 
 # Threads are pinned, so that runs repeat exactly: NUM_CORES for synthesis,
 # floorplan and placement, ROUTE_CORES from the clock trees on.
@@ -14,24 +39,23 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := final
 
-DESIGN    := thurso_spm
 WORK_HOME := $(abspath $(WORK))
 RESULTS   := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS   := $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
 FINAL     := $(WORK_HOME)/final
 HANDOFF   := $(WORK_HOME)/handoff
-RTL       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC       ?= constraints/thurso_spm_func.sdc
 
 # The stock flow, with the project's configuration. RTL and SDC can name
 # a trial design; FLOW_ARGS takes further overrides of the configuration.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/flow.mk \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
   LANES=$(LANES) VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(SDC)) $(FLOW_TOOLS) $(FLOW_ARGS)
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
-  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco antenna-strict density equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff release
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco ci-derivative antenna-strict density equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff release
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -41,7 +65,7 @@ ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 # also makes every later stage again. The stock flow's own steps are run
 # by their do- targets, which look at no dates.
 STAMPS   := $(WORK_HOME)/stamps
-SETTINGS  = LANES=$(LANES) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) RTL=$(RTL) SDC=$(SDC) FLOW_ARGS=$(FLOW_ARGS)
+SETTINGS  = DESIGN=$(DESIGN) LANES=$(LANES) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES) RTL=$(RTL) SDC=$(SDC) FLOW_ARGS=$(FLOW_ARGS)
 
 # $(call stage,NAME,STAGE BEFORE,INPUT FILES,OUTPUT,COMMAND)
 define stage
@@ -57,7 +81,7 @@ define stage
 endef
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL) $(SDC) design.json flow/config.mk tools/flow.mk tools/synth.tcl
+SYNTH_INPUTS := $(RTL) $(SDC) $(DESIGN_JSON) $(sort flow/config.mk $(FLOW_CONFIG)) tools/flow.mk tools/synth.tcl
 
 synth:
 	$(call stage,synth,,$(SYNTH_INPUTS),$(WORK)/synth/$(DESIGN).v, \
@@ -65,8 +89,9 @@ synth:
 
 # FLOORPLAN
 # The scan-swapped floorplan is also written as DEF, for the utilisation.
-FLOORPLAN_INPUTS := flow/config.mk flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl \
-  flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl \
+  flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl \
+  $(if $(filter thurso_spm8,$(DESIGN)),flow/lane_regions.tcl)
 
 floorplan: synth
 	$(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb, \
@@ -76,7 +101,7 @@ floorplan: synth
 
 # PLACEMENT
 PLACE_INPUTS := flow/scan_stitch.tcl flow/scan_enable.tcl flow/constraints.tcl flow/pre_detail_place.tcl flow/spares.tcl \
-  flow/report_place.tcl
+  flow/report_place.tcl $(if $(filter thurso_spm8,$(DESIGN)),flow/lane_regions_end.tcl)
 
 place: floorplan
 	$(call stage,place,floorplan,$(PLACE_INPUTS),$(RESULTS)/3_place.odb, \
@@ -147,8 +172,8 @@ ci-flow: floorplan
 # VERIFICATION
 # Equivalence and scan shift on the netlist that ci-flow leaves after global
 # placement, and the four-state reset simulation of the synthesized netlist.
-CI_NETLIST := build/verif/ci_flow.v
-CI_DEF     := build/verif/ci_flow.def
+CI_NETLIST := $(BUILD)/verif/ci_flow.v
+CI_DEF     := $(BUILD)/verif/ci_flow.def
 PYTEST     ?= /usr/bin/python3 -m pytest
 
 ci-netlist: ci-flow
@@ -158,10 +183,10 @@ equiv: ci-netlist
 	tools/equiv.sh $(abspath $(CI_NETLIST))
 
 scan-sim: ci-netlist
-	python3 scripts/scan_shift.py --netlist $(CI_NETLIST) --chains $(WORK_HOME)/scan_chains.txt --work build/verif/scan
+	python3 scripts/scan_shift.py --netlist $(CI_NETLIST) --chains $(WORK_HOME)/scan_chains.txt --work $(BUILD)/verif/scan
 
 scan-sim-final: final
-	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(WORK_HOME)/scan_chains.txt --work build/verif/scan_final
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(WORK_HOME)/scan_chains.txt --work $(BUILD)/verif/scan_final
 
 reset-sim: synth
 	tools/reset_sim.sh $(abspath $(WORK)/synth/$(DESIGN).v)
@@ -175,7 +200,7 @@ verif: equiv scan-sim reset-sim
 # and is not part of make signoff.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS   ?= $(FINAL)/$(DESIGN).gds
-ANTENNA_WORK  ?= build/antenna
+ANTENNA_WORK  ?= $(BUILD)/antenna
 
 antenna-strict:
 	mkdir -p $(ANTENNA_WORK)
@@ -191,7 +216,7 @@ antenna-strict:
 # names another. The block carries no fill, so this fails until the chip's
 # fill step has run (integration notes, Fill and density).
 DENSITY_GDS  ?= $(FINAL)/$(DESIGN).gds
-DENSITY_WORK ?= build/density
+DENSITY_WORK ?= $(BUILD)/density
 
 density:
 	rm -rf $(DENSITY_WORK) && mkdir -p $(DENSITY_WORK)
@@ -204,27 +229,33 @@ density:
 # The sign-off's source checks, the model's own checks, the flow through
 # global placement with its checks, then the checks of that placed design.
 ci-signoff:
-	signoff run signoff/thurso_spm.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8
 
 ci-model:
 	$(PYTEST) -q tests
 
 ci-early: ci-netlist
-	signoff run signoff/thurso_spm.toml --early $(CI_DEF) -j 8
+	signoff run signoff/$(DESIGN).toml --early $(CI_DEF) -j 8
 
 ci-floorplan: ci-netlist
 	python3 scripts/check_floorplan.py --selftest
-	python3 scripts/check_floorplan.py $(CI_DEF) --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def --config flow/config.mk
+	python3 scripts/check_floorplan.py $(CI_DEF) --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def --config $(FLOW_CONFIG)
 
 # The ECO revision's source checks need its layout, because its
 # configuration reads the exceptions that the ECO script writes, so the
 # base is laid out to GDS and the ECO applied first.
 ci-eco: eco
-	signoff run signoff/thurso_spm_eco.toml --only lock,design,bench -j 8
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j 8
+
+# The eight-lane derivative's source checks, and its flow through global
+# placement with the checks that every constraint matches.
+ci-derivative:
+	signoff run signoff/thurso_spm8.toml --only lock,design,bench -j 8
+	$(MAKE) --no-print-directory ci-flow DESIGN=thurso_spm8
 
 # Every step runs even after one fails, and the summary counts their own
 # exit codes.
-CI_STEPS := ci-signoff ci-model ci-flow verif ci-early ci-floorplan ci-eco
+CI_STEPS := ci-signoff ci-model ci-flow verif ci-early ci-floorplan ci-eco ci-derivative
 
 ci:
 	@passed=0; failed=0; \
@@ -249,18 +280,23 @@ SIGNOFF_FLAGS := -j 8 $(if $(filter 1,$(RELEASE)),--release)
 
 signoff: handoff verif scan-sim-final floorplan-final
 	@status=0; \
-	signoff run signoff/thurso_spm.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN) SI_WORK=build/si/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN)_eco SI_WORK=build/si/$(DESIGN)_eco || status=1; \
-	$(MAKE) --no-print-directory view-pins || status=1; \
+	$(if $(filter thurso_spm,$(DESIGN)),$(MAKE) --no-print-directory view-pins || status=1;) \
 	exit $$status
+
+# The eight-lane derivative's own sign-off of both its revisions, with the
+# same steps, in its own build folders.
+signoff8:
+	$(MAKE) --no-print-directory signoff DESIGN=thurso_spm8
 
 # Both revisions' LEF pins and pin order stay those of release 1.1
 # (commit ab4ce50); only the antenna figures of the pins may change.
 PINS_RELEASE := ab4ce50
 
-.PHONY: view-pins
+.PHONY: view-pins signoff8
 
 view-pins:
 	python3 scripts/check_view_pins.py --selftest
@@ -270,14 +306,14 @@ view-pins:
 
 floorplan-final: final
 	python3 scripts/check_floorplan.py $(FINAL)/$(DESIGN).def --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def \
-	  --config flow/config.mk
+	  --config $(FLOW_CONFIG)
 
 # ECO REVISION
 # The patch in eco/ is applied to a copy of the sources, the copy is
 # synthesized exactly as the base is, and the ECO script edits the base's
 # routed database. Each stage is stamped like the base stages, with the
 # base's final stage before it. ECO_PATCHES can name a patch under trial.
-ECO         := build/eco
+ECO         := $(BUILD)/eco
 ECO_HOME    := $(abspath $(ECO))
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_RTL      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO)/design.json)
@@ -289,8 +325,8 @@ ECO_FLOW     = $(ROUTE_FLOW) WORK_HOME=$(ECO_HOME)/flow
 .PHONY: eco-source eco-synth eco eco-handoff eco-scan-sim eco-reset-sim eco-floorplan eco-verif eco-signoff
 
 eco-source:
-	$(call stage,eco_source,,$(ECO_PATCHES) eco/bench_plusargs.txt $(shell find rtl tb tests/cases -type f -not -path '*/__pycache__/*' | sort) design.json scripts/eco_source.py, \
-	  $(ECO)/design.json,python3 scripts/eco_source.py --out $(ECO) $(ECO_PATCHES))
+	$(call stage,eco_source,,$(ECO_PATCHES) eco/bench_plusargs.txt $(shell find rtl tb tests/cases -type f -not -path '*/__pycache__/*' | sort) $(DESIGN_JSON) scripts/eco_source.py, \
+	  $(ECO)/design.json,python3 scripts/eco_source.py --design $(DESIGN_JSON) --out $(ECO) $(ECO_PATCHES))
 
 # The patched copy goes through the base's own synthesis target in a
 # working folder of its own.
@@ -313,7 +349,7 @@ SPARE_GATES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_n
 SLOW_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_LIBERTY  := $(SLOW_LIBERTY) $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib)
 ECO_INPUTS := flow/eco.tcl flow/eco_metal.tcl flow/eco_patch.py flow/modes.tcl flow/extracted_parasitics.tcl \
-  flow/config.mk flow/route.mk tools/cone_synth.sh constraints/thurso_spm_func.sdc constraints/thurso_spm_shift.sdc
+  $(sort flow/config.mk $(FLOW_CONFIG)) flow/route.mk tools/cone_synth.sh constraints/thurso_spm_func.sdc constraints/thurso_spm_shift.sdc
 
 eco: eco-synth final
 	$(call stage,eco,final eco_synth,$(ECO_INPUTS) $(ECO_SCRIPT),$(ECO_FINAL)/$(DESIGN).def, \
@@ -359,14 +395,14 @@ eco-reset-sim: eco
 
 eco-floorplan: eco
 	python3 scripts/check_floorplan.py $(ECO_FINAL)/$(DESIGN).def --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def \
-	  --config flow/config.mk
+	  --config $(FLOW_CONFIG)
 
 eco-verif: eco-scan-sim eco-reset-sim eco-floorplan
 
 # The ECO's whole sign-off, after its hand-off views and its scan and reset
 # simulations.
 eco-signoff: eco-handoff eco-verif
-	signoff run signoff/thurso_spm_eco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS)
 
 # Release: both revisions from the same build, under the release bars.
 release:

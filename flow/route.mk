@@ -25,6 +25,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SRAM_HALO = $(MACRO_PLACE_HALO)
+# Gcell edges over the adjusted capacity that the whole route after repair
+# may leave (flow/route_again.tcl).
+export GRT_OVERFLOW_ALLOWED ?= 0
 
 # DETAILED ROUTING
 # Hold is repaired once more on the extracted routes (flow/route_hold.tcl),

@@ -2,7 +2,8 @@
 # The repairs at global route reroute only the nets that they touched, and
 # that left single tracks of overflow at SRAM corners, where a whole route of
 # the repaired netlist, in a session of its own, has none. Everything is
-# routed again here, and any overflow left stops the stage.
+# routed again here, and any overflow left stops the stage, beyond the
+# few edges that GRT_OVERFLOW_ALLOWED lets through on a first pass.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 # The database keeps the markers of the last route, and the report would
@@ -14,15 +15,19 @@ if { $markers != "NULL" } {
   odb::dbMarkerCategory_destroy $markers
 }
 global_route -congestion_iterations 30 -congestion_report_file $report
+set overflow 0
 if { [file exists $report] } {
   set stream [open $report]
   set overflow [regexp -all {violation type} [read $stream]]
   close $stream
-  if { $overflow > 0 } {
-    utl::error FLW 960 "Global routing left $overflow gcell edges over capacity, listed in $report."
-  }
 }
-utl::report "Global routing: no overflow."
+if { $overflow > $::env(GRT_OVERFLOW_ALLOWED) } {
+  utl::error FLW 960 "Global routing left $overflow gcell edges over capacity, listed in $report."
+} elseif { $overflow > 0 } {
+  utl::warn FLW 961 "Global routing left $overflow gcell edges over capacity, listed in $report, within the $::env(GRT_OVERFLOW_ALLOWED) allowed."
+} else {
+  utl::report "Global routing: no overflow."
+}
 
 # TIMING AND ANTENNAS ON THE FINAL ROUTES
 set_propagated_clock [all_clocks]

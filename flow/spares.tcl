@@ -171,6 +171,37 @@ set halo [expr { round($halo_y * $::spare_dbu) }]
 set x_mid [expr { ([$box xMin] + [$box xMax]) / 2 }]
 dict set ::spare_islands locus [list [$box xMin] [expr { [$box yMin] - $halo - round($band_height * $::spare_dbu) }] \
   [expr { [$box xMin] + round($band_width * $::spare_dbu) }] [expr { [$box yMin] - $halo }]]
+
+# Where SPARE_LOCUS_NEAR names instance patterns, the band is centred on
+# those cells as global placement left them instead.
+if { [info exists ::env(SPARE_LOCUS_NEAR)] && $::env(SPARE_LOCUS_NEAR) != "" } {
+  set sum_x 0.0
+  set sum_y 0.0
+  set found 0
+  foreach inst [$::spare_block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $::env(SPARE_LOCUS_NEAR) {
+      if { [string match $pattern $name] } {
+        lassign [$inst getLocation] x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+        incr found
+        break
+      }
+    }
+  }
+  if { $found == 0 } {
+    utl::error FLW 993 "No cell matches SPARE_LOCUS_NEAR ($::env(SPARE_LOCUS_NEAR))."
+  }
+  set center_x [expr { round($sum_x / $found) }]
+  set center_y [expr { round($sum_y / $found) }]
+  set half_width [expr { round($band_width * $::spare_dbu / 2) }]
+  set half_height [expr { round($band_height * $::spare_dbu / 2) }]
+  dict set ::spare_islands locus [list [expr { $center_x - $half_width }] [expr { $center_y - $half_height }] \
+    [expr { $center_x + $half_width }] [expr { $center_y + $half_height }]]
+  utl::report [format "Spare locus band centred on %d cells at (%.1f, %.1f) um" $found \
+    [expr { double($center_x) / $::spare_dbu }] [expr { double($center_y) / $::spare_dbu }]]
+}
 lassign $::env(SPARE_PINS_ROOM) room_width room_height
 dict set ::spare_islands pins [list [expr { $x_mid - round($room_width * $::spare_dbu / 2) }] [expr { [$box yMax] + $halo }] \
   [expr { $x_mid + round($room_width * $::spare_dbu / 2) }] [expr { [$box yMax] + $halo + round($room_height * $::spare_dbu) }]]

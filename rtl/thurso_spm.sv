@@ -1,6 +1,11 @@
 // Thurso-SPM multiband slice-phase modulator: control, memories, front end and lanes.
+`ifdef THURSO_SPM8
+module thurso_spm8 #(
+  parameter int LANES = 8
+`else
 module thurso_spm #(
   parameter int LANES = 4
+`endif
 ) (
   input  logic           core_clk,
   input  logic           core_rst_n,

@@ -186,6 +186,11 @@ def inside(point, box):
 # CONFIG
 def read_make(path, values):
     for line in Path(path).read_text().splitlines():
+        # An include names a file beside the including one.
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            read_make(Path(path).parent / included[1], values)
+            continue
         found = re.match(r"\s*(?:export\s+)?(\w+)\s*(\?=|:=|=|\+=)\s*(.*?)\s*$", line.split("#")[0])
         if not found:
             continue

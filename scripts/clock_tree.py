@@ -300,12 +300,70 @@ def mean(values):
     return sum(values) / len(values)
 
 
+# PLAN
+# The least tree for each domain of a placed DEF, before the tree is built:
+# every leaf and branch drives at most FANOUT pins, and a domain's root (the
+# port or a clock gate) drives at most FANOUT itself.
+FANOUT = 8
+
+
+def least_levels(count):
+    levels = []
+    while count > FANOUT:
+        count = -(-count // FANOUT)
+        levels.append(count)
+    return levels
+
+
+def plan(path, clock):
+    design = read_def(path)
+    tree, nets, sinks, others = walk(design, clock)
+    if any(cell["kind"] != "clock gate" for cell in tree.values()):
+        raise SystemExit(f"{path} already has a tree: plan from a placed DEF")
+    loads = collections.Counter(net for _, _, _, net in sinks)
+    for cell in tree.values():
+        loads[cell["input"]] += 1
+    domains = {net: loads.get(net, 0) for net in nets}
+    by_level = collections.Counter()
+    gated = [count for net, count in domains.items() if nets[net] > 0]
+    for net, count in domains.items():
+        for level, buffers in enumerate(least_levels(count)):
+            by_level[(nets[net] > 0, level + 1)] += buffers
+    port = design["ports"][clock]
+    rows = [
+        ["sinks of the port's own domain (registers, SRAM clock pins, gates)", f"{domains[port]:,}"],
+        ["clock gates (domains of their own)", f"{len(gated)}"],
+        ["registers behind gates", f"{sum(gated):,}"],
+        ["gated domains of 8 sinks or fewer (the gate drives them)", f"{sum(count <= FANOUT for count in gated)}"],
+        ["largest gated domain", f"{max(gated) if gated else 0}"],
+        ["least leaf buffers", f"{sum(count for (_, level), count in by_level.items() if level == 1):,}"],
+        ["least buffers in all", f"{sum(by_level.values()):,}"],
+    ]
+    for level in sorted({level for _, level in by_level}):
+        rows.append([f"least buffers at branch level {level} (1 = leaves): port's domain, gated domains",
+                     f"{by_level.get((False, level), 0):,}, {by_level.get((True, level), 0):,}"])
+    return table([clock, "placed"], rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="+", metavar="LABEL=DEF", help="a final DEF and the run's name")
+    parser.add_argument("runs", nargs="*", metavar="LABEL=DEF", help="a final DEF and the run's name")
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--plan", metavar="DEF", help="the least tree of a placed DEF instead")
+    parser.add_argument("--source", help="how the placed DEF is named in the first line")
     parser.add_argument("--out", help="reStructuredText file (default: standard output)")
     args = parser.parse_args()
+
+    if args.plan:
+        text = (f".. Made by scripts/clock_tree.py --plan from {args.source or args.plan}; do not edit by hand.\n\n"
+                + plan(args.plan, args.clock))
+        if args.out:
+            Path(args.out).write_text(text)
+        else:
+            print(text)
+        return
+    if not args.runs:
+        raise SystemExit("give final DEFs, or --plan with a placed DEF")
 
     runs = []
     for entry in args.runs:

@@ -23,6 +23,7 @@ def bench_tests(bench):
 def main():
     parser = argparse.ArgumentParser(description="Patch a copy of the sources for the ECO revision.")
     parser.add_argument("patches", nargs="*", type=Path)
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="the base's design file")
     parser.add_argument("--out", type=Path, default=ROOT / "build/eco")
     parser.add_argument("--runs", type=Path, default=ROOT / "eco/bench_plusargs.txt")
     args = parser.parse_args()
@@ -54,7 +55,7 @@ def main():
         fail(f"the patch touches files outside the copied sources: {', '.join(outside)}")
 
     # DESIGN
-    base = json.loads((ROOT / "design.json").read_text())
+    base = json.loads((ROOT / args.design).read_text())
     design = json.loads(json.dumps(base))
     prefix = source.relative_to(ROOT) if source.is_relative_to(ROOT) else source
     design["files"] = [str(prefix / name) for name in base["files"]]

@@ -74,7 +74,7 @@ def lfsr_stream(seed, length):
     return bits
 
 
-def write_bench(path, ports, chains, macros, streams, cycles):
+def write_bench(path, top, ports, chains, macros, streams, cycles):
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
 
     # PORTS
@@ -84,7 +84,7 @@ def write_bench(path, ports, chains, macros, streams, cycles):
             lines.append(f"  reg {width}{name} = '0;")
         else:
             lines.append(f"  wire {width}{name};")
-    lines.append("  thurso_spm dut (")
+    lines.append(f"  {top} dut (")
     lines.append(",\n".join(f"    .{name}({name})" for _, _, name in ports))
     lines.append("  );")
 
@@ -179,6 +179,9 @@ def main():
     # NETLIST
     netlist = Path(args.netlist).read_text()
     header = netlist[:netlist.index(");")]
+    top = re.search(r"^module\s+(\w+)", netlist, re.M)
+    if not top:
+        fail("the netlist has no module")
     module_end = netlist.index("endmodule")
     ports = []
     for match in PORT.finditer(netlist, 0, module_end):
@@ -236,7 +239,7 @@ def main():
     with open(models, "a") as handle:
         handle.write(CLOCK_GATE_MODEL)
     bench = work / "scan_shift_tb.v"
-    write_bench(bench, ports, chains, macros, streams, cycles)
+    write_bench(bench, top[1], ports, chains, macros, streams, cycles)
 
     # BUILD AND RUN
     binary = work / "scan_shift.vvp"
