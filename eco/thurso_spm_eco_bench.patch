@@ -1,6 +1,6 @@
 --- a/tb/thurso_spm_tb.sv
 +++ b/tb/thurso_spm_tb.sv
-@@ -11,6 +11,7 @@
+@@ -19,6 +19,7 @@
    localparam int DEPTH = 8;
    localparam int TXNS = 64;
    localparam int FRAMES = 256;
@@ -8,7 +8,7 @@
    localparam longint FOREVER = 64'sh3FFF_FFFF_FFFF_FFFF;
  
    localparam logic [7:0] CONTROL = 8'h00;
-@@ -27,6 +28,8 @@
+@@ -35,6 +36,8 @@
    localparam int DONE = 1;
    localparam int ERROR = 2;
    localparam int MISSING = -1;
@@ -17,7 +17,7 @@
  
    typedef logic [0:5][7:0] packet_t;
  
-@@ -290,9 +293,10 @@
+@@ -302,9 +305,10 @@
    // REGISTER MODEL
    logic [15:0] reg_val [256];
    logic [63:0] mem_data = '0;                // word of the last MEM_SELECT read
@@ -30,7 +30,7 @@
  
    initial begin
      for (int address = 0; address < 256; address++) reg_val[address] = '0;
-@@ -341,15 +345,30 @@
+@@ -353,15 +357,30 @@
    int ctl_old = 0;
    int ctl_new = 0;
    longint ctl_e4 = -100;
@@ -63,7 +63,7 @@
  
    // refill port
    logic [63:0] refill_queue [$];
-@@ -387,6 +406,11 @@
+@@ -399,6 +418,11 @@
    longint frame_t0 [FRAMES];
    bit frame_taken [FRAMES];
    logic [47:0] frame_grad [FRAMES];
@@ -75,7 +75,7 @@
    int frame_next = 0;
    int frame_wait [$];
    state_t model;
-@@ -434,6 +458,8 @@
+@@ -446,6 +470,8 @@
    endfunction
  
    function automatic int ctl_expect(input longint stamp);
@@ -84,7 +84,7 @@
      if (stamp <= ctl_e4 + 1) return ctl_old;
      if (stamp >= ctl_e4 + ARRIVAL + 1) return ctl_new;
      return 2;
-@@ -574,69 +600,63 @@
+@@ -586,69 +612,66 @@
    endfunction
  
    // CHECK ONE OUTPUT SAMPLE
@@ -162,6 +162,9 @@
 -                       k, group_id, event_value[0], rf_diff(got, want)));
 -        return;
 +        window_taken++;
++
++        // At eight lanes the next frame took its tag before this output came out.
++        foreach (frame_wait[index]) frame_group[frame_wait[index]] = group_id;
 +      end else begin
 +        if (got === other) fail($sformatf("frame %0d: the output cannot tell whether the group switch was taken", k));
 +        pending_group = frame_other[id];
@@ -184,7 +187,7 @@
      frames_checked++;
  
      if (wl_active && frame_start[id] == wl_start && k < wl_frames) begin
-@@ -669,9 +689,16 @@
+@@ -681,9 +704,16 @@
      ctl_old = 0;
      ctl_new = 0;
      ctl_e4 = -100;
@@ -201,7 +204,7 @@
      phase_known = 0;
      frames_in_start = 0;
      last_intake = -1000;
-@@ -742,6 +769,15 @@
+@@ -754,6 +784,15 @@
          fail("grad_ready, refill_ready or rf_valid unknown");
        end
  
@@ -217,7 +220,7 @@
        // INTAKE
        if (!quiet) begin
          if (phase_known && slot_of(cyc) == 0) begin
-@@ -757,7 +793,10 @@
+@@ -769,7 +808,10 @@
              phase_known = 1;
            end
            k = last_intake == cyc - FRAME ? frames_in_start : 0;
@@ -229,7 +232,7 @@
            id = frame_next;
            frame_next = (frame_next + 1) % FRAMES;
            frame_k[id] = k;
-@@ -766,6 +805,31 @@
+@@ -778,6 +820,31 @@
            frame_taken[id] = s_grad_valid;
            frame_grad[id] = s_grad_data;
            frame_wait.push_back(id);
@@ -261,7 +264,7 @@
            if (grad_strict && wl_active) begin
              if (k < wl_frames && wl_grad[k][48] && !s_grad_valid) fail($sformatf("frame %0d took no gradient", k));
              if (s_grad_valid && drive_grad_frame != frames_total)
-@@ -1073,6 +1137,12 @@
+@@ -1085,6 +1152,12 @@
          txn_r4[tag_taken] = rcyc;
          txn_t4[tag_taken] = $realtime;
          if (txn_kind[tag_taken] == 1) ctl_e4 = cyc;
@@ -274,7 +277,7 @@
          if (txn_kind[tag_taken] == 2) memsel_until = cyc + 40;
        end
        if (tag_taken_pos == txn_len[tag_taken] - 1) txn_rlast[tag_taken] = rcyc;
-@@ -1193,25 +1263,37 @@
+@@ -1205,25 +1278,37 @@
        memsel_until = FOREVER;
        kind = 2;
      end
@@ -316,7 +319,7 @@
    task automatic reg_write_ok(input logic [7:0] address, input logic [15:0] data);
      int status;
      reg_write(address, data, 1, status);
-@@ -1235,6 +1317,7 @@
+@@ -1247,6 +1332,7 @@
        return;
      end
      last_request_r4 = txn_r4[request];
@@ -324,7 +327,7 @@
      request_count++;
      for (int attempt = 0; attempt < 2; attempt++) begin
        junk3 = 8'($urandom);
-@@ -1284,9 +1367,30 @@
+@@ -1296,9 +1382,30 @@
    task automatic reg_check(input logic [7:0] address, input logic [15:0] want);
      logic [15:0] got;
      reg_read_ok(address, got);
@@ -355,18 +358,19 @@
    // every register; the frame counters only when playback is stopped
    task automatic reg_check_all(input bit running);
      logic [7:0] address;
-@@ -1726,8 +1830,8 @@
+@@ -1738,9 +1845,8 @@
      if (status != DONE) fail($sformatf("GROUP write ended with status %0d", status));
    endtask
  
 -  // Two GROUP writes with one idle ring cycle between them, so that their byte 4s are
--  // 41 core cycles apart and both can land between two intakes of a 48-cycle frame.
+-  // 41 core cycles apart. Both can land between two intakes of a 48-cycle frame, but
+-  // never of a 24-cycle one.
 +  // Two GROUP writes with one idle ring cycle between them. The second may meet the
 +  // busy error and is then dropped.
    task automatic group_pair_at(input int slot, input logic [5:0] first, input logic [5:0] second);
      packet_t bytes;
      longint drive;
-@@ -1736,9 +1840,9 @@
+@@ -1749,9 +1855,9 @@
      values = '{first, second};
      aim_at_slot(slot, drive);
      bytes = {NODE, WRITE, GROUP, 8'h00, {2'b00, first}, 8'h00};
@@ -378,7 +382,7 @@
      for (int index = 0; index < 2; index++) begin
        ring_wait(ids[index]);
        if (txn_out[ids[index]][4] !== {2'b00, values[index]}) fail("a GROUP write's data byte changed on the ring");
-@@ -1746,15 +1850,16 @@
+@@ -1759,15 +1865,16 @@
          last_request_r4 = txn_r4[ids[index]];
          request_count++;
          reg_val[GROUP] = {10'h0, values[index]};
@@ -399,7 +403,7 @@
    task automatic settle_switch();
      int guard;
      guard = 0;
-@@ -1762,7 +1867,21 @@
+@@ -1775,7 +1882,21 @@
        @(posedge core_clk);
        guard++;
      end
@@ -422,7 +426,7 @@
    endtask
  
    task automatic test_group();
-@@ -1779,32 +1898,27 @@
+@@ -1792,32 +1913,27 @@
      wait_frames(3);
      covered = '0;
  
@@ -463,7 +467,7 @@
  
      // two writes back to back: the second may meet the busy error and must then be dropped
      wait_frames(1);
-@@ -1812,30 +1926,28 @@
+@@ -1825,31 +1941,28 @@
      if (status != DONE) fail("GROUP write refused");
      reg_write(GROUP, {10'h0, groups[5]}, 0, status);
      if (status != DONE && status != ERROR) fail("GROUP write gave no status");
@@ -480,17 +484,18 @@
 -      value = groups[round % 6] == group_now ? groups[(round + 1) % 6] : groups[round % 6];
 -      group_pair_at(round, value, groups[(round + 3) % 6] == value ? groups[(round + 4) % 6] : groups[(round + 3) % 6]);
 -      wait_frames(2);
-+    // two writes that land between two intakes
++    // two writes one idle ring cycle apart
 +    for (int round = 0; round < 6; round++) begin
 +      value = groups[round] == tag_group ? groups[(round + 1) % 6] : groups[round];
-+      group_pair_at(round * 8, value, groups[(round + 3) % 6] == value ? groups[(round + 4) % 6] : groups[(round + 3) % 6]);
++      group_pair_at(round * FRAME / 6, value, groups[(round + 3) % 6] == value ? groups[(round + 4) % 6] : groups[(round + 3) % 6]);
        settle_switch();
 -      reg_check(GROUP, {10'h0, group_now});
 -      reg_check(SWITCH_FRAME, 16'(switch_frame));
 +      group_check(1);
 +      restart_takes(round % 2);
      end
--    if (double_switches == 0) fail("no frame took two GROUP writes at one intake");
+-    if (LANES == 4 && double_switches == 0) fail("no frame took two GROUP writes at one intake");
+-    if (LANES == 8 && double_switches > 0) fail("one intake took two GROUP writes sent more than a frame apart");
  
      // a write while stopped belongs to the next start
      play_stop();
@@ -504,7 +509,7 @@
  
      // a stop and start one request apart
      reg_write_ok(CONTROL, 16'h0000);
-@@ -1843,8 +1955,7 @@
+@@ -1857,8 +1970,7 @@
      wait_frames(5);
      play_stop();
      reg_check(FRAME_COUNT, 16'(frames_in_start));
@@ -514,7 +519,7 @@
    endtask
  
    // TEST: RESETS ONE DOMAIN AT A TIME
-@@ -2439,6 +2550,661 @@
+@@ -2453,6 +2565,683 @@
      $display("freq: %0d frames checked", frames_checked);
    endtask
  
@@ -629,8 +634,8 @@
 +  endtask
 +
 +  // Playback starts in the first frame whose k = 512 intake a byte 4 at the given offset
-+  // can meet. The ring and core clocks drift by 8.48 ns a frame, so a few frames of delay
-+  // bring every offset within reach.
++  // can meet. The ring and core clocks drift by 8.48 ns a 48-cycle frame and 4.24 ns a
++  // 24-cycle one, so a few frames of delay bring every offset within reach.
 +  task automatic start_for_wrap(input int offset);
 +    longint first;
 +    longint t0;
@@ -650,7 +655,9 @@
 +      found = ring_reaches(t0 + WRAP * FRAME + offset);
 +    end
 +    if (!found) fail($sformatf("no start within 16 frames lets a write reach offset %0d at k = %0d", offset, WRAP));
-+    aim_at_stamp(t0 - 40, t0 - 20, drive);
++    // The CONTROL write arrives 2 to 17 cycles after its byte 4, so that byte 4 must come
++    // after the intake one frame ahead of t0, and 18 cycles or more before t0.
++    aim_at_stamp(t0 - (LANES == 8 ? 25 : 40), t0 - 20, drive);
 +    grad_auto = 1;
 +    grad_queue.push_back({pick16(), pick16(), pick16()});
 +    grad_after.push_back(int'(frames_total));
@@ -705,8 +712,9 @@
 +  // TEST: ECO SWITCH AROUND THE WRAP
 +  // The CONTROL write that sets run and a GROUP write go out one idle ring cycle apart, so
 +  // the CONTROL write's slot sets the GROUP write's offset from frame 0's intake. Most
-+  // offsets from -47 to -12 are out of reach at a start, because both packets must fit in
-+  // the idle frame.
++  // offsets from -FRAME + 1 to -12 are out of reach at a start, because both packets must
++  // fit in the idle frame. At eight lanes the two byte 4s are more than a frame apart, so
++  // no write reaches the arrival window of a start's frame 0, which the running wraps cover.
 +  int start_outcome [int];                   // offset from frame 0's intake: 1 taken, 2 waited
 +
 +  task automatic start_case(input bit group_first, input int slot, input int delay);
@@ -777,6 +785,7 @@
 +    int lowest;
 +    int latest_taken;
 +    int first_waited;
++    int first_after;
 +    int missing;
 +    bit [FRAME-1:0] idle_slots;
 +    int runs [5];
@@ -787,10 +796,22 @@
 +    for (int slot = 0; slot < FRAME; slot++) start_case(0, slot, 0);
 +    for (int slot = FRAME / 2; slot < FRAME; slot++) start_case(0, slot, 2);
 +
-+    // offsets of frame 0 still missing, aimed again with a later GROUP write
++    // Offsets of frame 0 still missing are aimed again with a later GROUP write. At eight
++    // lanes the GROUP write's byte 4 comes 41 or 42 cycles behind the CONTROL write's, and
++    // frame 0 starts 2 to 40 cycles after that, so the offsets below 17 may be out of
++    // reach. There every offset from the lowest one reached on must be reached, and a
++    // missing one is aimed again without delay, at another phase of the ring clock.
++    first_after = 0;
++    if (LANES == 8) begin
++      first_after = FRAME;
++      foreach (start_outcome[offset]) if (offset >= 0 && offset < first_after) first_after = offset;
++      if (first_after > 17) fail($sformatf("no write behind the CONTROL write reached offset 17 of frame 0 (lowest %0d)", first_after));
++    end
 +    for (int delay = 1; delay <= 3; delay++) begin
-+      for (int offset = 0; offset < FRAME; offset++) begin
-+        if (!start_outcome.exists(offset)) start_case(0, ((offset + 7 - (delay * 47 + 4) / 8) % FRAME + FRAME) % FRAME, delay);
++      for (int offset = first_after; offset < FRAME; offset++) begin
++        if (start_outcome.exists(offset)) continue;
++        if (LANES == 8) start_case(0, (offset + 7) % FRAME, 0);
++        else start_case(0, ((offset + 7 - (delay * 47 + 4) / 8) % FRAME + FRAME) % FRAME, delay);
 +      end
 +    end
 +    idle_slots = '0;
@@ -804,7 +825,7 @@
 +      if (start_outcome[offset] == 2 && offset < first_waited) first_waited = offset;
 +    end
 +    missing = 0;
-+    for (int offset = 0; offset < FRAME; offset++) begin
++    for (int offset = first_after; offset < FRAME; offset++) begin
 +      if (!start_outcome.exists(offset)) begin
 +        missing++;
 +        $display("eco_wrap: offset %0d of frame 0 not reached", offset);
@@ -814,7 +835,7 @@
 +    if (missing > 0) fail($sformatf("%0d offsets of a start's frame 0 were never reached", missing));
 +    for (int offset = -ARRIVAL; offset < 0; offset++)
 +      if (start_outcome.exists(offset)) $display("eco_wrap: offset %0d at a start %s", offset, start_outcome[offset] == 1 ? "taken" : "waits");
-+    if (lowest > -8) fail($sformatf("no write just before a start reached the arrival window (lowest offset %0d)", lowest));
++    if (LANES == 4 && lowest > -8) fail($sformatf("no write just before a start reached the arrival window (lowest offset %0d)", lowest));
 +    $display("eco_wrap: %0d offsets at starts, every slot of an idle frame before a start, offsets %0d..%0d of frame 0, latest taken %0d, first waiting %0d",
 +             start_outcome.size(), lowest, FRAME - 1, latest_taken, first_waited);
 +
@@ -951,8 +972,9 @@
 +    bit joined;
 +    eco_start();
 +
-+    // run cleared and set within one frame with a switch pending: no start, and the switch
-+    // waits for the wrap
++    // Run cleared and set within one frame with a switch pending: no start, and the switch
++    // waits for the wrap. At eight lanes the two writes always land more than a frame apart,
++    // so each pair makes a start whose frame 0 takes the switch.
 +    joined = 0;
 +    attempts = 0;
 +    for (int attempt = 0; attempt < 16 && !joined; attempt++) begin
@@ -969,12 +991,15 @@
 +      group_check(joined);
 +      reg_check(SWITCH_FRAME, 16'h0000);
 +    end
-+    if (!joined) fail("no pair of CONTROL writes landed within one frame");
++    if (LANES == 4 && !joined) fail("no pair of CONTROL writes landed within one frame");
++    if (LANES == 8 && joined) fail("two CONTROL writes 41 core cycles apart landed within one frame");
 +    kw = next_wrap();
 +    wait_frame(kw + 2);
-+    if (group_now != value || switch_frame != kw) fail("the switch pending through run cleared and set in one frame was not taken at the wrap");
++    if (joined && (group_now != value || switch_frame != kw))
++      fail("the switch pending through run cleared and set in one frame was not taken at the wrap");
++    if (!joined && (group_now != value || switch_frame != 0)) fail("a wrap with no switch pending took one");
 +    group_check(0);
-+    reg_check(SWITCH_FRAME, 16'(kw));
++    reg_check(SWITCH_FRAME, 16'(joined ? kw : 0));
 +
 +    // a start after 700 frames takes the switch in its frame 0, and no frame after reloads
 +    wait_frame(700);
@@ -1024,8 +1049,10 @@
 +      end
 +    end
 +    play_stop();
-+    $display("eco_restart: %0d frames checked over %0d starts, %0d core cycles, run cleared and set in one frame at attempt %0d, %0d of 8 writes just after a start taken by its frame 0",
-+             frames_checked, starts, cyc, attempts, frame0_taken);
++    $display("eco_restart: %0d frames checked over %0d starts, %0d core cycles, %s, %0d of 8 writes just after a start taken by its frame 0",
++             frames_checked, starts, cyc, joined ? $sformatf("run cleared and set in one frame at attempt %0d", attempts)
++                                                 : $sformatf("no run cleared and set in one frame in %0d attempts", attempts),
++             frame0_taken);
 +  endtask
 +
 +  // TEST: ECO RESETS
@@ -1038,7 +1065,7 @@
 +    int status;
 +    logic [15:0] value;
 +    wait_frame(kw - 1);
-+    core_wait(20);
++    core_wait(FRAME / 2 - 4);
 +    @(negedge ring_clk);
 +    ring_rst_n = 0;
 +    wait_frame(kw);
@@ -1125,7 +1152,7 @@
 +    settle_switch();
 +    group_check(1);
 +    wait_frame(kw - 1);
-+    core_wait(30);
++    core_wait(FRAME - 18);
 +    rx_steady = 1;
 +    @(negedge rx_clk);
 +    rx_rst_n = 0;
@@ -1157,7 +1184,7 @@
 +    settle_switch();
 +    group_check(1);
 +    wait_frame(WRAP - 1);
-+    core_wait(40);
++    core_wait(FRAME - 8);
 +    core_reset_then_read(20);
 +
 +    // the dropped switches stay dropped at the next start
@@ -1176,7 +1203,7 @@
    // SCENARIOS
    initial begin
      string list;
-@@ -2447,6 +3213,7 @@
+@@ -2461,6 +3250,7 @@
      realtime limit;
      if (!$value$plusargs("test=%s", list)) list = "workload";
      limit = 4.0e6;
@@ -1184,7 +1211,7 @@
      fork
        begin
          #(limit);
-@@ -2478,6 +3245,10 @@
+@@ -2492,6 +3282,10 @@
          else if (name == "freq") test_freq();
          else if (name == "registers") test_registers();
          else if (name == "scan") test_scan();

@@ -45,6 +45,15 @@ GROUPS = 64
 LFSR_BITS = 22
 LFSR_MASK = (1 << LFSR_BITS) - 1
 
+# FRAME SCHEDULE
+# The read slots are the same at both lane counts. Band b, channel c.
+GEOMETRY_READ = 8         # 8 + b
+WEIGHT_READ = 16          # 16 + c
+SINE_READ = 18            # 18 + b
+WAVE_READ = 20
+RF_DELAY = {8: 39, 4: 47}
+CASE_FOLDERS = {8: "lanes8", 4: ""}
+
 CASE_FILES = (
     "workload_meta.hex",
     "workload_refill.hex",
@@ -89,6 +98,40 @@ def fold(quadrant, sine, cosine):
     if quadrant == 2:
         return neg16(cosine), neg16(sine)
     return sine, neg16(cosine)
+
+
+# SCHEDULE
+
+def frame_cycles(lanes):
+    return 24 * 8 // lanes
+
+
+def read_slots(target):
+    if target < TARGET_WEIGHT:
+        return {WAVE_READ}
+    if target < TARGET_GEOMETRY_LOW:
+        return set(range(WEIGHT_READ, WEIGHT_READ + CHANNELS))
+    if target == TARGET_GEOMETRY_HIGH:
+        return set(range(GEOMETRY_READ, GEOMETRY_READ + BANDS))
+    if target == TARGET_SINE:
+        return set(range(SINE_READ, SINE_READ + BANDS))
+    return set()
+
+
+def refill_wait(target, slot, lanes, taken=()):
+    """Cycles from a refill word's acceptance in the given slot to its write.
+
+    taken lists the slots that MEM_SELECT reads of the same memory hold. A
+    geometry low half and target 15 write no memory and give None.
+    """
+    if target in (TARGET_GEOMETRY_LOW, 15):
+        return None
+    frame = frame_cycles(lanes)
+    busy = read_slots(target) | set(taken)
+    for wait in range(1, 2 * frame + 1):
+        if (slot + wait) % frame not in busy:
+            return wait
+    raise ValueError("no free slot in two frames")
 
 
 # WORD PACKING
@@ -165,7 +208,8 @@ class SpmModel:
             raise ValueError("lanes must be 8 or 4")
         self.lanes = lanes
         self.eco = eco
-        self.frame_cycles = 24 * 8 // lanes
+        self.frame_cycles = frame_cycles(lanes)
+        self.rf_delay = RF_DELAY[lanes]
 
         # SRAM contents are undefined at power-up and survive every reset
         self.wave = [[0] * WAVE_DEPTH for _ in range(CHANNELS)]
@@ -486,16 +530,21 @@ def parse_frames(items):
     return frames
 
 
+def case_folder(lanes):
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", CASE_FOLDERS[lanes])
+    return os.path.normpath(folder)
+
+
 def main(argv=None):
-    default_cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser = argparse.ArgumentParser(
         description="Replay the workload case files through the reference model and print "
                     "the expected output samples of the chosen running frames. "
                     "The case files are only read, never written.")
     parser.add_argument("frames", nargs="+", metavar="FRAME",
                         help="running frame number k, or a range FIRST-LAST")
-    parser.add_argument("--cases", default=os.path.normpath(default_cases),
-                        help="folder of the workload case files (default: %(default)s)")
+    parser.add_argument("--cases",
+                        help="folder of the workload case files (default: tests/cases at four lanes, "
+                             "tests/cases/lanes8 at eight)")
     parser.add_argument("--lanes", type=int, choices=(8, 4), default=8,
                         help="LANES parameter of the design (default: 8)")
     parser.add_argument("--eco", action="store_true",
@@ -503,6 +552,8 @@ def main(argv=None):
     parser.add_argument("--detail", action="store_true",
                         help="also print the gradient, phases, dither and phasors of each band")
     args = parser.parse_args(argv)
+    if args.cases is None:
+        args.cases = case_folder(args.lanes)
 
     wanted = parse_frames(args.frames)
     try:

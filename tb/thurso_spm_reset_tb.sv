@@ -3,7 +3,11 @@
 module thurso_spm_reset_tb;
 
   localparam logic [7:0] NODE = 8'h5A;
+`ifdef THURSO_SPM8
+  localparam int FRAME = 24;
+`else
   localparam int FRAME = 48;
+`endif
 
   // DESIGN
   logic core_clk = 0;
@@ -33,7 +37,11 @@ module thurso_spm_reset_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+`ifdef THURSO_SPM8
+  thurso_spm8 dut (
+`else
   thurso_spm dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .grad_valid(grad_valid),

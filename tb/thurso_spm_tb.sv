@@ -4,8 +4,16 @@ module thurso_spm_tb;
 
   // CONSTANTS
   localparam logic [7:0] NODE = 8'h5A;
-  localparam int FRAME = 48;                // LANES = 4: two channels a lane
+`ifdef THURSO_SPM8
+  localparam int LANES = 8;                  // one channel a lane
+  localparam int RF_DELAY = 39;
+  localparam string CASES = "tests/cases/lanes8/";
+`else
+  localparam int LANES = 4;                  // two channels a lane
   localparam int RF_DELAY = 47;
+  localparam string CASES = "tests/cases/";
+`endif
+  localparam int FRAME = 24 * 8 / LANES;
   localparam int ARRIVAL = 17;               // a register write has landed by this core edge after its byte 4
   localparam int KEYS = 6656;
   localparam int DEPTH = 8;
@@ -65,7 +73,11 @@ module thurso_spm_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+`ifdef THURSO_SPM8
+  thurso_spm8 dut (
+`else
   thurso_spm dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .grad_valid(grad_valid),
@@ -1488,7 +1500,7 @@ module thurso_spm_tb;
     longint high;
 
     for (int index = 0; index < 3; index++) wl_meta[index] = '0;
-    $readmemh("tests/cases/workload_meta.hex", wl_meta);
+    $readmemh({CASES, "workload_meta.hex"}, wl_meta);
     wl_frames = int'(wl_meta[0]);
     refills = int'(wl_meta[1]);
     writes = int'(wl_meta[2]);
@@ -1502,11 +1514,11 @@ module thurso_spm_tb;
     wl_grad[wl_frames - 1] = {1'b1, 48'hA5A5_A5A5_A5A5};
     wl_wave[(wl_frames - 512) * 8 - 1] = 64'hA5A5_A5A5_A5A5_A5A5;
     wl_rf[wl_frames - 1] = {8{32'hA5A5_A5A5}};
-    $readmemh("tests/cases/workload_refill.hex", wl_refill, 0, refills - 1);
-    $readmemh("tests/cases/workload_regs.hex", wl_regs, 0, writes - 1);
-    $readmemh("tests/cases/workload_grad.hex", wl_grad, 0, wl_frames - 1);
-    $readmemh("tests/cases/workload_wave.hex", wl_wave, 0, (wl_frames - 512) * 8 - 1);
-    $readmemh("tests/cases/workload_rf.hex", wl_rf, 0, wl_frames - 1);
+    $readmemh({CASES, "workload_refill.hex"}, wl_refill, 0, refills - 1);
+    $readmemh({CASES, "workload_regs.hex"}, wl_regs, 0, writes - 1);
+    $readmemh({CASES, "workload_grad.hex"}, wl_grad, 0, wl_frames - 1);
+    $readmemh({CASES, "workload_wave.hex"}, wl_wave, 0, (wl_frames - 512) * 8 - 1);
+    $readmemh({CASES, "workload_rf.hex"}, wl_rf, 0, wl_frames - 1);
     if (wl_refill[refills - 1] === 64'hA5A5_A5A5_A5A5_A5A5 || wl_regs[writes - 1] === 24'hA5A5A5 ||
         wl_grad[wl_frames - 1] === {1'b1, 48'hA5A5_A5A5_A5A5} ||
         wl_wave[(wl_frames - 512) * 8 - 1] === 64'hA5A5_A5A5_A5A5_A5A5 || wl_rf[wl_frames - 1] === {8{32'hA5A5_A5A5}}) begin
@@ -1727,7 +1739,8 @@ module thurso_spm_tb;
   endtask
 
   // Two GROUP writes with one idle ring cycle between them, so that their byte 4s are
-  // 41 core cycles apart and both can land between two intakes of a 48-cycle frame.
+  // 41 core cycles apart. Both can land between two intakes of a 48-cycle frame, but
+  // never of a 24-cycle one.
   task automatic group_pair_at(input int slot, input logic [5:0] first, input logic [5:0] second);
     packet_t bytes;
     longint drive;
@@ -1827,7 +1840,8 @@ module thurso_spm_tb;
       reg_check(GROUP, {10'h0, group_now});
       reg_check(SWITCH_FRAME, 16'(switch_frame));
     end
-    if (double_switches == 0) fail("no frame took two GROUP writes at one intake");
+    if (LANES == 4 && double_switches == 0) fail("no frame took two GROUP writes at one intake");
+    if (LANES == 8 && double_switches > 0) fail("one intake took two GROUP writes sent more than a frame apart");
 
     // a write while stopped belongs to the next start
     play_stop();

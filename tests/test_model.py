@@ -12,8 +12,8 @@ import spm_model as spm  # noqa: E402
 
 # MODEL SET-UP
 
-def loaded_model(eco=False):
-    model = spm.SpmModel(eco=eco)
+def loaded_model(eco=False, lanes=8):
+    model = spm.SpmModel(lanes=lanes, eco=eco)
     for address, word in enumerate(spm.sine_table()):
         model.refill(spm.refill_word(spm.TARGET_SINE, address, word))
     return model
@@ -230,13 +230,101 @@ def test_base_reads_no_pending_bit():
     assert model.read_register(spm.GROUP) == 5
 
 
+# LANE COUNTS
+
+def test_frame_schedule_at_both_lane_counts():
+    for lanes, frame, rf_slot, late in ((4, 48, 47, False), (8, 24, 15, True)):
+        model = spm.SpmModel(lanes=lanes)
+        assert model.frame_cycles == frame
+        assert model.rf_delay % frame == rf_slot
+        assert (model.rf_delay >= frame) == late
+
+        # every read of a frame falls inside that frame
+        last = max(max(spm.read_slots(target)) for target in (0, 8, 13, 14))
+        assert last == 23 < frame
+
+        # the gradient latency stays within the sequencer's 48 cycles
+        assert model.rf_delay <= 48
+
+
+def test_refill_waits_and_free_slots():
+    targets = {"waveform": 0, "weight": 8, "geometry": 13, "sine": 14}
+    worst = {"waveform": 2, "weight": 9, "geometry": 5, "sine": 5}
+    reads = {"waveform": 1, "weight": 8, "geometry": 4, "sine": 4}
+    for lanes in (4, 8):
+        frame = spm.frame_cycles(lanes)
+        for name, target in targets.items():
+            waits = [spm.refill_wait(target, slot, lanes) for slot in range(frame)]
+            assert max(waits) == worst[name], (lanes, name)
+            assert len(spm.read_slots(target)) == reads[name]
+
+        # a MEM_SELECT read in the first free slot adds one cycle to the worst wait
+        assert spm.refill_wait(8, 15, lanes) == 9
+        assert spm.refill_wait(8, 15, lanes, taken=[24 % frame]) == 10
+        assert spm.refill_wait(spm.TARGET_GEOMETRY_LOW, 3, lanes) is None
+
+    # at eight lanes each waveform memory has 23 free slots for its one word a frame
+    assert 24 - len(spm.read_slots(0)) == 23
+
+
+def test_outputs_do_not_depend_on_the_lane_count():
+    results = []
+    for lanes in (4, 8):
+        model = loaded_model(lanes=lanes)
+        for channel in range(spm.CHANNELS):
+            for address in range(4):
+                model.refill(spm.refill_word(channel, address, spm.pack_pair(9000 - 700 * channel, 300 * address)))
+            for band in range(spm.BANDS):
+                weight = spm.pack_pair(20000, -4000 * band)
+                model.refill(spm.refill_word(spm.TARGET_WEIGHT + band, (5 << 3) | channel, weight))
+        for band in range(spm.BANDS):
+            set_geometry(model, 5, band, 3000 * band, -2000, 1000, 0x1234 * band)
+        model.write_register(spm.GROUP, 5)
+        model.write_register(spm.alpha_address(0, 0), 0x4000)
+        model.write_register(spm.amp_address(0, 0), 0x2000)
+        start(model, freq_scale=0x0800, dither=True)
+        results.append([model.run_frame((1000 * frame, -500, 250)) for frame in range(6)])
+    assert results[0] == results[1]
+
+
 # CASE FILES
 
-def test_case_files_match_the_generator(tmp_path):
+def generate(arguments):
     spec = importlib.util.spec_from_file_location("gen_cases", os.path.join(HERE, "cases", "gen_cases.py"))
     generator = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(generator)
-    generator.main(["--out", str(tmp_path)])
+    generator.main(arguments)
+
+
+def test_case_files_match_the_generator(tmp_path):
+    generate(["--out", str(tmp_path)])
     for name in spm.CASE_FILES:
         with open(os.path.join(CASES, name), "rb") as handle:
             assert (tmp_path / name).read_bytes() == handle.read(), name
+
+
+def test_eight_lane_case_files_match_the_generator(tmp_path):
+    generate(["--lanes", "8", "--out", str(tmp_path)])
+    for name in spm.CASE_FILES:
+        with open(os.path.join(CASES, "lanes8", name), "rb") as handle:
+            assert (tmp_path / name).read_bytes() == handle.read(), name
+
+
+def test_both_workloads_play_for_the_same_time():
+    four = spm.load_workload(CASES)
+    eight = spm.load_workload(os.path.join(CASES, "lanes8"))
+    assert four["frames"] * spm.frame_cycles(4) == eight["frames"] * spm.frame_cycles(8) == 28800
+
+    # the eight-lane workload begins with the four-lane one
+    assert eight["rf"][:four["frames"]] == four["rf"]
+    assert eight["grad"][:four["frames"]] == four["grad"]
+    assert eight["refill"] == four["refill"] and eight["regs"] == four["regs"]
+    assert eight["frames"] > 2 * spm.WAVE_DEPTH
+
+
+def test_eight_lane_workload_replays():
+    folder = os.path.join(CASES, "lanes8")
+    expected = spm.load_workload(folder)["rf"]
+    for frame, model, samples in spm.replay_workload(folder, lanes=8):
+        assert spm.pack_rf(samples) == expected[frame], frame
+    assert model.frame_count == len(expected)

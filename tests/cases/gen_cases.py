@@ -17,7 +17,10 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import spm_model as spm  # noqa: E402
 
-FRAMES = 600
+# Both lane counts play for 28,800 core cycles, so the load and playback
+# take the same shares of the workload run.
+FRAMES = {4: 600, 8: 1200}
+FOLDERS = {4: HERE, 8: os.path.join(HERE, "lanes8")}
 GROUP_NUMBER = 0x2B
 CONTROL_VALUE = spm.CONTROL_RUN | spm.CONTROL_DITHER
 
@@ -181,7 +184,7 @@ def playback_words(rng, frames):
     return words
 
 
-def run(refill, writes, gradients, wave, lanes=8, eco=False):
+def run(refill, writes, gradients, wave, lanes, eco=False):
     model = spm.SpmModel(lanes=lanes, eco=eco)
     for word in refill:
         model.refill(word)
@@ -245,37 +248,44 @@ def write_hex(path, values, digits):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the workload case files.")
-    parser.add_argument("--out", default=HERE, help="output folder (default: %(default)s)")
+    parser.add_argument("--lanes", type=int, choices=(4, 8), default=4,
+                        help="LANES of the design, which sets the frame count (default: %(default)s)")
+    parser.add_argument("--out", help="output folder (default: tests/cases at four lanes, "
+                                      "tests/cases/lanes8 at eight)")
     args = parser.parse_args(argv)
+    frames = FRAMES[args.lanes]
+    out = args.out or FOLDERS[args.lanes]
 
     wave, weight, geometry, sine = build_memories(random.Random(MEMORY_SEED))
     refill = refill_words(wave, weight, geometry, sine)
     writes = build_registers(random.Random(REGISTER_SEED))
-    gradients = build_gradients(random.Random(GRADIENT_SEED), FRAMES)
-    playback = playback_words(random.Random(PLAYBACK_SEED), FRAMES)
+    gradients = build_gradients(random.Random(GRADIENT_SEED), frames)
+    playback = playback_words(random.Random(PLAYBACK_SEED), frames)
 
-    outputs, coverage = run(refill, writes, gradients, playback)
+    outputs, coverage = run(refill, writes, gradients, playback, args.lanes)
     full_scale, total, held = check_coverage(coverage, gradients, outputs)
 
-    # Same workload in the ECO revision and at LANES = 4
-    for lanes, eco in ((8, True), (4, False)):
+    # Same workload in the ECO revision and at the other lane count
+    other = 4 if args.lanes == 8 else 8
+    for lanes, eco in ((args.lanes, True), (other, False)):
         if run(refill, writes, gradients, playback, lanes, eco)[0] != outputs:
             raise SystemExit(f"outputs differ at LANES = {lanes}, ECO = {eco}")
 
-    os.makedirs(args.out, exist_ok=True)
-    write_hex(os.path.join(args.out, "workload_meta.hex"), [FRAMES, len(refill), len(writes)], 8)
-    write_hex(os.path.join(args.out, "workload_refill.hex"), refill, 16)
-    write_hex(os.path.join(args.out, "workload_regs.hex"), writes, 6)
-    write_hex(os.path.join(args.out, "workload_grad.hex"), [gradient_line(g) for g in gradients], 13)
-    write_hex(os.path.join(args.out, "workload_wave.hex"), playback, 16)
-    write_hex(os.path.join(args.out, "workload_rf.hex"), outputs, 64)
+    os.makedirs(out, exist_ok=True)
+    write_hex(os.path.join(out, "workload_meta.hex"), [frames, len(refill), len(writes)], 8)
+    write_hex(os.path.join(out, "workload_refill.hex"), refill, 16)
+    write_hex(os.path.join(out, "workload_regs.hex"), writes, 6)
+    write_hex(os.path.join(out, "workload_grad.hex"), [gradient_line(g) for g in gradients], 13)
+    write_hex(os.path.join(out, "workload_wave.hex"), playback, 16)
+    write_hex(os.path.join(out, "workload_rf.hex"), outputs, 64)
 
     # Read back through the model's own loader
-    replayed = [spm.pack_rf(samples) for _, _, samples in spm.replay_workload(args.out)]
+    replayed = [spm.pack_rf(samples) for _, _, samples in spm.replay_workload(out, args.lanes)]
     if replayed != outputs:
         raise SystemExit("the written files do not replay to the same outputs")
 
-    print(f"{FRAMES} frames, {len(refill)} refill words, {len(writes)} register writes, "
+    print(f"LANES = {args.lanes}, {frames} frames of {24 * 8 // args.lanes} cycles")
+    print(f"{len(refill)} refill words, {len(writes)} register writes, "
           f"{len(playback)} playback words, {held} held gradients")
     print(f"full-scale output values {full_scale} of {total}")
     for name in sorted(coverage):
