@@ -367,3 +367,112 @@ place each time (the corridor beside the weight memories, the front end's
 east edge). A build that differed from a failing one only in the name of a
 register routed, so the flow's routing margin is thin rather than spent by
 one gate.
+
+Eight-lane derivative reading
+-----------------------------
+
+One reading took the derivative's plan (The eight-lane derivative, in the
+design plan) and its locked limits against the requirements and the
+four-lane RTL as landed. It traced the 24-cycle schedule through the RTL at
+LANES = 8 and found no fault there. The schedule's figures stand in the
+plan (Frame schedule at 24 cycles). The last two rows carry findings on
+release 1.2 that the derivative answers. Where the covering run has not
+been made yet, the row names the check that covers the finding and claims
+no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D1
+     - A cell figure of 142,800 with the size check's default ratio of 1.5
+       lets 214,200 synthesised cells pass. That is three times the 71,363
+       of the eight-lane first synthesis, and about 97% utilisation of the
+       planned core.
+     - minor
+     - The derivative's limits set size_ratio = 1.0, so 142,800, about
+       twice the first synthesis, is the ceiling itself.
+     - the sign-off's size check of every derivative run: 71,684 cells
+       at synthesis against the ceiling of 142,800 (run r26)
+   * - D2
+     - The limits fix the power window's start at 0 ns but not its end. A
+       configuration could end it with the load phase, about 7,000 cycles
+       in which no frame runs, and report idle power.
+     - minor
+     - The workload run's length joins the derivative's limits at its RTL
+       freeze as a floor on workload_ns. Until then the plan states the
+       window, the whole workload run from 0 ns, and the power is reported
+       with no goal.
+     - the goal on workload_ns from the derivative's RTL freeze on; the
+       run's length at eight lanes is 39,962 core_clk cycles (340,077 ns),
+       stated in the plan for the floor
+   * - D3
+     - The RTL's top was ``thurso_spm`` at LANES = 4, and the bench
+       instantiated it with a 48-cycle frame and a fixed RF delay. A top
+       named ``thurso_spm8`` then needed a wrapper, which adds a level to
+       every path so that the crossing lists and layout queries match
+       nothing, or a second copy of the top.
+     - serious
+     - One setting names the top and sets LANES for the RTL, the bench and
+       the flow: the define ``THURSO_SPM8``, which make's
+       ``DESIGN = thurso_spm8`` selects. The hierarchy below the top stays that of
+       ``thurso_spm``.
+     - the derivative's design, bench and crossing checks (run r26), and
+       CI's derivative step, whose flow check fails on a constraint that
+       matches nothing
+   * - D4
+     - The four-lane views are frozen, but the derivative's pins, macro
+       places, spares and clock tree would live in shared flow scripts. A
+       change for the derivative then moves the four-lane spares, scan
+       lists, LEF and Liberty, the rebuilt views no longer match the
+       committed ones, and the frozen ECO's start DEF changes.
+     - serious
+     - Settings that only the derivative needs live in files that its
+       configuration selects (its own flow settings file). A change to
+       shared RTL, bench, constraints or flow must rebuild the four-lane
+       synthesised netlist and final DEFs byte for byte. A change that
+       cannot is a new four-lane release, with its views committed again
+       and a clean sign-off of both revisions.
+     - a byte comparison of the four-lane synthesised netlist and both
+       final DEFs against the release 1.2 run r25: all three equal (the
+       derivative's first-pass record)
+   * - D5
+     - With the four macro rows (765 um together) flush with the north and
+       south edges, a 52% outline at 1.6:1 leaves about 445 um for each
+       channel. Asking for 500 um needs a 4.99 mm2 core at 45.8%
+       utilisation. The four lanes of a channel fill about 41% of it after
+       scan, against 28% at four lanes.
+     - serious
+     - The outline fixes the channels. Global routing judges them, and if
+       they do not route the macro arrangement is redesigned (rows,
+       corridors, which lane logic sits in the front-end column), never
+       the utilisation.
+     - the derivative's global-route overflow and congestion map before
+       detailed routing (runs p8a to p8h, pictures of run r26): the
+       channels route, with 6 to 8 gcell edges one track over the router's
+       reserve at the geometry SRAM's north-east corner
+   * - C1
+     - Release 1.2's core_clk tree runs 7 to 12 cells from the west port
+       through a long trunk. Its skew is 0.229 ns against the aim of
+       0.15 ns, and it holds 1.63 times the least number of buffers.
+     - minor
+     - The derivative's tree is planned for its floorplan before it is
+       built (levels, buffers at each, latency, skew and sink slew aimed
+       at), and the built tree is shown against the plan.
+     - the derivative's clock tree plan and its built tree against it
+       (design plan, Clock tree plan at eight lanes; run r26)
+   * - C2
+     - Release 1.2 carries 8,294 setup rebuffering cells, 3.40 mW and 11.8%
+       of its power. The flow's setup margin of 0.8 ns and transition limit
+       of 0.6 ns bought them, to meet the crosstalk bound.
+     - minor
+     - On the derivative, the nets that doubled coupling hurts are found
+       and treated at their cause before any margin is set over the whole
+       design. Repair cells are reported by reason, with their power.
+     - the derivative's crosstalk bound with the nets that it hurts,
+       and its repair cells by reason (trials t8a and t8b, run r26)

@@ -113,6 +113,29 @@ The pin order is generated as ``pin_order.tcl`` (one ``place_pin`` per pin,
 layer and location), so a neighbour can place its own pins against it. The
 outline is frozen with the RTL.
 
+Outline and pins of the eight-lane derivative
+---------------------------------------------
+
+The derivative ``thurso_spm8`` keeps the pin edges, layers and order of
+the table above on its own outline. Its outline is fixed at its RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2715.36 x 1693.44 um (1.603:1), origin at the lower left
+   * - core
+     - 2675.04 x 1648.08 um, 20.16 um and 22.68 um inside the die
+   * - core_clk
+     - 406.56 um from the bottom of the west edge
+
+Its pin order is written by ``make handoff DESIGN=thurso_spm8`` as
+``build/thurso_spm8/flow/handoff/pin_order.tcl``, in the form above. Its
+views are not committed until its release, and none of its figures is
+signed off yet (README, Status).
+
 Power
 -----
 

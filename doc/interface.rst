@@ -497,3 +497,141 @@ In shift mode (scan_mode = 1, scan_en = 1) the flip-flops form 16 chains
 from ``scan_in[i]`` to ``scan_out[i]``. scan_mode bypasses the reset
 synchronisers, opens the clock gates and holds every SRAM's enable low, so
 shift never writes a macro.
+
+Eight-lane derivative
+---------------------
+
+The derivative ``thurso_spm8`` is this design built with LANES = 8, which
+the define ``THURSO_SPM8`` selects. Each lane serves one channel, and the
+frame is F = 24 core_clk cycles, so every channel gets one complex sample
+every 24 cycles. Ports, resets, registers, the refill word, the ring and its
+handshake, the datapath arithmetic, the pass-through and scan are as given
+above, and every rule above that is stated in frames holds with 24-cycle
+frames. This section gives the figures that the shorter frame changes.
+
+Frame schedule at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot counter counts 0 to 23. The reads keep the slots of the four-lane
+frame, and the output of a frame falls in the next one.
+
+.. list-table:: Port and memory events of one running frame at eight lanes
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - ``grad_ready`` high (intake), tag taken
+   * - 8 + b
+     - geometry read, band b = 0..3
+   * - 16 + c
+     - weight read of channel c = 0..7, in all four weight memories
+   * - 18 + b
+     - sine table read, band b = 0..3
+   * - 20
+     - waveform read, all eight waveform memories, address W
+   * - 24
+     - intake of the next frame (its slot 0)
+   * - 39
+     - ``rf_valid`` high with this frame's ``rf_data`` (slot 15 of the next
+       frame)
+
+The gradient latency, from the transfer to the ``rf_valid`` of the frame
+that takes the sample, is 39 cycles. A sample offered just after an intake
+waits up to 23 cycles for the next one. While playback runs, ``rf_valid``
+pulses every 24 cycles, in slot 15.
+
+- The first strobe of a start comes 39 cycles after the intake of its
+  frame 0.
+- After a stop, the last running frame's strobe comes in slot 15 of the
+  first idle frame.
+- A frame whose strobe has not come when the core enters reset gives none.
+
+Every read made for a frame's output sample lies in slots 8 to 23 of that
+frame, before the next intake takes a new tag. A group switch taken at
+the intake of frame k + 1 (cycle 24) therefore leaves frame k's sample,
+sent at cycle 39, wholly on the old group.
+
+``rf_data`` keeps the four-lane layout, with channel c at [32c+31:32c] =
+{I, Q}. Lane c computes channel c from waveform memory c and the weight
+words at {G, c}.
+
+Refill at eight lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+Refill writes and MEM_SELECT reads take the slots that the schedule leaves
+free. As at four lanes, the slots stay reserved in frames that do not run.
+The wait runs from the cycle in which a word is accepted to the cycle in
+which it is written, and it is one cycle when the next slot is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - read slots
+     - free slots a frame
+     - longest wait
+   * - waveform 0..7
+     - 20
+     - 23 (0 to 19, 21 to 23)
+     - 2 cycles, for a word accepted in slot 19
+   * - weight 0..3
+     - 16 to 23
+     - 16 (0 to 15)
+     - 9 cycles, for a word accepted in slot 15
+   * - geometry
+     - 8 to 11
+     - 20 (0 to 7, 12 to 23)
+     - 5 cycles, for a high half accepted in slot 7
+   * - sine
+     - 18 to 21
+     - 20 (0 to 17, 22 to 23)
+     - 5 cycles, for a word accepted in slot 17
+
+A MEM_SELECT read of the same memory that takes the first free slot adds
+one cycle, so no word waits more than ten cycles, as at four lanes.
+``refill_ready`` is low from the cycle after a waiting word's acceptance
+until the cycle in which it is written.
+
+The pacing rule is unchanged in frames. The word for running frame j
+must be accepted before the intake of frame j and not before the intake of
+frame j - 511, so the waveform buffers hold 512 frames, 12,288 core_clk
+cycles. Steady playback takes eight waveform words in every 24 cycles.
+
+Registers at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register reads the slot counter. The registers that count frames keep
+their meaning and range, with 24-cycle frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - at eight lanes
+   * - FRAME_COUNT
+     - running frames since the last start, modulo 2^16. In unbroken
+       playback it wraps every 1,572,864 core_clk cycles.
+   * - SWITCH_FRAME
+     - k of the running frame that took the last group switch, modulo
+       2^16, as at four lanes
+   * - FREQ_SCALE
+     - phase per output sample, half the four-lane value for the same
+       slice offset
+
+The ring and handshake figures do not depend on the frame and hold as
+stated: a write reaches its register within 16 core_clk cycles, a master
+that leaves 10 ring_clk cycles between requests never meets the busy
+error, and 12 ring_clk cycles between a CONTROL write that clears run and
+one that sets it still give an idle frame. In the
+ECO revision (``thurso_spm8_eco``) a wrap intake comes every 512 running
+frames, 12,288 core_clk cycles, with the same window of 16 core_clk cycles
+before it.
+
+Two ring writes arrive in the core at least 41 core_clk cycles apart, more
+than a 24-cycle frame. So at eight lanes two GROUP writes never land
+before one intake, and run is never cleared and set again within one
+frame. In the ECO revision a GROUP write sent just after the CONTROL write
+that sets run lands at least 12 cycles after frame 0's intake, so it
+always waits for the next wrap intake or start, and the last sentence of
+Group switch in the ECO revision holds at four lanes only.

@@ -921,7 +921,7 @@ in the final DEFs of r23, r22 and release 1.0 (run r19):
    :header-rows: 1
 
    * - core_clk tree
-     - v1.0 (r19)
+     - 807620b (r19)
      - r22
      - r23
    * - tree buffers and inverters
@@ -1004,6 +1004,477 @@ Tables of run r23
 
 .. include:: power_r23.rst
 
-core_clk tree of runs r23, r22 and v1.0 (r19):
+core_clk tree of runs r23, r22 and r19 (release 1.0, commit 807620b; the
+table's column v1.0):
 
 .. include:: clock_tree_r23.rst
+
+The eight-lane derivative
+-------------------------
+
+Frame schedule at 24 cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At LANES = 8 the slot counter wraps at 24 and every unit keeps the slots
+that it has at four lanes. We took the figures below from the RTL at that
+setting and checked them in a short simulation of the eight-lane RTL
+against the reference model (79 frames with a group switch, and refill
+streams to every memory while frames ran). That simulation is not kept,
+and the derivative's bench is what covers these figures.
+
+Each memory's reads a frame are those of four lanes, in the same slots, so
+each has 24 slots fewer to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - reads a frame
+     - read slots
+     - free slots at 24 cycles
+     - free slots at 48 cycles
+     - longest wait for a slot
+   * - ``u_wave[0..7]``
+     - 1
+     - 20
+     - 23
+     - 47
+     - 2 cycles
+   * - ``u_weight[0..3]``
+     - 8
+     - 16 to 23
+     - 16
+     - 40
+     - 9 cycles
+   * - ``u_geometry``
+     - 4
+     - 8 to 11
+     - 20
+     - 44
+     - 5 cycles
+   * - ``u_sine``
+     - 4
+     - 18 to 21
+     - 20
+     - 44
+     - 5 cycles
+
+- The refill unit reserves each memory's read slots by fixed compares on
+  the slot that an access lands in, one after the slot in which it is
+  presented. In slot 23 that is the next frame's slot 0, which no memory
+  reads, so no run of reserved slots joins across the frame boundary. The
+  longest waits are therefore those of four lanes: 9 cycles behind the
+  eight weight reads, and 10 when a MEM_SELECT read of the same memory
+  takes the first free slot.
+- A debug read is started by a MEM_SELECT write, one to a ring packet, and
+  a packet with its gap takes at least seven ring_clk cycles (about 41
+  core_clk cycles). So at most one debug read a frame takes a refill slot,
+  and every waveform SRAM keeps at least 22 slots a frame for refill
+  writes.
+
+A word whose slot is reserved waits in the one-word refill buffer and
+holds ``refill_ready`` low until it is written, so a stream to one memory
+loses the cycles of that memory's reads. The port takes one word a cycle,
+24 a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - refill stream
+     - words accepted a frame
+     - share of the port
+   * - waveform words, any channels
+     - 23
+     - 96%
+   * - weight words, any bands
+     - 16
+     - 67%
+   * - sine table
+     - 20
+     - 83%
+   * - geometry, low and high halves in turn
+     - about 20 (10 geometry words)
+     - about 83%
+   * - steady playback: eight waveform words
+     - 8
+     - 33% (17% at four lanes)
+
+Playback leaves 15 of the 23 waveform word slots of a frame free for other
+targets. A weight word that lands behind the weight reads stops the port
+for up to 9 cycles. The sequencer covers that by sending waveform words
+ahead, which the pacing rule allows up to 511 frames early. Loading every
+memory while no frame runs (7,168 refill words) takes about 8,300 cycles
+memory by memory at these rates, against about 7,500 at four lanes.
+
+The eddy model runs in the frame of its intake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - slots
+   * - error and coefficient registers (amplitude terms, then rate terms)
+     - 2 to 13
+   * - products
+     - 3 to 14
+   * - correction sums
+     - 4 to 9
+   * - corrected gradient register loads
+     - 8 (held from 9)
+   * - B0 step register loads
+     - 10 (held from 11)
+   * - state updates, term j in slot 10 + j
+     - 10 to 15
+
+The engine is idle from slot 16, and the next frame reads the states from
+its slot 2 (cycle 26). Each term's rate product is taken two slots before
+its own update, so every correction and every rate product reads the
+states from before the frame's update.
+
+Apart from the RF strobe, which the frame unit places from the previous
+frame's running flag, the work after slot 23 reads no tag, slot or running
+flag, so the next intake cannot reach it. The phasors come out in cycles
+23 to 26. The lanes rotate in cycles 24 to 27, weight in 28 to 31 and sum
+in 31 to 34, and the last far weight word (channel 7) is taken by its lane
+in cycle 27. The lanes are busy 12 cycles of every 24. The next frame's
+weight words are taken from cycle 42, after this frame's last weight step
+at 31.
+
+The latency budget at LANES = 8, from the gradient transfer (cycle 0),
+with each step ending where its result is first held in a register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - cycle
+     - cycles
+   * - intake
+     - gradient register
+     - 1
+     - 1
+   * - eddy model
+     - corrected gradient from 9, B0 step from 11
+     - 11
+     - 10
+   * - band offsets and accumulators
+     - band 0's phase (band 3's at 18)
+     - 15
+     - 4
+   * - phasor (phase register, table address, macro pin register, table
+       read, read register, fold)
+     - band 0's folded phasor
+     - 21
+     - 6
+   * - broadcast to the lanes
+     - phasor register
+     - 23
+     - 2
+   * - lane (four bands rotated and weighted, band 3 summed at 34)
+     - lane's sample register
+     - 36
+     - 13
+   * - RF output register at the east edge
+     - ``rf_data`` and ``rf_valid``
+     - 39
+     - 3
+   * - total, against the sequencer's 48
+     -
+     -
+     - 39
+
+The total is the 39 cycles of Frame and pipeline. The split differs from
+that section's (offsets 6, phasor 5, lane 14, RF 1). The offsets start from
+the corrected gradient at 9 and the geometry word at 10, ahead of the B0
+step, and the phasor's table read has a pin register and a read register
+in the SRAM wrapper. The samples are held from cycle 36, and the frame
+unit places ``rf_valid`` at 39 by a fixed offset, so two of the RF step's
+three cycles are spare. At four lanes the second channel's sample is held
+from 44 and ``rf_valid`` comes at 47.
+
+Outline
+~~~~~~~
+
+The first synthesis of ``thurso_spm8`` (run s02) gave 71,684 cells, 9,335
+of them registers, and 1,057,444 um2 of standard cells before the scan
+swap. The outline follows from it as at four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - cell area
+     - 1,193,209 um2
+     - the scan-swapped netlist at the floorplan
+   * - macro area
+     - 1,099,308 um2
+     - the 14 SRAMs, as at four lanes
+   * - core
+     - 2675.04 x 1648.08 um
+     - (1,193,209 + 1,099,308) / 0.52 = 4,408,687 um2, on 5573 sites and
+       436 rows (4,408,680 um2, 52.0%)
+   * - die
+     - 2715.36 x 1693.44 um
+     - the four-lane margins for the supply ring (20.16 um and 22.68 um),
+       1.603:1
+   * - corridors
+     - 70.08 um
+     - as at four lanes
+   * - front end
+     - 798.24 um wide
+     - 180 um wider than at four lanes
+   * - channels
+     - 441.36 um high
+     - core height less four macro rows, halved (386.55 um at four lanes)
+
+The project's floorplan check reads 52.0% and 1.603:1 on the derivative's
+floorplan. The outline is fixed at the derivative's RTL freeze.
+
+Floorplan at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro rows, corridors, pins and grid are those of four lanes, laid out
+by the same scripts on the larger outline. Each channel now carries four
+lanes, about 345,000 um2 of cells after scan, or 41% of the channel
+against 28% at four lanes, beside the SRAMs' pin escape and the wires
+between the channels. Lane c sits against the pin edge of ``u_wave[c]``,
+lanes 0 to 3 in the north channel and 4 to 7 in the south one.
+
+Left to itself, the placer did not keep that order. It drew lanes 0 and 6
+into the front-end column and placed lane 2 under ``u_wave[3]`` (trial
+p8a in the table below). Each lane now has a placement region under its waveform SRAM
+(``flow/lane_regions.tcl``):
+
+- The region spans the SRAM's column and an eighth of each corridor
+  beside it, and stops 30 um short of the SRAM pin edges on both sides of
+  the channel (the halos' 10 um come on top). The corridors' middles and
+  the bands along the pin edges stay free for pin escape and for the wires
+  between the channels.
+- A lane's registers join its region by name, all but its RF output
+  registers, which go to the east edge. Synthesis numbers the lane's
+  logic, so a numbered cell joins the lane whose cells are all it drives.
+- The registers of ``u_wave[c]``'s wrapper join lane c, since the SRAM's
+  data goes into them with no logic between. A weight SRAM's wrapper,
+  address select and near-side data copy join the lane in its column on
+  the channel that its pins face, and the far-side copy joins the lane in
+  its column on the other channel.
+- The regions steer global placement only, and are removed before the
+  placement's repair, so that repair and tree buffers stand where timing
+  needs them.
+
+Besides the four-lane pocket in row B and the square at the geometry
+SRAM's north-west corner, two areas are held to a lower density: the gap
+in row C between the sine SRAM and weight2 (30%), and a square of 160 um
+at the geometry SRAM's north-east corner (12%). The global route judged
+each step (runs in the derivative's first-pass record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - placed setup
+     - gcell edges over the adjusted capacity after the whole route
+   * - p8a
+     - no regions
+     - +0.562 ns
+     - not routed
+   * - p8b
+     - regions with the lanes' registers alone
+     - -4.052 ns
+     - not routed
+   * - p8c
+     - regions with the lanes' logic
+     - -0.580 ns
+     - not routed
+   * - p8d
+     - and the waveform wrappers
+     - -0.500 ns
+     - 210
+   * - p8e
+     - pin-escape bands of 20 um, gap in row C at 30%
+     - +0.187 ns
+     - 157
+   * - p8f
+     - weight wrappers and copies in the lane regions
+     - +0.274 ns
+     - 26
+   * - p8g
+     - bands of 30 um, an eighth of each corridor
+     - +0.323 ns
+     - 15
+   * - p8h
+     - geometry north-east corner at 12%
+     - +0.121 ns
+     - 8, each one track over, all with free tracks
+
+The residual edges lie where the wires from the pocket turn north round the
+geometry SRAM's north-east corner. They are over the router's reserve, not
+over the tracks, and the first pass goes on to detailed routing with them
+(``GRT_OVERFLOW_ALLOWED`` of 8 in the derivative's settings; the four-lane
+block keeps 0). The channels themselves route, so the macro arrangement
+stands.
+
+Clock tree plan at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_clk drives the derivative's registers, its 14 SRAM clock pins and 185
+clock gates. We counted the domains on the placed netlist before the tree
+was built (table below): the port's own domain holds 1,036 sinks (the
+ungated registers, the SRAM pins, the spare flops and the gates' clock
+pins), and the 185 gates hold 8,185 registers between them, up to 256
+behind one gate. With at most eight pins on every cell of the tree, the
+domains need at least 1,173 leaf buffers and 1,269 buffers in all.
+
+The plan:
+
+- The trunk runs from the port, 407 um up the west edge beside the
+  gradient port as at four lanes, east to a root near the middle of the
+  macro block, about 1,800 um. The tree branches from there to the lanes
+  in both channels and back west to the front end, in balanced branches.
+- Every cell drives at most eight pins. A gate with eight registers or
+  fewer drives them itself, and otherwise drives the leaf buffers of its
+  own subtree, so each gate stands at the root of its domain. Gated
+  domains are at most two buffer levels deep (256 registers: 32 leaves, 4
+  branches, the gate), the port's domain three (130 leaves, 17, 3).
+- Buffers only, as at four lanes. We aim at 1.6 times the least count,
+  2,030 buffers, for the trunk, the balancing delay and the SRAM offsets.
+- Leaves aim at a slew of 0.15 ns at the slow corner. Skew is held within
+  0.15 ns by the tree builder. The SRAM clock pins arrive 0.6 ns ahead of
+  the registers (0.7 ns for geometry), as at four lanes.
+- A register behind a gate then lies about nine cells from the port
+  (trunk, three branch levels, the gate, two levels), and we aim at a
+  latency of about 2.3 ns at the slow corner, as release 1.2 built.
+
+.. include:: clock_tree_plan8.rst
+
+The built tree of the first pass against the plan (run r26, final DEF
+traced by ``scripts/clock_tree.py`` and the sign-off's clocks check;
+tables below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - r26
+   * - trunk and root
+     - from the port east to a root near the middle of the macro block
+     - three ``buf_8`` from the port, by (698, 571) um, to the root at
+       (1,692, 1,066) um, whose two branches serve the west half from
+       (837, 798) um and the east half from (2,251, 605) um
+   * - buffers in all
+     - 1,269 at least, aimed within 1.6 times (2,030)
+     - 2,011, 1.58 times, no inverter, no other cell on a clock net
+   * - leaf nets
+     - 1,173 at least
+     - 1,365
+   * - cells from the port to a sink
+     - about 9 to a gated register
+     - 7 to 13, 11.15 to a register on average; gates at levels 6 to 11
+   * - clock slew at the sinks
+     - 0.15 ns at the slow corner
+     - 98.8 ps at the typical corner, the sign-off's worst
+   * - skew, slow corner
+     - 0.15 ns in the tree builder
+     - 0.120 ns in the builder's report, 0.236 ns in the sign-off: over
+       the aim
+   * - latency, slow corner (mean)
+     - about 2.3 ns
+     - 2.284 ns in the flow after the tree, 2.542 ns in the sign-off
+   * - SRAM clock pins ahead of the registers
+     - 0.6 ns, 0.7 ns for geometry
+     - 0.646 ns (mean, flow's report after the tree)
+
+The tree keeps the plan's shape and buffer count. It lies two cells
+deeper than planned: below the root it builds four to five levels of
+balancing branches before the gates, where the plan counted the port's
+domain alone, so the latency is 0.24 ns over the aim and the sign-off's
+skew is over the builder's aim by 0.086 ns, as at four lanes. Setup keeps
++0.995 ns and hold +0.122 ns with it.
+
+.. image:: ../runs/clock_tree_r26.png
+   :width: 640
+
+core_clk tree of run r26:
+
+.. include:: clock_tree_r26.rst
+
+Spares at eight lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The group switch is the same patch at both lane counts, so the spares keep
+the four-lane types and counts: the locus island with its drive-2 spares,
+the island in front of the geometry SRAM's control pins, and one small
+island at each point of a 300 x 250 um grid (Spare cells, Drive-2 spares).
+At eight lanes the front end is 180 um wider, and global placement puts
+the frame unit and the group register some 250 um west of the geometry
+SRAM, beside the sine SRAM (about x = 600 to 790 um, y = 540 to 760 um).
+The four-lane band under the geometry SRAM then lies on the far side of
+the patch's logic, and the first ECO on the derivative's routed base
+(trial e8a) strung the GROUP read's new logic through six grid islands to
+the band and back, and missed setup by 1.022 ns. The derivative's locus
+island is therefore centred on the frame unit's and the group register's
+cells as global placement leaves them (``SPARE_LOCUS_NEAR``), 200 x 76 um,
+the band's area in a squarer shape.
+
+Power measurement at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power is measured as for the four-lane block: the whole workload run
+from 0 ns, at the typical corner, in the functional mode, on the final
+netlist with its parasitics, split by group. The requirements set no
+figure for it, so it is reported with no goal. At eight lanes the workload
+plays 1,200 frames of 24 cycles, the same 28,800 cycles of playback as the
+four-lane run's 600 frames of 48, after the same load of every memory, so
+the load and playback take the same shares of the window. The run lasts
+39,962 core_clk cycles, about 340.1 us (39,340 cycles at four lanes). The
+window cannot end early: the limits fix its start at 0 ns, and at the
+derivative's RTL freeze a floor on the run's length (workload_ns) joins
+them, as for the four-lane block.
+
+The first pass took 42.56 mW (run r26): 8.17 mW in the clock network,
+18.01 mW in the registers, 14.85 mW in the logic and 1.54 mW in the SRAMs.
+The SRAMs take 1.54 mW against 0.48 mW at four lanes (run r25). The
+frame is half as long, so every memory is read twice as often, which
+accounts for a doubling; the rest of the rise was not traced. The tables below, by unit, by
+the flow's cell classes (against trial t8a, the flow without the
+whole-design margins) and by clock gate, come from the sign-off's power
+report:
+
+.. include:: power_r26.rst
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen from its first whole sign-off (run r26),
+together with its outline and its workload run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - die
+     - 2715.36 x 1693.44 um, 4,598,299 um2 (1.603:1)
+     - ``flow/thurso_spm8.mk``; the sign-off's die figures in run r26
+   * - core
+     - 2675.04 x 1648.08 um, 4,408,680 um2
+     - the same
+   * - starting utilisation
+     - 52.0% on the scan-swapped netlist
+     - the project's floorplan check on r26's floorplan DEF
+   * - workload run
+     - 341,733 ns from 0 ns (1,200 frames of 24 cycles after the load)
+     - the sign-off's workload_ns in run r26
+
+These are the figures for the derivative's locked limits: a goal on
+die_area_um2 around 4,598,299 um2, and a floor on workload_ns a little
+under 341,733 ns, as the four-lane block's 331,000 ns stands under its
+333,231 ns. From here on an RTL change of the derivative needs a reason
+from a sign-off report, a review finding or a failing test, and must leave
+the four-lane netlist as it is.
