@@ -263,7 +263,7 @@ image-units`` and ``make image-congestion``.
 Release 1.0 from its tag
 ------------------------
 
-``make eco`` on a clean clone of tag v1.0 (commit 807620b), with an empty
+``make eco`` on a clean clone of commit 807620b (release 1.0), with an empty
 build folder and an empty HOME, rebuilt both revisions of release 1.0 to
 GDS in 2 min 34 s. Their final DEFs are byte for byte those of r19:
 

@@ -2,7 +2,7 @@ r23: release 1.1, with the flow's transition limit
 ==================================================
 
 The release run of 1.1: ``make signoff`` on a clean clone of commit
-ab4ce50 (tag v1.1), with ``build`` linked to a new empty folder and an
+ab4ce50, with ``build`` linked to a new empty folder and an
 empty HOME, on 15 cores. It rebuilt both revisions from the RTL to GDS and
 their hand-off views, ran the project's own checks and the whole sign-off
 of each, the kit's extra DRC rules included.

@@ -154,7 +154,7 @@ mean 2.430 ns, skew 0.235 ns at the slow corner).
 Release 1.0's power split
 -------------------------
 
-Run v10 checked out tag v1.0 (commit 807620b) in a clone of its own, built
+Run v10 checked out commit 807620b (release 1.0) in a clone of its own, built
 its base to GDS (``make final``) and ran that commit's own sign-off
 configuration on it with only the power check (``signoff run
 signoff/thurso_spm.toml --only power --out ...``). It gave 47.459 mW, as

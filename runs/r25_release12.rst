@@ -2,7 +2,7 @@ r25: release 1.2
 ================
 
 The release run of 1.2: ``make signoff`` on a clean clone of commit
-52f6b66 (tag v1.2), with ``build`` linked to a new empty folder, run
+52f6b66, with ``build`` linked to a new empty folder, run
 under ``env -i`` with only PATH and PYTHON_EXE kept and an empty HOME, on
 15 cores. It rebuilt both revisions from the RTL to GDS and their
 hand-off views, ran the project's own checks, the whole sign-off of each

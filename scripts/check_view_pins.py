@@ -60,7 +60,7 @@ def selftest():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--revision", help="git revision of the reference views, such as v1.1")
+    parser.add_argument("--revision", help="git revision of the reference views, such as ab4ce50")
     parser.add_argument("--views", default="views/thurso_spm", help="reference folder at that revision")
     parser.add_argument("--lef")
     parser.add_argument("--pin-order")
