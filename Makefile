@@ -120,7 +120,7 @@ cts: place
 # GLOBAL ROUTING
 # The stock step, then one whole route of the repaired netlist.
 GRT_INPUTS := flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/macro_antennas.tcl \
-  flow/route_again.tcl
+  flow/route_again.tcl flow/coupling_ndr.tcl
 
 grt: cts
 	$(call stage,grt,cts,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb, \

@@ -40,3 +40,40 @@ report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -di
 foreach side {max min} {
   report_checks -path_delay $side -slack_max 0 -group_path_count 1000 -format end -digits 3 >> $::env(CROSSTALK_REPORT)
 }
+
+# STAGES OF THE WORST PATHS
+# With CROSSTALK_NETS set, each net on the worst late path to each of the
+# CROSSTALK_PATHS worst endpoints is written with its driver and the delay
+# of its stage (the driving cell's arc and the wire to the path's next pin),
+# so that two runs can be compared net by net.
+if { [info exists ::env(CROSSTALK_NETS)] } {
+  set stream [open $::env(CROSSTALK_NETS) w]
+  set path_ends [find_timing_paths -path_delay max -group_path_count $::env(CROSSTALK_PATHS) \
+    -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end [lrange $path_ends 0 [expr { $::env(CROSSTALK_PATHS) - 1 }]] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set stage_start ""
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set direction [get_property $pin direction]
+      if { $direction == "input" && $stage_start != "" && $previous != "" } {
+        if { [catch { get_full_name [get_nets -of_objects $previous] } net] } {
+          set net [get_full_name $previous]
+        }
+        if { [catch { get_property [get_cells -of_objects $previous] ref_name } cell] } {
+          set cell port
+        }
+        puts $stream [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $endpoint $net [get_full_name $previous] $cell \
+          [expr { $arrival - $stage_start }] $slack]
+      }
+      if { $direction == "input" } {
+        set stage_start $arrival
+      }
+      set previous $pin
+    }
+  }
+  close $stream
+}

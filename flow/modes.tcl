@@ -22,3 +22,25 @@ foreach mode {shift func} {
   set_mode $mode
   set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
 }
+
+# MARGIN AT THE SRAMS' INPUT REGISTERS
+# With FLOW_SRAM_MARGIN set, the registers that the front end reaches
+# across the die (waveform addresses, SRAM address and data pin registers,
+# the register file's read data) take that much more setup uncertainty in
+# the functional mode, in the flow alone, so that repair leaves them the
+# room that twice the coupling takes.
+if { [info exists ::env(FLOW_SRAM_MARGIN)] && $::env(FLOW_SRAM_MARGIN) > 0 } {
+  set_mode func
+  set margin_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [regexp {^\\?u_wave\\?\[\d+\\?\]\.address_q|\.u_sram\.(addr_q|din_q)|^\\?u_(geometry|sine)\.din_q|^u_control\.u_regs\.mem_data} $name] } {
+      set clock_pin [$inst findITerm CLK]
+      if { $clock_pin != "NULL" } {
+        lappend margin_pins [get_pins -of_objects [sta::find_instance $name] -filter "name == CLK"]
+      }
+    }
+  }
+  set_clock_uncertainty -setup [expr { 0.25 + $::env(FLOW_SRAM_MARGIN) }] $margin_pins
+  utl::report "Setup margin of $::env(FLOW_SRAM_MARGIN) ns at [llength $margin_pins] SRAM input and read registers."
+}

@@ -20,3 +20,9 @@ foreach {mode value} {shift 1 func 0} {
   set_mode $mode
   set_case_analysis $value [get_ports {scan_en scan_mode}]
 }
+
+# COUPLING TREATMENT
+# Off unless COUPLING_NDR_LENGTH is set (flow/coupling_ndr.tcl).
+if { [info exists ::env(COUPLING_NDR_LENGTH)] && $::env(COUPLING_NDR_LENGTH) != "" } {
+  source [file join [file dirname [info script]] coupling_ndr.tcl]
+}

@@ -29,6 +29,16 @@ export SRAM_HALO = $(MACRO_PLACE_HALO)
 # may leave (flow/route_again.tcl).
 export GRT_OVERFLOW_ALLOWED ?= 0
 
+# COUPLING TREATMENT
+# Off by default. COUPLING_NDR_LENGTH (um) and COUPLING_SLACK (ns) choose
+# the long nets of near-critical paths that get double spacing at global
+# route (flow/coupling_ndr.tcl), and FLOW_SRAM_MARGIN (ns) is extra setup
+# uncertainty at the SRAMs' input registers in the flow alone
+# (flow/modes.tcl). Trials t8a to t8d in runs/ used them.
+export COUPLING_NDR_LENGTH ?=
+export COUPLING_SLACK ?= 1.5
+export FLOW_SRAM_MARGIN ?= 0
+
 # DETAILED ROUTING
 # Hold is repaired once more on the extracted routes (flow/route_hold.tcl),
 # to 0.08 ns: the 0.07 ns kept at sign-off and 10 ps for the difference

@@ -94,6 +94,8 @@ def time_run(args, name, corner, early, late):
                CROSSTALK_ODB=str(args.signoff / "layout/final.odb"),
                CROSSTALK_SPEF_MIN=str(spef_min), CROSSTALK_SPEF_MAX=str(spef_max),
                CROSSTALK_SDC=str(args.sdc), CROSSTALK_REPORT=f"{stem}.rpt")
+    if args.nets and corner == "slow":
+        env.update(CROSSTALK_NETS=f"{stem}.nets", CROSSTALK_PATHS=str(args.nets))
     start = time.time()
     with open(f"{stem}.log", "w") as log:
         subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit",
@@ -110,6 +112,79 @@ def time_run(args, name, corner, early, late):
     return figures, time.time() - start, sums
 
 
+# NETS THAT THE COUPLING HURTS
+def read_stages(path):
+    """Stage delay of each net on the listed paths, and the worst slack of a path through it."""
+    stages = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        endpoint, net, driver, cell, delay, slack = line.split("\t")
+        delay, slack = float(delay), float(slack)
+        known = stages.get(net)
+        if known is None or slack < known["slack"]:
+            stages[net] = {"driver": driver, "cell": cell, "delay": delay, "slack": slack, "endpoint": endpoint}
+    return stages
+
+
+def net_wires(def_path, wanted):
+    """Routed length of each wanted net by layer (um), from the layout's DEF."""
+    lengths = {}
+    net = None
+    inside = False
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    scale = 1000.0
+    with open(def_path, errors="replace") as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(stripped.split()[3])
+            if not inside:
+                inside = stripped.startswith("NETS ")
+                continue
+            if stripped.startswith("END NETS"):
+                break
+            if stripped.startswith("- "):
+                name = stripped.split()[1].replace("\\", "")
+                net = name if name in wanted else None
+                if net:
+                    lengths[net] = {}
+            if net is None or ("ROUTED" not in stripped and not stripped.startswith("NEW")):
+                continue
+            layer = re.search(r"(?:ROUTED|NEW)\s+(\S+)", stripped)
+            points = point.findall(stripped.split("RECT")[0])
+            x, y = None, None
+            for px, py in points:
+                nx = x if px == "*" else int(px)
+                ny = y if py == "*" else int(py)
+                if x is not None:
+                    lengths[net][layer[1]] = lengths[net].get(layer[1], 0.0) + (abs(nx - x) + abs(ny - y)) / scale
+                x, y = nx, ny
+    return lengths
+
+
+def hurt_nets(args):
+    plain = read_stages(args.work / "plain_slow.nets")
+    extracted = read_stages(args.work / "extracted_slow.nets")
+    rows = []
+    for net, stage in plain.items():
+        if net in extracted:
+            rows.append((stage["delay"] - extracted[net]["delay"], net, stage))
+    rows.sort(key=lambda row: -row[0])
+    rows = rows[:args.nets_listed]
+    wires = net_wires(args.def_path, {net for _, net, _ in rows}) if args.def_path else {}
+    lines = ["added_delay_ns\tworst_slack_ns\tnet\tdriver_cell\tlength_um\tlayers\tendpoint"]
+    for added, net, stage in rows:
+        layers = wires.get(net, {})
+        length = sum(layers.values())
+        by_layer = " ".join(f"{layer}:{value:.0f}" for layer, value in sorted(layers.items()))
+        lines.append(f"{added:.4f}\t{stage['slack']:.4f}\t{net}\t{stage['cell']}\t{length:.0f}\t{by_layer}\t{stage['endpoint']}")
+    out = args.work / "hurt_nets.tsv"
+    out.write_text("\n".join(lines) + "\n")
+    print(f"crosstalk: the {len(rows)} nets whose stage delay doubled coupling adds most, on the worst paths "
+          f"to {args.nets} endpoints, in {out}")
+    for line in lines[:16]:
+        print("  " + line)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", type=pathlib.Path, default=ROOT / "build/signoff/thurso_spm")
@@ -118,6 +193,10 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--late-factor", type=float, default=2.0, help="coupling factor on late paths")
     parser.add_argument("--only", choices=["extracted", "plain", "split"])
+    parser.add_argument("--nets", type=int, default=0,
+                        help="compare the stages of the worst paths to this many endpoints, net by net")
+    parser.add_argument("--nets-listed", type=int, default=200, help="nets kept in hurt_nets.tsv")
+    parser.add_argument("--def", dest="def_path", type=pathlib.Path, help="the layout's DEF, for the nets' wires")
     args = parser.parse_args()
     args.signoff = args.signoff.resolve()
     args.work.mkdir(parents=True, exist_ok=True)
@@ -163,6 +242,8 @@ def main():
     for name, corner, factors, check, slack, total, count, reference, seconds in rows:
         print(f"{name:9} {corner:6} {factors:22} {check:6} {slack:+9.3f} {total:+9.3f} {count:7d} "
               f"{reference:+11.3f} {slack - reference:+9.3f} {seconds:7.0f}")
+    if args.nets and not args.only:
+        hurt_nets(args)
     print("crosstalk: FAIL, negative slack with coupling bounded" if failed else "crosstalk: pass")
     return 1 if failed else 0
 
