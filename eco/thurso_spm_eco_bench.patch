@@ -519,7 +519,7 @@
    endtask
  
    // TEST: RESETS ONE DOMAIN AT A TIME
-@@ -2453,6 +2565,683 @@
+@@ -2453,6 +2565,686 @@
      $display("freq: %0d frames checked", frames_checked);
    endtask
  
@@ -648,7 +648,10 @@
 +    was_armed = armed;
 +    value = pending_group;
 +    @(negedge ring_clk);
-+    first = next_intake(2 * FRAME);
++    // At eight lanes a start two frames ahead can put the CONTROL write's window before
++    // the first ring cycle that reaches it, so the search starts four frames ahead, the
++    // 96 cycles of four lanes.
++    first = next_intake(LANES == 8 ? 4 * FRAME : 2 * FRAME);
 +    found = 0;
 +    for (int frame = 0; frame < 16 && !found; frame++) begin
 +      t0 = first + frame * FRAME;
@@ -1203,7 +1206,7 @@
    // SCENARIOS
    initial begin
      string list;
-@@ -2461,6 +3250,7 @@
+@@ -2461,6 +3253,7 @@
      realtime limit;
      if (!$value$plusargs("test=%s", list)) list = "workload";
      limit = 4.0e6;
@@ -1211,7 +1214,7 @@
      fork
        begin
          #(limit);
-@@ -2492,6 +3282,10 @@
+@@ -2492,6 +3285,10 @@
          else if (name == "freq") test_freq();
          else if (name == "registers") test_registers();
          else if (name == "scan") test_scan();
