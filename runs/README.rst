@@ -452,7 +452,7 @@ Records of the runs that decided something are linked in the last column.
      - `r24 <r24_release12.rst>`_
    * - v10
      - 4
-     - tag v1.0 rebuilt to GDS, its own sign-off's power check: 47.46 mW (clock 11.94, registers 23.91)
+     - commit 807620b (release 1.0) rebuilt to GDS, its own sign-off's power check: 47.46 mW (clock 11.94, registers 23.91)
      - 
      - 
      - 
@@ -483,3 +483,190 @@ Records of the runs that decided something are linked in the last column.
      - 70,763
      - 1,088,733
      - `r25 <r25_release12.rst>`_
+   * - s8
+     - 8
+     - synthesis of thurso_spm8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 71,684
+     - 1,057,444
+     - `s8 <s8_derivative_synthesis.rst>`_
+   * - p8a
+     - 8
+     - placement, no lane regions
+     - +0.562
+     - 0
+     - 
+     - 
+     - 
+     - 84,701
+     - 1,291,528
+     - `p8 <p8_derivative_floorplan.rst>`_
+   * - p8b
+     - 8
+     - placement, regions with the lanes' registers
+     - -4.052
+     - -392.213
+     - 
+     - 
+     - 
+     - 94,253
+     - 1,397,552
+     - `p8 <p8_derivative_floorplan.rst>`_
+   * - p8c
+     - 8
+     - placement, regions with the lanes' logic
+     - -0.580
+     - -1.052
+     - 
+     - 
+     - 
+     - 88,236
+     - 1,326,738
+     - `p8 <p8_derivative_floorplan.rst>`_
+   * - p8d
+     - 8
+     - global route, regions with the waveform wrappers
+     - -0.500
+     - -6.324
+     - 
+     - 210
+     - 
+     - 87,655
+     - 1,318,788
+     - `p8 <p8_derivative_floorplan.rst>`_
+   * - p8e
+     - 8
+     - global route, pin-escape bands, row C gap at 30%
+     - +0.187
+     - 0
+     - 
+     - 157
+     - 
+     - 85,962
+     - 1,302,683
+     - `p8 <p8_derivative_floorplan.rst>`_
+   * - p8f
+     - 8
+     - global route, weight wrappers in the lane regions
+     - +0.274
+     - 0
+     - 
+     - 26
+     - 
+     - 85,140
+     - 1,294,119
+     - `p8 <p8_derivative_floorplan.rst>`_
+   * - p8g
+     - 8
+     - global route, bands of 30 um
+     - +0.323
+     - 0
+     - 
+     - 15
+     - 
+     - 84,600
+     - 1,289,779
+     - `p8 <p8_derivative_floorplan.rst>`_
+   * - p8h
+     - 8
+     - detailed route, geometry north-east corner at 12%
+     - +0.867
+     - 0
+     - +0.088
+     - 8
+     - 0
+     - 
+     - 
+     - `p8 <p8_derivative_floorplan.rst>`_
+   * - e8a
+     - 8
+     - ECO on p8h's base: setup at the change -1.022
+     - -1.022
+     - 
+     - +0.109
+     - 
+     - 
+     - 
+     - 
+     - `p8 <p8_derivative_floorplan.rst>`_
+   * - r26
+     - 8
+     - first pass, make signoff8, base: sign-off PASS, power 42.56 mW, doubled coupling +0.250
+     - +0.995
+     - 0
+     - +0.122
+     - 6
+     - 0
+     - 96,782
+     - 1,417,446
+     - `r26 <r26_derivative_first_pass.rst>`_
+   * - r26
+     - 8
+     - first pass, make signoff8, ECO: ECO: sign-off FAIL in gatesim (ECO bench aim at eight lanes, fixed, r26g), doubled coupling +0.263
+     - +0.994
+     - 0
+     - +0.114
+     - 
+     - 0
+     - 96,782
+     - 1,417,446
+     - `r26 <r26_derivative_first_pass.rst>`_
+   * - r26g
+     - 8
+     - ECO of r26, design, bench and gatesim again with the fixed ECO bench: 14, 16 and 22 of 22 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r26 <r26_derivative_first_pass.rst>`_
+   * - t8a
+     - 8
+     - trial to GDS, no margin, limit 1.0 ns: doubled coupling -0.586, 41.71 mW
+     - +0.649
+     - 0
+     - +0.081
+     - 8
+     - 0
+     - 92,325
+     - 
+     - `t8 <t8_coupling.rst>`_
+   * - t8b
+     - 8
+     - trial to GDS, spacing on SRAM input buses: doubled coupling -0.484, 41.52 mW
+     - +0.773
+     - 0
+     - +0.105
+     - 32
+     - 0
+     - 
+     - 
+     - `t8 <t8_coupling.rst>`_
+   * - t8c
+     - 8
+     - trial to GDS, spacing on near-critical long nets: doubled coupling -0.310, 41.51 mW
+     - +0.671
+     - 0
+     - +0.105
+     - 58
+     - 0
+     - 
+     - 
+     - `t8 <t8_coupling.rst>`_
+   * - t8d
+     - 8
+     - trial to GDS, t8c and a margin at the SRAM input registers: doubled coupling +0.215, 41.53 mW
+     - +0.385
+     - 0
+     - +0.096
+     - 105
+     - 0
+     - 
+     - 
+     - `t8 <t8_coupling.rst>`_
