@@ -606,7 +606,7 @@ Records of the runs that decided something are linked in the last column.
      - `r26 <r26_derivative_first_pass.rst>`_
    * - r26
      - 8
-     - first pass, make signoff8, ECO: ECO: sign-off FAIL in gatesim (ECO bench aim at eight lanes, fixed, r26g), doubled coupling +0.263
+     - first pass, make signoff8, ECO: sign-off FAIL in gatesim (ECO bench aim at eight lanes, fixed, r26g), doubled coupling +0.263
      - +0.994
      - 0
      - +0.114
