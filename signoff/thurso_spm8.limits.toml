@@ -104,6 +104,12 @@ max = 48
 figure = "macro_area_um2"          # twelve 512x32, one 256x64 and one 256x32
 min = 1099000
 
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # 2715.36 x 1693.44 um, 1.603:1, 52.0% starting utilization on the scan-swapped netlist
+min = 4598199
+max = 4598399
+
 # CORNERS
 # The kit's three corners, with their extraction corners.
 [[corner]]
@@ -130,3 +136,7 @@ mode = "func"
 corner = "typ_1p20V_25C"
 workload = "test=workload"
 from_ns = 0.0
+
+[[goal]]
+figure = "workload_ns"             # the whole run at eight lanes: 341,733 ns from 0 ns at RTL freeze
+min = 339000
