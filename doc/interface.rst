@@ -561,8 +561,14 @@ Refill at eight lanes
 
 Refill writes and MEM_SELECT reads take the slots that the schedule leaves
 free. As at four lanes, the slots stay reserved in frames that do not run.
+At eight lanes every memory access passes one more register on its way to
+the memory, so a word is written no earlier than the second cycle after its
+acceptance. An accepted word is written in the first cycle from the second
+after its acceptance that is neither a read slot of its target memory nor
+taken by a MEM_SELECT read of that memory. As at four lanes, a read in an
+earlier cycle returns the old word and a read in a later cycle the new one.
 The wait runs from the cycle in which a word is accepted to the cycle in
-which it is written, and it is one cycle when the next slot is free.
+which it is written.
 
 .. list-table::
    :header-rows: 1
@@ -574,24 +580,30 @@ which it is written, and it is one cycle when the next slot is free.
    * - waveform 0..7
      - 20
      - 23 (0 to 19, 21 to 23)
-     - 2 cycles, for a word accepted in slot 19
+     - 3 cycles, for a word accepted in slot 18
    * - weight 0..3
      - 16 to 23
      - 16 (0 to 15)
-     - 9 cycles, for a word accepted in slot 15
+     - 10 cycles, for a word accepted in slot 14
    * - geometry
      - 8 to 11
      - 20 (0 to 7, 12 to 23)
-     - 5 cycles, for a high half accepted in slot 7
+     - 6 cycles, for a high half accepted in slot 6
    * - sine
      - 18 to 21
      - 20 (0 to 17, 22 to 23)
-     - 5 cycles, for a word accepted in slot 17
+     - 6 cycles, for a word accepted in slot 16
 
 A MEM_SELECT read of the same memory that takes the first free slot adds
-one cycle, so no word waits more than ten cycles, as at four lanes.
-``refill_ready`` is low from the cycle after a waiting word's acceptance
-until the cycle in which it is written.
+one cycle, so no word waits more than eleven cycles. A waiting word leaves
+the buffer at the end of the cycle in which its access is chosen, which is
+two cycles before its write, so ``refill_ready`` is low from the cycle
+after its acceptance and high again in the cycle before its write. A weight
+word accepted in slot 14, for example, holds ``refill_ready`` low in slots
+15 to 22 and is written in slot 0 of the next frame. A MEM_SELECT read
+passes the access stage on its way out and a register for the read word on
+its way back, so its word reaches MEM_DATA0..3 two cycles later than at four
+lanes.
 
 The pacing rule is unchanged in frames. The word for running frame j
 must be accepted before the intake of frame j and not before the intake of

@@ -1,6 +1,6 @@
 --- a/tb/thurso_spm_tb.sv
 +++ b/tb/thurso_spm_tb.sv
-@@ -19,6 +19,7 @@
+@@ -21,6 +21,7 @@
    localparam int DEPTH = 8;
    localparam int TXNS = 64;
    localparam int FRAMES = 256;
@@ -8,7 +8,7 @@
    localparam longint FOREVER = 64'sh3FFF_FFFF_FFFF_FFFF;
  
    localparam logic [7:0] CONTROL = 8'h00;
-@@ -35,6 +36,8 @@
+@@ -37,6 +38,8 @@
    localparam int DONE = 1;
    localparam int ERROR = 2;
    localparam int MISSING = -1;
@@ -17,7 +17,7 @@
  
    typedef logic [0:5][7:0] packet_t;
  
-@@ -302,9 +305,10 @@
+@@ -304,9 +307,10 @@
    // REGISTER MODEL
    logic [15:0] reg_val [256];
    logic [63:0] mem_data = '0;                // word of the last MEM_SELECT read
@@ -30,7 +30,7 @@
  
    initial begin
      for (int address = 0; address < 256; address++) reg_val[address] = '0;
-@@ -353,15 +357,30 @@
+@@ -355,15 +359,30 @@
    int ctl_old = 0;
    int ctl_new = 0;
    longint ctl_e4 = -100;
@@ -63,7 +63,7 @@
  
    // refill port
    logic [63:0] refill_queue [$];
-@@ -399,6 +418,11 @@
+@@ -401,6 +420,11 @@
    longint frame_t0 [FRAMES];
    bit frame_taken [FRAMES];
    logic [47:0] frame_grad [FRAMES];
@@ -75,7 +75,7 @@
    int frame_next = 0;
    int frame_wait [$];
    state_t model;
-@@ -446,6 +470,8 @@
+@@ -459,6 +483,8 @@
    endfunction
  
    function automatic int ctl_expect(input longint stamp);
@@ -84,7 +84,7 @@
      if (stamp <= ctl_e4 + 1) return ctl_old;
      if (stamp >= ctl_e4 + ARRIVAL + 1) return ctl_new;
      return 2;
-@@ -586,69 +612,66 @@
+@@ -599,69 +625,66 @@
    endfunction
  
    // CHECK ONE OUTPUT SAMPLE
@@ -187,7 +187,7 @@
      frames_checked++;
  
      if (wl_active && frame_start[id] == wl_start && k < wl_frames) begin
-@@ -681,9 +704,16 @@
+@@ -694,9 +717,16 @@
      ctl_old = 0;
      ctl_new = 0;
      ctl_e4 = -100;
@@ -204,7 +204,7 @@
      phase_known = 0;
      frames_in_start = 0;
      last_intake = -1000;
-@@ -754,6 +784,15 @@
+@@ -769,6 +799,15 @@
          fail("grad_ready, refill_ready or rf_valid unknown");
        end
  
@@ -220,7 +220,7 @@
        // INTAKE
        if (!quiet) begin
          if (phase_known && slot_of(cyc) == 0) begin
-@@ -769,7 +808,10 @@
+@@ -784,7 +823,10 @@
              phase_known = 1;
            end
            k = last_intake == cyc - FRAME ? frames_in_start : 0;
@@ -232,7 +232,7 @@
            id = frame_next;
            frame_next = (frame_next + 1) % FRAMES;
            frame_k[id] = k;
-@@ -778,6 +820,31 @@
+@@ -793,6 +835,31 @@
            frame_taken[id] = s_grad_valid;
            frame_grad[id] = s_grad_data;
            frame_wait.push_back(id);
@@ -264,7 +264,7 @@
            if (grad_strict && wl_active) begin
              if (k < wl_frames && wl_grad[k][48] && !s_grad_valid) fail($sformatf("frame %0d took no gradient", k));
              if (s_grad_valid && drive_grad_frame != frames_total)
-@@ -1085,6 +1152,12 @@
+@@ -1103,6 +1170,12 @@
          txn_r4[tag_taken] = rcyc;
          txn_t4[tag_taken] = $realtime;
          if (txn_kind[tag_taken] == 1) ctl_e4 = cyc;
@@ -277,7 +277,7 @@
          if (txn_kind[tag_taken] == 2) memsel_until = cyc + 40;
        end
        if (tag_taken_pos == txn_len[tag_taken] - 1) txn_rlast[tag_taken] = rcyc;
-@@ -1205,25 +1278,37 @@
+@@ -1223,25 +1296,37 @@
        memsel_until = FOREVER;
        kind = 2;
      end
@@ -319,7 +319,7 @@
    task automatic reg_write_ok(input logic [7:0] address, input logic [15:0] data);
      int status;
      reg_write(address, data, 1, status);
-@@ -1247,6 +1332,7 @@
+@@ -1265,6 +1350,7 @@
        return;
      end
      last_request_r4 = txn_r4[request];
@@ -327,7 +327,7 @@
      request_count++;
      for (int attempt = 0; attempt < 2; attempt++) begin
        junk3 = 8'($urandom);
-@@ -1296,9 +1382,30 @@
+@@ -1314,9 +1400,30 @@
    task automatic reg_check(input logic [7:0] address, input logic [15:0] want);
      logic [15:0] got;
      reg_read_ok(address, got);
@@ -358,7 +358,7 @@
    // every register; the frame counters only when playback is stopped
    task automatic reg_check_all(input bit running);
      logic [7:0] address;
-@@ -1738,9 +1845,8 @@
+@@ -1781,9 +1888,8 @@
      if (status != DONE) fail($sformatf("GROUP write ended with status %0d", status));
    endtask
  
@@ -370,7 +370,7 @@
    task automatic group_pair_at(input int slot, input logic [5:0] first, input logic [5:0] second);
      packet_t bytes;
      longint drive;
-@@ -1749,9 +1855,9 @@
+@@ -1792,9 +1898,9 @@
      values = '{first, second};
      aim_at_slot(slot, drive);
      bytes = {NODE, WRITE, GROUP, 8'h00, {2'b00, first}, 8'h00};
@@ -382,7 +382,7 @@
      for (int index = 0; index < 2; index++) begin
        ring_wait(ids[index]);
        if (txn_out[ids[index]][4] !== {2'b00, values[index]}) fail("a GROUP write's data byte changed on the ring");
-@@ -1759,15 +1865,16 @@
+@@ -1802,15 +1908,16 @@
          last_request_r4 = txn_r4[ids[index]];
          request_count++;
          reg_val[GROUP] = {10'h0, values[index]};
@@ -403,7 +403,7 @@
    task automatic settle_switch();
      int guard;
      guard = 0;
-@@ -1775,7 +1882,21 @@
+@@ -1818,7 +1925,21 @@
        @(posedge core_clk);
        guard++;
      end
@@ -426,7 +426,7 @@
    endtask
  
    task automatic test_group();
-@@ -1792,32 +1913,27 @@
+@@ -1835,32 +1956,27 @@
      wait_frames(3);
      covered = '0;
  
@@ -467,7 +467,7 @@
  
      // two writes back to back: the second may meet the busy error and must then be dropped
      wait_frames(1);
-@@ -1825,31 +1941,28 @@
+@@ -1868,31 +1984,28 @@
      if (status != DONE) fail("GROUP write refused");
      reg_write(GROUP, {10'h0, groups[5]}, 0, status);
      if (status != DONE && status != ERROR) fail("GROUP write gave no status");
@@ -509,7 +509,7 @@
  
      // a stop and start one request apart
      reg_write_ok(CONTROL, 16'h0000);
-@@ -1857,8 +1970,7 @@
+@@ -1900,8 +2013,7 @@
      wait_frames(5);
      play_stop();
      reg_check(FRAME_COUNT, 16'(frames_in_start));
@@ -519,7 +519,7 @@
    endtask
  
    // TEST: RESETS ONE DOMAIN AT A TIME
-@@ -2453,6 +2565,686 @@
+@@ -2496,6 +2608,686 @@
      $display("freq: %0d frames checked", frames_checked);
    endtask
  
@@ -1206,7 +1206,7 @@
    // SCENARIOS
    initial begin
      string list;
-@@ -2461,6 +3253,7 @@
+@@ -2504,6 +3296,7 @@
      realtime limit;
      if (!$value$plusargs("test=%s", list)) list = "workload";
      limit = 4.0e6;
@@ -1214,7 +1214,7 @@
      fork
        begin
          #(limit);
-@@ -2492,6 +3285,10 @@
+@@ -2535,6 +3328,10 @@
          else if (name == "freq") test_freq();
          else if (name == "registers") test_registers();
          else if (name == "scan") test_scan();

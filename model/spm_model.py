@@ -54,6 +54,10 @@ WAVE_READ = 20
 RF_DELAY = {8: 39, 4: 47}
 CASE_FOLDERS = {8: "lanes8", 4: ""}
 
+# Every memory access passes one more register at eight lanes, so a refill word is
+# written two cycles after its acceptance at the earliest.
+ACCESS_STAGE = {8: 1, 4: 0}
+
 CASE_FILES = (
     "workload_meta.hex",
     "workload_refill.hex",
@@ -128,10 +132,22 @@ def refill_wait(target, slot, lanes, taken=()):
         return None
     frame = frame_cycles(lanes)
     busy = read_slots(target) | set(taken)
-    for wait in range(1, 2 * frame + 1):
+    for wait in range(1 + ACCESS_STAGE[lanes], 2 * frame + 1):
         if (slot + wait) % frame not in busy:
             return wait
     raise ValueError("no free slot in two frames")
+
+
+def refill_ready_low(target, slot, lanes, taken=()):
+    """Cycles after a word's acceptance in which refill_ready is low.
+
+    The buffer lets its word go in the cycle before the write at eight lanes
+    and in the cycle of the write at four.
+    """
+    wait = refill_wait(target, slot, lanes, taken)
+    if wait is None:
+        return []
+    return list(range(1, wait - ACCESS_STAGE[lanes]))
 
 
 # WORD PACKING

@@ -1,6 +1,7 @@
 // Register ring, register file, refill and the core and ring reset synchronisers.
 module spm_control #(
-  parameter logic [7:0] NODE = 8'h5A
+  parameter logic [7:0] NODE = 8'h5A,
+  parameter bit ACCESS_STAGE = 1'b0
 ) (
   input  logic             core_clk,
   input  logic             core_rst_n,
@@ -132,7 +133,9 @@ module spm_control #(
   );
 
   // REFILL AND MEMORY ACCESS
-  spm_refill u_refill (
+  spm_refill #(
+    .ACCESS_STAGE(ACCESS_STAGE)
+  ) u_refill (
     .clk(core_clk),
     .reset(core_reset),
     .scan_mode(scan_mode),

@@ -1,5 +1,7 @@
 // Refill buffer, geometry staging and free-slot access arbiter for the fourteen memories.
-module spm_refill (
+module spm_refill #(
+  parameter bit ACCESS_STAGE = 1'b0
+) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_mode,
@@ -66,9 +68,16 @@ module spm_refill (
   logic [13:0] read_select;
   logic [2:0]  read_stage;
 
+  logic [13:0]      access_men;
+  logic [13:0]      access_wen;
+  logic [14*9-1:0]  access_addr;
+  logic [14*32-1:0] access_din;
+  logic [63:0]      access_din_geometry;
+
   // RESERVED SLOTS
-  // An access presented in this cycle lands in the next slot.
-  assign next_slot = slot + 6'd1;
+  // An access presented in this cycle lands in the next slot, or in the one after it
+  // behind the access stage.
+  assign next_slot = slot + (ACCESS_STAGE ? 6'd2 : 6'd1);
   assign wave_reserved = next_slot == 6'd20;
   assign weight_reserved = next_slot >= 6'd16 && next_slot <= 6'd23;
   assign geometry_reserved = next_slot >= 6'd8 && next_slot <= 6'd11;
@@ -121,18 +130,70 @@ module spm_refill (
     end
   end
 
-  assign acc_men = read_select | write_select;
-  assign acc_wen = write_select;
+  assign access_men = read_select | write_select;
+  assign access_wen = write_select;
 
   // addresses and data
   always_comb begin
     for (int m = 0; m < 14; m++) begin
-      acc_addr[m*9 +: 9] = read_select[m] ? read_address_held : candidate_address;
-      acc_din[m*32 +: 32] = candidate_data;
+      access_addr[m*9 +: 9] = read_select[m] ? read_address_held : candidate_address;
+      access_din[m*32 +: 32] = candidate_data;
     end
   end
 
-  assign acc_din_geometry = {candidate_data, staging};
+  assign access_din_geometry = {candidate_data, staging};
+
+  // ACCESS STAGE
+  // At eight lanes the memories stand up to 2 mm from the arbiter, so the access is
+  // registered here and the wires to the memories' pin registers start at flops.
+  if (ACCESS_STAGE) begin : u_access_stage
+    logic        access_clock;
+    logic [8:0]  read_address_q;
+    logic [8:0]  write_address_q;
+    logic [31:0] data_q;
+    logic [31:0] staging_q;
+    logic [13:0] read_select_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        acc_men <= '0;
+        acc_wen <= '0;
+      end else begin
+        acc_men <= access_men;
+        acc_wen <= access_wen;
+      end
+    end
+
+    spm_clock_gate u_access_gate (
+      .clk(clk),
+      .enable(|access_men),
+      .test_enable(scan_mode),
+      .gclk(access_clock)
+    );
+
+    always_ff @(posedge access_clock) begin
+      read_select_q <= read_select;
+      read_address_q <= read_address_held;
+      write_address_q <= candidate_address;
+      data_q <= candidate_data;
+      staging_q <= staging;
+    end
+
+    always_comb begin
+      for (int m = 0; m < 14; m++) begin
+        acc_addr[m*9 +: 9] = read_select_q[m] ? read_address_q : write_address_q;
+        acc_din[m*32 +: 32] = data_q;
+      end
+    end
+
+    assign acc_din_geometry = {data_q, staging_q};
+  end else begin : u_access_direct
+    assign acc_men = access_men;
+    assign acc_wen = access_wen;
+    assign acc_addr = access_addr;
+    assign acc_din = access_din;
+    assign acc_din_geometry = access_din_geometry;
+  end
 
   // BUFFER
   // The buffer holds a word from its acceptance until the cycle in which it is written.
@@ -179,7 +240,8 @@ module spm_refill (
   end
 
   // DEBUG READ
-  // The read word reaches the wrapper's output register two cycles after the access.
+  // The read word reaches the wrapper's output register two cycles after the access,
+  // or three behind the access stage.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
@@ -208,16 +270,64 @@ module spm_refill (
   end
 
   // read word
-  assign read_done = read_stage[2];
+  if (ACCESS_STAGE) begin : u_read_late
+    // The memories' output registers stand up to 2 mm away, so the word is selected by a
+    // registered one-hot choice and registered before it goes to MEM_DATA, one cycle later.
+    logic [13:0] read_hot;
+    logic        read_arrived;
+    logic        read_clock;
+    logic [63:0] word;
+    logic [63:0] word_q;
 
-  always_comb begin
-    read_word = '0;
-    for (int m = 0; m < 14; m++) begin
-      if (read_memory == 4'(m))
-        read_word[31:0] = mem_dout[m*32 +: 32];
+    always_ff @(posedge clk) begin
+      if (read_start) begin
+        for (int m = 0; m < 14; m++)
+          read_hot[m] <= read_target_memory == 4'(m);
+      end
     end
-    if (read_memory == GEOMETRY)
-      read_word = mem_dout_geometry;
+
+    always_comb begin
+      word = '0;
+      for (int m = 0; m < 14; m++) begin
+        if (m != GEOMETRY)
+          word[31:0] = word[31:0] | (mem_dout[m*32 +: 32] & {32{read_hot[m]}});
+      end
+      word = word | (mem_dout_geometry & {64{read_hot[GEOMETRY]}});
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_arrived <= 1'b0;
+        read_done <= 1'b0;
+      end else begin
+        read_arrived <= read_stage[2];
+        read_done <= read_arrived;
+      end
+    end
+
+    spm_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_arrived),
+      .test_enable(scan_mode),
+      .gclk(read_clock)
+    );
+
+    always_ff @(posedge read_clock)
+      word_q <= word;
+
+    assign read_word = word_q;
+  end else begin : u_read_direct
+    assign read_done = read_stage[2];
+
+    always_comb begin
+      read_word = '0;
+      for (int m = 0; m < 14; m++) begin
+        if (read_memory == 4'(m))
+          read_word[31:0] = mem_dout[m*32 +: 32];
+      end
+      if (read_memory == GEOMETRY)
+        read_word = mem_dout_geometry;
+    end
   end
 
 endmodule

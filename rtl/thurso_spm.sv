@@ -93,7 +93,10 @@ module thurso_spm #(
   assign scan_out = '0;
 
   // CONTROL
-  spm_control u_control (
+  // At eight lanes the memory accesses take a register stage on their way across the die.
+  spm_control #(
+    .ACCESS_STAGE(LANES == 8)
+  ) u_control (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),

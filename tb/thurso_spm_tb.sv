@@ -7,10 +7,12 @@ module thurso_spm_tb;
 `ifdef THURSO_SPM8
   localparam int LANES = 8;                  // one channel a lane
   localparam int RF_DELAY = 39;
+  localparam int ACCESS_STAGE = 1;           // memory accesses pass one more register
   localparam string CASES = "tests/cases/lanes8/";
 `else
   localparam int LANES = 4;                  // two channels a lane
   localparam int RF_DELAY = 47;
+  localparam int ACCESS_STAGE = 0;
   localparam string CASES = "tests/cases/";
 `endif
   localparam int FRAME = 24 * 8 / LANES;
@@ -445,6 +447,17 @@ module thurso_spm_tb;
     return 0;
   endfunction
 
+  // longest wait from acceptance to write, one cycle more behind a MEM_SELECT read
+  function automatic int wait_limit(input int target, input bit memsel_near);
+    int limit;
+    if (LANES == 4) return 10;
+    if (target < 8) limit = 3;
+    else if (target < 12) limit = 10;
+    else if (target == 13 || target == 14) limit = 6;
+    else return ACCESS_STAGE + 1;
+    return memsel_near ? limit + 1 : limit;
+  endfunction
+
   function automatic int ctl_expect(input longint stamp);
     if (stamp <= ctl_e4 + 1) return ctl_old;
     if (stamp >= ctl_e4 + ARRIVAL + 1) return ctl_new;
@@ -688,7 +701,7 @@ module thurso_spm_tb;
     frames_in_start = 0;
     last_intake = -1000;
     rf_hold_known = 0;
-    if (buffer_full) refill_commit(buffer_word, cyc + 1, 1);
+    if (buffer_full) refill_commit(buffer_word, cyc + 1 + ACCESS_STAGE, 1);
     buffer_full = 0;
     stage_known = 0;
     first_accept_pending = 1;
@@ -713,6 +726,8 @@ module thurso_spm_tb;
     int target;
     int id;
     int k;
+    bit memsel_near;
+    longint written;
 
     cyc++;
     if (cyc == 1) core_first = $realtime;
@@ -809,27 +824,30 @@ module thurso_spm_tb;
       end
 
       // REFILL PORT
+      // A word leaves the buffer in a cycle with refill_ready high and is written in that
+      // cycle, or in the next one behind the access stage.
       predicted = 1;
+      memsel_near = buffer_full && memory_of(buffer_word[63:60]) == memsel_memory && cyc <= memsel_until;
       if (buffer_full) begin
         target = buffer_word[63:60];
-        if (!phase_known || (memory_of(target) == memsel_memory && cyc <= memsel_until)) predicted = 2;
-        else if (read_slot(target, slot_of(cyc))) predicted = 0;
+        if (!phase_known || memsel_near) predicted = 2;
+        else if (read_slot(target, slot_of(cyc + ACCESS_STAGE))) predicted = 0;
       end
       if (!quiet) begin
         if (predicted != 2 && s_refill_ready !== predicted[0])
           fail($sformatf("refill_ready %b, expected %0d (slot %0d, buffered target %0d)",
                          s_refill_ready, predicted, slot_of(cyc), buffer_word[63:60]));
         if (predicted != 2) refill_checked++;
-        if (!phase_known && buffer_full && buffer_word[63:60] < 8 && !s_refill_ready &&
-            !(memory_of(buffer_word[63:60]) == memsel_memory && cyc <= memsel_until)) begin
-          phase0 = cyc - 20;
+        if (!phase_known && buffer_full && buffer_word[63:60] < 8 && !s_refill_ready && !memsel_near) begin
+          phase0 = cyc + ACCESS_STAGE - 20;
           phase_known = 1;
         end
         if (s_refill_ready) begin
           if (buffer_full) begin
-            if (cyc - buffer_accepted > 10)
-              fail($sformatf("refill word written %0d cycles after its acceptance", cyc - buffer_accepted));
-            refill_commit(buffer_word, cyc, 0);
+            written = cyc + ACCESS_STAGE;
+            if (written - buffer_accepted > wait_limit(buffer_word[63:60], memsel_near))
+              fail($sformatf("refill word written %0d cycles after its acceptance", written - buffer_accepted));
+            refill_commit(buffer_word, written, 0);
             buffer_full = 0;
           end
           if (s_refill_valid) begin
@@ -1681,6 +1699,31 @@ module thurso_spm_tb;
       endcase
       refill_drain();
       wait_frames(1);
+    end
+
+    // Behind the access stage a word accepted two cycles before the first read of its
+    // memory is written after every read of that frame, and one accepted three cycles
+    // before is written ahead of them.
+    if (LANES == 8) begin
+      for (int round = 0; round < 24; round++) begin
+        t0 = next_intake(6);
+        k = frames_in_start + int'((t0 - last_intake) / FRAME) - 1;
+        offset = round % 2 == 0 ? -3 : -2;
+        c = (round / 2) % 8;
+        b = (round / 2) % 4;
+        case ((round / 2) % 3)
+          0: refill_push(c, k % 512, ~shadow_now(mem_key(c, k % 512))[31:0], t0 + 20 + offset);
+          1: refill_push(8 + b, {group_id, 3'(c)}, ~shadow_now(mem_key(8 + b, {group_id, 3'(c)}))[31:0],
+                         t0 + 16 + offset);
+          default: begin
+            word = ~shadow_now(mem_key(12, {group_id, 2'(b)}));
+            refill_push(12, 0, word[31:0], t0 + 8 + offset - 2);
+            refill_push(13, {group_id, 2'(b)}, word[63:32], t0 + 8 + offset);
+          end
+        endcase
+        refill_drain();
+        wait_frames(1);
+      end
     end
     play_stop();
 

@@ -249,22 +249,50 @@ def test_frame_schedule_at_both_lane_counts():
 
 def test_refill_waits_and_free_slots():
     targets = {"waveform": 0, "weight": 8, "geometry": 13, "sine": 14}
-    worst = {"waveform": 2, "weight": 9, "geometry": 5, "sine": 5}
     reads = {"waveform": 1, "weight": 8, "geometry": 4, "sine": 4}
+    worst = {
+        4: {"waveform": (2, 19), "weight": (9, 15), "geometry": (5, 7), "sine": (5, 17)},
+        8: {"waveform": (3, 18), "weight": (10, 14), "geometry": (6, 6), "sine": (6, 16)},
+    }
     for lanes in (4, 8):
         frame = spm.frame_cycles(lanes)
         for name, target in targets.items():
             waits = [spm.refill_wait(target, slot, lanes) for slot in range(frame)]
-            assert max(waits) == worst[name], (lanes, name)
+            assert (max(waits), waits.index(max(waits))) == worst[lanes][name], (lanes, name)
+            assert min(waits) == 1 + spm.ACCESS_STAGE[lanes]
             assert len(spm.read_slots(target)) == reads[name]
-
-        # a MEM_SELECT read in the first free slot adds one cycle to the worst wait
-        assert spm.refill_wait(8, 15, lanes) == 9
-        assert spm.refill_wait(8, 15, lanes, taken=[24 % frame]) == 10
         assert spm.refill_wait(spm.TARGET_GEOMETRY_LOW, 3, lanes) is None
+
+    # a MEM_SELECT read in the first free slot adds one cycle to the worst wait
+    assert spm.refill_wait(8, 15, 4) == 9
+    assert spm.refill_wait(8, 15, 4, taken=[24]) == 10
+    assert spm.refill_wait(8, 14, 8) == 10
+    assert spm.refill_wait(8, 14, 8, taken=[0]) == 11
+    assert spm.refill_wait(8, 13, 8, taken=[15]) == 11
 
     # at eight lanes each waveform memory has 23 free slots for its one word a frame
     assert 24 - len(spm.read_slots(0)) == 23
+
+
+def test_refill_ready_before_the_write():
+    # four lanes: low until the cycle of the write
+    assert spm.refill_ready_low(0, 19, 4) == [1]
+    assert spm.refill_ready_low(0, 18, 4) == []
+    assert spm.refill_ready_low(8, 15, 4) == list(range(1, 9))
+
+    # eight lanes: low until the cycle before the write
+    assert spm.refill_ready_low(0, 18, 8) == [1]
+    assert spm.refill_ready_low(0, 19, 8) == []
+    assert spm.refill_ready_low(0, 17, 8) == []
+    assert spm.refill_ready_low(8, 14, 8) == list(range(1, 9))
+    assert spm.refill_ready_low(8, 14, 8, taken=[0]) == list(range(1, 10))
+    assert spm.refill_ready_low(13, 6, 8) == [1, 2, 3, 4]
+    assert spm.refill_ready_low(spm.TARGET_GEOMETRY_LOW, 6, 8) == []
+
+    # a word accepted in slot 22 or 23 lands in the next frame's slot 0 or 1, which no memory reads
+    for target in (0, 8, 13, 14):
+        assert spm.refill_wait(target, 22, 8) == 2
+        assert spm.refill_wait(target, 23, 8) == 2
 
 
 def test_outputs_do_not_depend_on_the_lane_count():
