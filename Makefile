@@ -267,24 +267,33 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# Every stage to the hand-off views, the whole sign-off, then the project's
-# own checks.
+# Every stage of both revisions to the hand-off views, the project's own
+# checks, then the two sign-offs side by side, each on SIGNOFF_JOBS cores
+# (two runs of 7 fit the machine's 15 cores and 48 GiB; the DRC with the
+# kit's extra rules runs about two hours in each and binds the time).
 # Both revisions are judged even when the first fails, and the target
 # fails if either does. Each revision's sign-off is followed by the
 # crosstalk bound on its extraction (integration notes, Crosstalk and
-# electromigration), which fails the target too.
+# electromigration), which fails the target too. Each revision's output
+# goes to its own log, printed when both have ended.
 # RELEASE=1 (make release) applies the sign-off's release bars: no item may
 # be open. At a release of this size the sign-off's DRC leaves out the kit's
 # extra rules, which every other whole run checks.
-SIGNOFF_FLAGS := -j 8 $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_JOBS  ?= 7
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 
-signoff: handoff verif scan-sim-final floorplan-final
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN) SI_WORK=build/si/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN)_eco SI_WORK=build/si/$(DESIGN)_eco || status=1; \
-	$(if $(filter thurso_spm,$(DESIGN)),$(MAKE) --no-print-directory view-pins || status=1;) \
+signoff: handoff verif scan-sim-final floorplan-final eco-handoff eco-verif
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	( status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN) SI_WORK=build/si/$(DESIGN) || status=1; \
+	  exit $$status ) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & base=$$!; \
+	( status=0; signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN)_eco SI_WORK=build/si/$(DESIGN)_eco || status=1; \
+	  exit $$status ) > $(SIGNOFF_LOGS)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/$(DESIGN).log $(SIGNOFF_LOGS)/$(DESIGN)_eco.log; \
+	$(MAKE) --no-print-directory view-pins || status=1; \
 	exit $$status
 
 # The eight-lane derivative's own sign-off of both its revisions, with the
@@ -293,14 +302,16 @@ signoff8:
 	$(MAKE) --no-print-directory signoff DESIGN=thurso_spm8
 
 # Both revisions' LEF pins and pin order stay those of release 1.1
-# (commit ab4ce50); only the antenna figures of the pins may change.
-PINS_RELEASE := ab4ce50
+# (commit ab4ce50), and the derivative's those of its views as committed;
+# only the antenna figures of the pins may change.
+PINS_RELEASE := $(if $(filter thurso_spm8,$(DESIGN)),HEAD,ab4ce50)
 
 .PHONY: view-pins signoff8
 
 view-pins:
 	python3 scripts/check_view_pins.py --selftest
-	python3 scripts/check_view_pins.py --revision $(PINS_RELEASE) --lef $(HANDOFF)/$(DESIGN).lef --pin-order $(HANDOFF)/pin_order.tcl
+	python3 scripts/check_view_pins.py --revision $(PINS_RELEASE) --views views/$(DESIGN) --lef $(HANDOFF)/$(DESIGN).lef \
+	  --pin-order $(HANDOFF)/pin_order.tcl
 	python3 scripts/check_view_pins.py --revision $(PINS_RELEASE) --views views/$(DESIGN)_eco --lef $(ECO_HANDOFF)/$(DESIGN).lef \
 	  --pin-order $(ECO_HANDOFF)/pin_order.tcl
 
@@ -440,6 +451,21 @@ crosstalk:
 em:
 	python3 scripts/em.py --selftest
 	python3 scripts/em.py --signoff $(SI_SIGNOFF)
+
+# CLOCK ARRIVALS
+# Slow-corner clock arrivals at every core_clk register and SRAM clock pin
+# of the final database, with a sign-off's extraction (SI_SIGNOFF), and
+# their spread inside the clock gates' domains and between them.
+ARRIVAL_TSV ?= $(WORK_HOME)/clock_arrivals.tsv
+
+.PHONY: clock-arrivals
+
+clock-arrivals:
+	python3 scripts/clock_arrivals.py --selftest
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals NUM_CORES=2 \
+	  LOG_DIR=$(WORK_HOME)/logs ARRIVAL_ODB=$(RESULTS)/6_final.odb ARRIVAL_SDC=$(abspath $(SDC)) \
+	  ARRIVAL_SPEF=$(abspath $(SI_SIGNOFF))/parasitics/slow_1p08V_125C.spef ARRIVAL_TSV=$(abspath $(ARRIVAL_TSV))
+	python3 scripts/clock_arrivals.py $(ARRIVAL_TSV)
 
 # POWER AND CLOCK TREE TABLES
 # The power tables read a sign-off's report, instance power, activity and
