@@ -476,3 +476,133 @@ no result.
        design. Repair cells are reported by reason, with their power.
      - the derivative's crosstalk bound with the nets that it hurts,
        and its repair cells by reason (trials t8a and t8b, run r26)
+
+Review of the memory access stage at eight lanes
+------------------------------------------------
+
+One reading of the plan's change for the derivative (Memory access stage
+at eight lanes, and Refill at eight lanes in the interface note), given
+only the requirements and the plan. It worked refill words through every
+slot next to each memory's reads and across the frame boundary, a
+MEM_SELECT read meeting a waiting word, geometry halves in consecutive
+cycles, a core reset in each cycle around a staged write, the pacing rule,
+the latency budget, the ECO, scan shift and the four-lane block, and found
+the waits, the throughput, the reset behaviour and the budgets sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - A1
+     - The documents gave three cycles in which ``refill_ready`` rises
+       after a waiting word: the write, the cycle before it, and the cycle
+       in which the access is chosen. With ready high only from the write,
+       a weight stream takes 15 words a frame instead of 16 and a waveform
+       stream 22 instead of 23. With ready high in the cycle of the choice,
+       a waveform word accepted in slot 17 waits 4 cycles instead of 3.
+     - serious
+     - The interface note states that a waiting word leaves the buffer at
+       the end of the cycle in which its access is chosen, so
+       ``refill_ready`` is high again in the cycle before its write, with
+       the weight word of slot 14 as the example. The plan's stop of the
+       port is 8 cycles, 9 behind a MEM_SELECT read.
+     - the bench's cycle-by-cycle check of ``refill_ready`` at eight lanes
+       on every refill stream of the test and workload runs
+   * - A2
+     - The plan's table of the stage adds up to 96 registers that load
+       with an access, and the text said 97.
+     - minor
+     - Corrected to 96. With the enables, the read word, its one-hot
+       choice and the done registers the stage holds 204 registers.
+     - the plan
+   * - A3
+     - The stage adds 125 flops, about 8,000 um2 with their clock gate, to
+       a frozen outline whose starting utilisation the plan states as
+       52.0%, which would become about 52.2%.
+     - minor
+     - The utilisation is measured again on the derivative's floorplan with
+       the stage and stated in the plan: 52.3%. The outline stays as
+       frozen.
+     - the floorplan check on the derivative's floorplan DEF (run r27,
+       52.3%, within 52 +- 2%)
+
+Review of the derivative's first pass
+-------------------------------------
+
+One reading of the derivative's first full pass (run r26) against the
+requirements and the plan, before release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - r26 meets the doubled-coupling bound (+0.250 ns) only through the
+       four-lane flow's 0.8 ns setup margin over the whole design, which
+       leaves 11,714 setup rebuffering cells (5.35 mW). Without it the bound
+       fails by 0.586 ns at the SRAM pin registers that the refill arbiter
+       reaches over 0.5 to 2 mm wires in the same cycle as its arbitration
+       (trial t8a).
+     - serious
+     - At eight lanes every memory access is registered in the front end
+       before it crosses the die, and the debug read word is registered on
+       its way back (design plan, Memory access stage at eight lanes). The
+       flow has no setup margin. The transition limit of 1.0 ns stays,
+       since at the kit's 2.5 ns the bound fails by 2.24 ns.
+     - trials a1, a2 and f1 (bound -0.428, -2.243 and +0.277 ns with no
+       margin) and the release run's crosstalk bound, in the derivative's
+       closure record
+   * - F2
+     - The derivative's global route is allowed 8 gcell edges over the
+       router's reserve, where the four-lane block is allowed none. The hot
+       spots lie at the geometry SRAM's corners and in the corridor between
+       the weight columns.
+     - serious
+     - The phasor unit moves into the front-end column and the corridors
+       widen to 90 um, which clears the geometry SRAM's north-east corner.
+       Edges one track over the reserve stay at a few places along the
+       channels' inner halves, and four more floorplan changes made them
+       worse, so the allowance of 8 stays with its reason.
+     - trials a1 to h1 at global route (design plan, Floorplan at eight
+       lanes) and the release run's congestion map
+   * - F3
+     - The core_clk tree lies two cells deeper than its plan, with a
+       latency of 2.542 ns against 2.3 ns and a sign-off skew of 0.236 ns
+       against the builder's 0.120 ns.
+     - minor
+     - The plan counts the branch levels that the builder places for
+       distance, the port moves level with the macro block's middle, the
+       trunk is made of the strongest buffer, and the aim of the sign-off's
+       skew is set from the balance between the gates' domains, measured
+       at 0.18 ns.
+     - clock arrivals of r26 and trial f1 (design plan, Levels and skew)
+       and the release run's clocks check
+   * - F4
+     - The ECO revision's whole sign-off did not run with the fixed bench.
+     - minor
+     - Both revisions are signed off whole in the release run.
+     - the release run
+   * - F5
+     - The README had grown to 430 lines and a ten-column table.
+     - minor
+     - The README gives one table of the targets against the derivative
+       and release 1.2, and the releases' figures move to a record of their
+       own.
+     - the README and the releases record in runs/
+   * - F6
+     - ``make signoff8`` took 278 minutes, most of it in the two DRC runs
+       one after the other.
+     - minor
+     - ``make signoff`` builds both revisions first and then runs their
+       sign-offs side by side on 7 cores each.
+     - the release run's time

@@ -1039,33 +1039,34 @@ each has 24 slots fewer to spare:
      - 20
      - 23
      - 47
-     - 2 cycles
+     - 3 cycles
    * - ``u_weight[0..3]``
      - 8
      - 16 to 23
      - 16
      - 40
-     - 9 cycles
+     - 10 cycles
    * - ``u_geometry``
      - 4
      - 8 to 11
      - 20
      - 44
-     - 5 cycles
+     - 6 cycles
    * - ``u_sine``
      - 4
      - 18 to 21
      - 20
      - 44
-     - 5 cycles
+     - 6 cycles
 
 - The refill unit reserves each memory's read slots by fixed compares on
-  the slot that an access lands in, one after the slot in which it is
-  presented. In slot 23 that is the next frame's slot 0, which no memory
-  reads, so no run of reserved slots joins across the frame boundary. The
-  longest waits are therefore those of four lanes: 9 cycles behind the
-  eight weight reads, and 10 when a MEM_SELECT read of the same memory
-  takes the first free slot.
+  the slot that an access lands in. At eight lanes that is two after the
+  slot in which it is presented, because of the access stage (see Memory
+  access stage at eight lanes). In slots 22 and 23 it is the next frame's
+  slot 0 or 1, which no memory reads, so no run of reserved slots joins
+  across the frame boundary. The longest waits are one cycle longer than
+  at four lanes: 10 cycles behind the eight weight reads, and 11 when a
+  MEM_SELECT read of the same memory takes the first free slot.
 - A debug read is started by a MEM_SELECT write, one to a ring packet, and
   a packet with its gap takes at least seven ring_clk cycles (about 41
   core_clk cycles). So at most one debug read a frame takes a refill slot,
@@ -1073,8 +1074,8 @@ each has 24 slots fewer to spare:
   writes.
 
 A word whose slot is reserved waits in the one-word refill buffer and
-holds ``refill_ready`` low until it is written, so a stream to one memory
-loses the cycles of that memory's reads. The port takes one word a cycle,
+holds ``refill_ready`` low until its access is chosen, so a stream to one
+memory loses the cycles of that memory's reads. The port takes one word a cycle,
 24 a frame.
 
 .. list-table::
@@ -1101,8 +1102,9 @@ loses the cycles of that memory's reads. The port takes one word a cycle,
 
 Playback leaves 15 of the 23 waveform word slots of a frame free for other
 targets. A weight word that lands behind the weight reads stops the port
-for up to 9 cycles. The sequencer covers that by sending waveform words
-ahead, which the pacing rule allows up to 511 frames early. Loading every
+for up to 8 cycles, 9 behind a MEM_SELECT read. The sequencer covers that
+by sending waveform words ahead, which the pacing rule allows up to 511
+frames early. Loading every
 memory while no frame runs (7,168 refill words) takes about 8,300 cycles
 memory by memory at these rates, against about 7,500 at four lanes.
 
@@ -1192,6 +1194,84 @@ in the SRAM wrapper. The samples are held from cycle 36, and the frame
 unit places ``rf_valid`` at 39 by a fixed offset, so two of the RF step's
 three cycles are spare. At four lanes the second channel's sample is held
 from 44 and ``rf_valid`` comes at 47.
+
+Memory access stage at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The refill unit in the front-end column arbitrates every memory access,
+refill writes and MEM_SELECT reads, and at four lanes presents it straight
+to the pin registers in each SRAM's wrapper. An incoming word is presented
+in the cycle of its acceptance, decoded from the port's target bits, so
+that path starts at the refill port's 3.8 ns input delay. At eight lanes
+the front end is 180 um wider and the farthest waveform SRAMs,
+``u_wave[6]`` and ``u_wave[7]``, stand about 2 mm from the arbiter. The
+first pass met the crosstalk bound (setup with every coupling capacitor
+doubled) only through a setup margin of 0.8 ns over the whole design. With
+that margin taken away (trial t8a) the bound failed by 0.586 ns at 8 pin
+registers of the weight and waveform SRAMs, on paths that joined the
+arbiter's select logic to 483 to 1,154 um wires driven by small cells. The
+spacing and margins of trials t8b to t8d treated the wires but not their
+length in a cycle that also holds the arbitration.
+
+At eight lanes the refill unit therefore registers the access it has
+chosen before it leaves the front end (``ACCESS_STAGE``, set from LANES):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loads
+   * - memory enable, write enable, one of each per memory
+     - 28
+     - every cycle, cleared by the synchronized reset
+   * - read select per memory
+     - 14
+     - with an access
+   * - read address, write address
+     - 18
+     - with an access
+   * - write data, staged geometry low half
+     - 64
+     - with an access
+   * - read word on its way back, and its one-hot memory choice
+     - 64, 14
+     - when the word arrives, and with a MEM_SELECT write
+   * - MEM_SELECT read arrived and done, each one cycle later
+     - 2
+     - every cycle, cleared by the synchronized reset
+
+The 96 registers that load with an access sit behind one clock gate, and
+the read word behind another. Each wire to a memory then runs from a
+register in the front end through the wrapper's read-or-access select into
+its pin register, with no arbitration in the same cycle. On the way back,
+the word of a MEM_SELECT read is chosen from the fourteen wrappers' output
+registers by a one-hot choice registered at the read's start and held in a
+register of its own before it goes to MEM_DATA0..3, so that the select no
+longer travels out to the memories and the word back in one cycle. That
+path failed the bound by 0.428 ns once the access stage stood (trial a1). The staged low half is registered with the
+access, so a new low half accepted while a high half is in the stage
+cannot tear the word.
+
+The stage moves every access one cycle later. The reserved-slot compares
+look two slots ahead instead of one, so a write never meets a frame read
+of its memory, and the longest waits grow by one cycle (table above). The
+port's throughput is unchanged, since a waiting word leaves the buffer at
+the end of the cycle in which its access is chosen, and the next word can
+be taken in the cycle after, one before the first word's write. A MEM_SELECT read returns two cycles
+later, far inside the seven ring_clk cycles of a packet. No frame read
+passes the stage, so the frame schedule, the reads' slots and the 39-cycle
+latency budget stay as above, and nothing in the gradient-to-RF path
+changes. A core reset clears the stage's enables on a clock edge, like the
+wrappers' pin registers, so a word in the stage is written whole or not at
+all. At four lanes ``ACCESS_STAGE`` is off and the four-lane netlist is
+unchanged.
+
+The stage's 204 registers and their two clock gates are the whole cost in
+area. On the release floorplan the scan-swapped cells take 1,204,685 um2
+against 1,193,209 um2 at the first pass, and the starting utilization on
+the frozen outline is 52.3% instead of 52.0% (floorplan check of run r27,
+within its 52 +- 2%).
 
 Outline
 ~~~~~~~
@@ -1313,10 +1393,65 @@ each step (runs in the derivative's first-pass record):
 
 The residual edges lie where the wires from the pocket turn north round the
 geometry SRAM's north-east corner. They are over the router's reserve, not
-over the tracks, and the first pass goes on to detailed routing with them
+over the tracks, and the first pass went on to detailed routing with them
 (``GRT_OVERFLOW_ALLOWED`` of 8 in the derivative's settings; the four-lane
 block keeps 0). The channels themselves route, so the macro arrangement
 stands.
+
+For release 2.0 we traced the nets through the hot edges back through
+their buffers to the units that drive and load them. At the geometry
+SRAM's north-east corner they were the phasor broadcast to the north
+lanes (22 of about 150 net crossings), the refill bus, the weight words on
+their way to lanes 0 and 1, the geometry SRAM's own pin escape and clock
+leaves. The phasor unit stood in the pocket between the sine and geometry
+SRAMs, so its broadcast turned north round that corner. Each trial below
+is the derivative's flow to the whole global route with the memory access
+stage and no setup margin (runs in the derivative's closure record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - gcell edges over the adjusted capacity
+   * - a1
+     - first-pass floorplan
+     - 5, four at the geometry SRAM's north-east corner
+   * - b2
+     - the phasor unit held in the front-end column beside the middle rows
+     - 9, none at that corner; at the geometry SRAM's north-west corner,
+       the sine SRAM's south-east corner and in the corridor between the
+       weight columns
+   * - c1
+     - b2 with corridors of 90 um instead of 70 um
+     - 4
+   * - c2
+     - corridors of 90 um alone
+     - 7, at the north-east corner again
+   * - d1
+     - c1 with every SRAM pin face held to 40% density over 40 um
+     - 12
+   * - e1
+     - c1 with the square at the north-east corner 240 um wide
+     - 10
+   * - e2
+     - b2 with corridors of 110 um
+     - 42
+   * - h1
+     - c1 with the geometry SRAM 100 um into the front-end column
+     - 22
+
+The release floorplan takes the corridors of 90 um and the phasor unit in
+the front-end column. Its congestion map shows no single crossing left:
+the load is spread along the inner half of both channels, where the
+weight words, the phasor broadcast and the refill bus run east and west
+between the weight columns and lanes 0, 1, 4 and 5, at 70 to 90% of the
+free tracks. A handful of edges, from one run to the next in different
+places along those bands, keep one track over the reserve with free
+tracks beside them. Lower density at the pin faces, a larger corner square,
+wider corridors and a wider pocket each made it worse, so the allowance
+of 8 stays for the derivative, and the detailed route is held to no
+violation.
 
 Clock tree plan at eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1331,9 +1466,15 @@ domains need at least 1,173 leaf buffers and 1,269 buffers in all.
 
 The plan:
 
-- The trunk runs from the port, 407 um up the west edge beside the
-  gradient port as at four lanes, east to a root near the middle of the
-  macro block, about 1,800 um. The tree branches from there to the lanes
+- The trunk runs from the port east to a root near the middle of the
+  macro block. In the first pass the port stood 407 um up the west edge
+  beside the gradient port, as at four lanes, and the trunk ran about
+  2,350 um. The derivative's pins are not handed off before release 2.0,
+  so the port now stands after the gradient pins, 880 um up the west edge
+  and level with the macro block's middle, and the trunk runs about 1,700
+  um straight east. Its buffers are ``buf_16``, whatever the builder chose,
+  since it sized the trunk by load alone and chose ``buf_4`` in one trial
+  and ``buf_16`` in another. The tree branches from the root to the lanes
   in both channels and back west to the front end, in balanced branches.
 - Every cell drives at most eight pins. A gate with eight registers or
   fewer drives them itself, and otherwise drives the leaf buffers of its
@@ -1395,6 +1536,65 @@ balancing branches before the gates, where the plan counted the port's
 domain alone, so the latency is 0.24 ns over the aim and the sign-off's
 skew is over the builder's aim by 0.086 ns, as at four lanes. Setup keeps
 +0.995 ns and hold +0.122 ns with it.
+
+Levels and skew
+^^^^^^^^^^^^^^^
+
+We counted the levels of the built trees. The trunk holds three buffers
+from the port, the root stands at level 4, and the gates stand at levels
+6 to 11, most at 8 and 9. Between the root and the gates the builder
+places branch levels for distance as well as for fanout: a branch buffer
+drives eight pins at most, and a leaf cluster of the 2.7 by 1.6 mm core is
+reached only through four to five levels of branches. Below a gate one or
+two levels reach its registers. A gated register therefore lies about 11
+cells from the port (trunk 3, branches 4 to 5, the gate, 1 to 2 levels),
+not the 9 of the first plan, and that count is the plan from release 2.0
+on. The latency follows from it. Over the twelve trial builds of the
+derivative's closure, with nearly the same sinks, the mean latency after
+the tree ranged from 1.95 to 2.73 ns, because the builder sizes the branches below
+the root differently from one placement to the next. We aim at 2.3 ns and
+accept 1.9 to 2.8 ns.
+
+The tree builder reports the skew of each tree that it builds, one for
+the port's own sinks and one for each gate's registers, on its own wire
+estimates. It was 0.127 to 0.205 ns over those twelve trials, over its aim
+of 0.15 ns in six of them. The sign-off's skew is taken over the whole core_clk tree,
+through the gates, on the extracted wires. We measured the slow-corner
+arrivals at every core_clk register on the sign-off's extraction (``make
+clock-arrivals``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r26
+     - trial f1
+   * - registers, domains (the port's and one for each gate)
+     - 9,022, 186
+     - 9,229, 188
+   * - arrivals, spread
+     - 2.540 to 2.788 ns, 0.248 ns
+     - 2.239 to 2.469 ns, 0.229 ns
+   * - spread inside a gate's domain, median and largest
+     - 0.017 ns, 0.114 ns
+     - 0.022 ns, 0.116 ns
+   * - spread of the ungated registers
+     - 0.197 ns
+     - 0.190 ns
+   * - spread of the domains' mean arrivals
+     - 0.186 ns
+     - 0.178 ns
+
+A gate's registers arrive within a few tens of picoseconds of each other,
+but the 187 gated domains sit up to 0.19 ns apart, and the ungated
+registers spread as far. The builder balances each gate's subtree on its
+own and the gates only as sinks of the tree above them, so what the
+sign-off counts beyond the builder's figure is the balance between
+domains, which the builder leaves at about 0.18 ns. We keep the aim of
+0.15 ns for each tree that the builder makes and aim at 0.25 ns for the
+sign-off's skew over the whole tree. Setup and hold are timed with the
+arrivals as built, and the sign-off's clocks check bounds the skew at the
+port registers on its own.
 
 .. image:: ../runs/clock_tree_r26.png
    :width: 640

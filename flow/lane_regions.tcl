@@ -185,3 +185,33 @@ set corner_x [expr { double([[$geometry getBBox] xMax]) / $dbu }]
 set corner_y [expr { double([[$geometry getBBox] yMax]) / $dbu }]
 create_blockage -region [list [expr { $corner_x - 80 }] [expr { $corner_y - 80 }] \
   [expr { $corner_x + 80 }] [expr { $corner_y + 80 }]] -max_density $::env(POCKET_DENSITY)
+
+# PHASOR UNIT
+# With PHASOR_REGION set (um), the phasor unit's registers are held in a
+# band of that width along the front-end column's east side, level with the
+# middle rows, so that its broadcast reaches the north channel round the
+# geometry SRAM's west end instead of its north-east corner.
+if { [info exists ::env(PHASOR_REGION)] && $::env(PHASOR_REGION) != "" } {
+  set macro_left [$core xMax]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] == "BLOCK" } {
+      set macro_left [expr { min($macro_left, [[$inst getBBox] xMin]) }]
+    }
+  }
+  set x1 [expr { $macro_left - round($halo_x * $dbu) }]
+  set x0 [expr { $x1 - round($::env(PHASOR_REGION) * $dbu) }]
+  set region [odb::dbRegion_create $block "lane_phasor"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $middle_bottom $x1 $middle_top
+  set group [odb::dbGroup_create $region "lane_phasor"]
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match {u_phasor.*} [$inst getName]] } {
+      $group addInst $inst
+      incr count
+    }
+  }
+  utl::report [format "Phasor: %d cells in x %.2f to %.2f, y %.2f to %.2f um" $count \
+    [expr { double($x0) / $dbu }] [expr { double($x1) / $dbu }] \
+    [expr { double($middle_bottom) / $dbu }] [expr { double($middle_top) / $dbu }]]
+}

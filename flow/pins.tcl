@@ -82,11 +82,22 @@ lassign [lsort -real $row_tops] row_d_top row_c_top row_b_top row_a_top
 set margin 10.0
 
 # WEST
-set west [concat \
-  [ports ring_rst_n] [ports ring_clk] [ports ring_in_*] [ports ring_out_*] \
-  [ports scan_in*] [ports scan_mode] [ports scan_en] \
-  [ports core_rst_n] [ports core_clk] \
-  [ports grad_*] [ports refill_*] [ports scan_out*]]
+# core_clk follows core_rst_n, or the group that CLOCK_PIN_AFTER names, so
+# that the pin can stand where the trunk to the tree's root is shortest.
+set clock_after core_rst_n
+if { [info exists ::env(CLOCK_PIN_AFTER)] } {
+  set clock_after $::env(CLOCK_PIN_AFTER)
+}
+set west {}
+foreach group {ring_rst_n ring_clk ring_in_* ring_out_* scan_in* scan_mode scan_en core_rst_n grad_* refill_* scan_out*} {
+  set west [concat $west [ports $group]]
+  if { $group == $clock_after } {
+    set west [concat $west [ports core_clk]]
+  }
+}
+if { [llength [lsearch -all $west core_clk]] != 1 } {
+  utl::error FLW 923 "CLOCK_PIN_AFTER '$clock_after' names no group of the west edge."
+}
 spread $west west [expr { $core_bottom + $margin }] [expr { $core_top - $margin }]
 
 # EAST

@@ -16,11 +16,34 @@ export CORE_AREA = 20.16 22.68 2695.20 1670.76
 
 # MACRO AND PIN PLACEMENT
 # The four-lane macro rows and pins, and a region for each lane in its
-# channel under its waveform SRAM.
+# channel under its waveform SRAM. Corridors of 90 um and the phasor unit
+# in the front-end column beside the middle rows take the wires between
+# the channels off the geometry SRAM's north-east corner, where the global
+# route ran over its reserve (design plan, Floorplan at eight lanes).
+# core_clk stands after the gradient pins, level with the middle of the
+# macro block, where its trunk to the tree's root is shortest (design plan,
+# Clock tree plan at eight lanes).
+export CORRIDOR_WIDTH = 90
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/lane_regions.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/lane_regions_end.tcl
 export LANE_PIN_ESCAPE = 30
 export GAP_DENSITY = 30
+export PHASOR_REGION = 190
+export CLOCK_PIN_AFTER = grad_*
+
+# TIMING REPAIR
+# The memory accesses and the debug read word are registered in the front
+# end, so the long wires to and from the SRAMs start at registers and the
+# crosstalk bound holds without the four-lane block's setup margin. The
+# transition limit of 1.0 ns stays, since without it the repairs leave
+# single-drive gates on millimetre wires (trials a1 and a2 in runs/).
+export SETUP_SLACK_MARGIN = 0
+export FLOW_MAX_TRANSITION = 1.0
+
+# CLOCK TREES
+# The trunk from the port to the tree's first branch is made of the
+# strongest buffer, whatever the builder chose for it.
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
 
 # GLOBAL ROUTING
 # The first pass leaves eight gcell edges one track over the adjusted
