@@ -81,3 +81,41 @@ reason = "the flops are swapped for scan flops at the floorplan and stitched int
 # as for the four-lane block, so each feed point is one crossing of such a
 # strap with a TopMetal1 strap of the same net. The points are written by
 # scripts/power_sources.py from the floorplan's straps.
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/thurso_spm8/thurso_spm8.lef"
+built = "build/thurso_spm8/flow/handoff/thurso_spm8.lef"
+
+[[rebuilt]]
+committed = "views/thurso_spm8/thurso_spm8_slow.lib"
+built = "build/thurso_spm8/flow/handoff/thurso_spm8_slow.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm8/thurso_spm8_typ.lib"
+built = "build/thurso_spm8/flow/handoff/thurso_spm8_typ.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm8/thurso_spm8_fast.lib"
+built = "build/thurso_spm8/flow/handoff/thurso_spm8_fast.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm8/thurso_spm8.sdc"
+built = "build/thurso_spm8/flow/handoff/thurso_spm8.sdc"
+
+[[rebuilt]]
+committed = "views/thurso_spm8/thurso_spm8_shift.sdc"
+built = "build/thurso_spm8/flow/handoff/thurso_spm8_shift.sdc"
+
+[[rebuilt]]
+committed = "views/thurso_spm8/pin_order.tcl"
+built = "build/thurso_spm8/flow/handoff/pin_order.tcl"
+
+[[rebuilt]]
+committed = "views/thurso_spm8/thurso_spm8_scan.txt"
+built = "build/thurso_spm8/flow/handoff/thurso_spm8_scan.txt"
+
+[[rebuilt]]
+committed = "views/thurso_spm8/thurso_spm8_spares.txt"
+built = "build/thurso_spm8/flow/handoff/thurso_spm8_spares.txt"
+

@@ -95,3 +95,41 @@ reason = "the flops are swapped for scan flops at the floorplan and stitched int
 
 # POWER
 # The feed points of the base (signoff/thurso_spm8_feeds.toml).
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/thurso_spm8_eco/thurso_spm8.lef"
+built = "build/thurso_spm8/eco/handoff/thurso_spm8.lef"
+
+[[rebuilt]]
+committed = "views/thurso_spm8_eco/thurso_spm8_slow.lib"
+built = "build/thurso_spm8/eco/handoff/thurso_spm8_slow.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm8_eco/thurso_spm8_typ.lib"
+built = "build/thurso_spm8/eco/handoff/thurso_spm8_typ.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm8_eco/thurso_spm8_fast.lib"
+built = "build/thurso_spm8/eco/handoff/thurso_spm8_fast.lib"
+
+[[rebuilt]]
+committed = "views/thurso_spm8_eco/thurso_spm8.sdc"
+built = "build/thurso_spm8/eco/handoff/thurso_spm8.sdc"
+
+[[rebuilt]]
+committed = "views/thurso_spm8_eco/thurso_spm8_shift.sdc"
+built = "build/thurso_spm8/eco/handoff/thurso_spm8_shift.sdc"
+
+[[rebuilt]]
+committed = "views/thurso_spm8_eco/pin_order.tcl"
+built = "build/thurso_spm8/eco/handoff/pin_order.tcl"
+
+[[rebuilt]]
+committed = "views/thurso_spm8_eco/thurso_spm8_scan.txt"
+built = "build/thurso_spm8/eco/handoff/thurso_spm8_scan.txt"
+
+[[rebuilt]]
+committed = "views/thurso_spm8_eco/thurso_spm8_spares.txt"
+built = "build/thurso_spm8/eco/handoff/thurso_spm8_spares.txt"
+

@@ -60,55 +60,54 @@ sources.VSS = [
     ["TopMetal1", 336.16, 33.76], ["TopMetal1", 411.76, 33.76], ["TopMetal1", 487.36, 33.76], ["TopMetal1", 562.96, 33.76],
     ["TopMetal1", 638.56, 33.76], ["TopMetal1", 714.16, 33.76], ["TopMetal1", 789.76, 33.76], ["TopMetal1", 865.36, 33.76],
     ["TopMetal1", 940.96, 33.76], ["TopMetal1", 1016.56, 33.76], ["TopMetal1", 1092.16, 33.76], ["TopMetal1", 1167.76, 33.76],
-    ["TopMetal1", 1243.36, 33.76], ["TopMetal1", 1269.14, 33.76], ["TopMetal1", 1318.96, 33.76], ["TopMetal1", 1394.56, 33.76],
-    ["TopMetal1", 1470.16, 33.76], ["TopMetal1", 1545.76, 33.76], ["TopMetal1", 1621.36, 33.76], ["TopMetal1", 1696.96, 33.76],
-    ["TopMetal1", 1772.56, 33.76], ["TopMetal1", 1848.16, 33.76], ["TopMetal1", 1923.76, 33.76], ["TopMetal1", 1999.36, 33.76],
-    ["TopMetal1", 2074.96, 33.76], ["TopMetal1", 2150.56, 33.76], ["TopMetal1", 2226.16, 33.76], ["TopMetal1", 2301.76, 33.76],
-    ["TopMetal1", 2377.36, 33.76], ["TopMetal1", 2452.96, 33.76], ["TopMetal1", 2528.56, 33.76], ["TopMetal1", 2604.16, 33.76],
-    ["TopMetal1", 2679.76, 33.76], ["TopMetal1", 33.76, 336.16], ["TopMetal1", 109.36, 336.16], ["TopMetal1", 184.96, 336.16],
-    ["TopMetal1", 260.56, 336.16], ["TopMetal1", 336.16, 336.16], ["TopMetal1", 411.76, 336.16], ["TopMetal1", 487.36, 336.16],
-    ["TopMetal1", 562.96, 336.16], ["TopMetal1", 638.56, 336.16], ["TopMetal1", 714.16, 336.16], ["TopMetal1", 789.76, 336.16],
-    ["TopMetal1", 865.36, 336.16], ["TopMetal1", 940.96, 336.16], ["TopMetal1", 1016.56, 336.16], ["TopMetal1", 1092.16, 336.16],
-    ["TopMetal1", 1167.76, 336.16], ["TopMetal1", 1243.36, 336.16], ["TopMetal1", 1318.96, 336.16], ["TopMetal1", 1394.56, 336.16],
-    ["TopMetal1", 1470.16, 336.16], ["TopMetal1", 1545.76, 336.16], ["TopMetal1", 1621.36, 336.16], ["TopMetal1", 1696.96, 336.16],
-    ["TopMetal1", 1772.56, 336.16], ["TopMetal1", 1848.16, 336.16], ["TopMetal1", 1923.76, 336.16], ["TopMetal1", 1999.36, 336.16],
-    ["TopMetal1", 2074.96, 336.16], ["TopMetal1", 2150.56, 336.16], ["TopMetal1", 2226.16, 336.16], ["TopMetal1", 2301.76, 336.16],
-    ["TopMetal1", 2377.36, 336.16], ["TopMetal1", 2452.96, 336.16], ["TopMetal1", 2528.56, 336.16], ["TopMetal1", 2604.16, 336.16],
-    ["TopMetal1", 2679.76, 336.16], ["TopMetal1", 33.76, 638.56], ["TopMetal1", 109.36, 638.56], ["TopMetal1", 184.96, 638.56],
-    ["TopMetal1", 260.56, 638.56], ["TopMetal1", 336.16, 638.56], ["TopMetal1", 411.76, 638.56], ["TopMetal1", 487.36, 638.56],
-    ["TopMetal1", 562.96, 638.56], ["TopMetal1", 638.56, 638.56], ["TopMetal1", 714.16, 638.56], ["TopMetal1", 789.76, 638.56],
-    ["TopMetal1", 865.36, 638.56], ["TopMetal1", 940.96, 638.56], ["TopMetal1", 1016.56, 638.56], ["TopMetal1", 1092.16, 638.56],
-    ["TopMetal1", 1167.76, 638.56], ["TopMetal1", 1243.36, 638.56], ["TopMetal1", 1318.96, 638.56], ["TopMetal1", 1394.56, 638.56],
-    ["TopMetal1", 1470.16, 638.56], ["TopMetal1", 1545.76, 638.56], ["TopMetal1", 1621.36, 638.56], ["TopMetal1", 1696.96, 638.56],
-    ["TopMetal1", 1772.56, 638.56], ["TopMetal1", 1848.16, 638.56], ["TopMetal1", 1923.76, 638.56], ["TopMetal1", 1999.36, 638.56],
-    ["TopMetal1", 2074.96, 638.56], ["TopMetal1", 2150.56, 638.56], ["TopMetal1", 2226.16, 638.56], ["TopMetal1", 2301.76, 638.56],
-    ["TopMetal1", 2377.36, 638.56], ["TopMetal1", 2452.96, 638.56], ["TopMetal1", 2528.56, 638.56], ["TopMetal1", 2604.16, 638.56],
-    ["TopMetal1", 2679.76, 638.56], ["TopMetal1", 33.76, 940.96], ["TopMetal1", 109.36, 940.96], ["TopMetal1", 184.96, 940.96],
-    ["TopMetal1", 260.56, 940.96], ["TopMetal1", 336.16, 940.96], ["TopMetal1", 411.76, 940.96], ["TopMetal1", 487.36, 940.96],
-    ["TopMetal1", 562.96, 940.96], ["TopMetal1", 638.56, 940.96], ["TopMetal1", 714.16, 940.96], ["TopMetal1", 789.76, 940.96],
-    ["TopMetal1", 865.36, 940.96], ["TopMetal1", 940.96, 940.96], ["TopMetal1", 1016.56, 940.96], ["TopMetal1", 1092.16, 940.96],
-    ["TopMetal1", 1167.76, 940.96], ["TopMetal1", 1243.36, 940.96], ["TopMetal1", 1318.96, 940.96], ["TopMetal1", 1394.56, 940.96],
-    ["TopMetal1", 1470.16, 940.96], ["TopMetal1", 1545.76, 940.96], ["TopMetal1", 1621.36, 940.96], ["TopMetal1", 1696.96, 940.96],
-    ["TopMetal1", 1772.56, 940.96], ["TopMetal1", 1848.16, 940.96], ["TopMetal1", 1923.76, 940.96], ["TopMetal1", 1999.36, 940.96],
-    ["TopMetal1", 2074.96, 940.96], ["TopMetal1", 2150.56, 940.96], ["TopMetal1", 2226.16, 940.96], ["TopMetal1", 2301.76, 940.96],
-    ["TopMetal1", 2377.36, 940.96], ["TopMetal1", 2452.96, 940.96], ["TopMetal1", 2528.56, 940.96], ["TopMetal1", 2604.16, 940.96],
-    ["TopMetal1", 2679.76, 940.96], ["TopMetal1", 33.76, 1243.36], ["TopMetal1", 109.36, 1243.36], ["TopMetal1", 184.96, 1243.36],
-    ["TopMetal1", 260.56, 1243.36], ["TopMetal1", 336.16, 1243.36], ["TopMetal1", 411.76, 1243.36], ["TopMetal1", 487.36, 1243.36],
-    ["TopMetal1", 562.96, 1243.36], ["TopMetal1", 638.56, 1243.36], ["TopMetal1", 714.16, 1243.36], ["TopMetal1", 789.76, 1243.36],
-    ["TopMetal1", 865.36, 1243.36], ["TopMetal1", 940.96, 1243.36], ["TopMetal1", 1016.56, 1243.36], ["TopMetal1", 1092.16, 1243.36],
-    ["TopMetal1", 1167.76, 1243.36], ["TopMetal1", 1243.36, 1243.36], ["TopMetal1", 1318.96, 1243.36], ["TopMetal1", 1394.56, 1243.36],
-    ["TopMetal1", 1470.16, 1243.36], ["TopMetal1", 1545.76, 1243.36], ["TopMetal1", 1621.36, 1243.36], ["TopMetal1", 1696.96, 1243.36],
-    ["TopMetal1", 1772.56, 1243.36], ["TopMetal1", 1848.16, 1243.36], ["TopMetal1", 1923.76, 1243.36], ["TopMetal1", 1999.36, 1243.36],
-    ["TopMetal1", 2074.96, 1243.36], ["TopMetal1", 2150.56, 1243.36], ["TopMetal1", 2226.16, 1243.36], ["TopMetal1", 2301.76, 1243.36],
-    ["TopMetal1", 2377.36, 1243.36], ["TopMetal1", 2452.96, 1243.36], ["TopMetal1", 2528.56, 1243.36], ["TopMetal1", 2604.16, 1243.36],
-    ["TopMetal1", 2679.76, 1243.36], ["TopMetal1", 33.76, 1545.76], ["TopMetal1", 109.36, 1545.76], ["TopMetal1", 184.96, 1545.76],
-    ["TopMetal1", 260.56, 1545.76], ["TopMetal1", 336.16, 1545.76], ["TopMetal1", 411.76, 1545.76], ["TopMetal1", 487.36, 1545.76],
-    ["TopMetal1", 562.96, 1545.76], ["TopMetal1", 638.56, 1545.76], ["TopMetal1", 714.16, 1545.76], ["TopMetal1", 789.76, 1545.76],
-    ["TopMetal1", 865.36, 1545.76], ["TopMetal1", 940.96, 1545.76], ["TopMetal1", 1016.56, 1545.76], ["TopMetal1", 1092.16, 1545.76],
-    ["TopMetal1", 1167.76, 1545.76], ["TopMetal1", 1243.36, 1545.76], ["TopMetal1", 1269.14, 1545.76], ["TopMetal1", 1318.96, 1545.76],
-    ["TopMetal1", 1394.56, 1545.76], ["TopMetal1", 1470.16, 1545.76], ["TopMetal1", 1545.76, 1545.76], ["TopMetal1", 1621.36, 1545.76],
-    ["TopMetal1", 1696.96, 1545.76], ["TopMetal1", 1772.56, 1545.76], ["TopMetal1", 1848.16, 1545.76], ["TopMetal1", 1923.76, 1545.76],
-    ["TopMetal1", 1999.36, 1545.76], ["TopMetal1", 2074.96, 1545.76], ["TopMetal1", 2150.56, 1545.76], ["TopMetal1", 2226.16, 1545.76],
-    ["TopMetal1", 2301.76, 1545.76], ["TopMetal1", 2377.36, 1545.76], ["TopMetal1", 2452.96, 1545.76], ["TopMetal1", 2528.56, 1545.76],
-    ["TopMetal1", 2604.16, 1545.76], ["TopMetal1", 2679.76, 1545.76],
+    ["TopMetal1", 1243.36, 33.76], ["TopMetal1", 1318.96, 33.76], ["TopMetal1", 1394.56, 33.76], ["TopMetal1", 1470.16, 33.76],
+    ["TopMetal1", 1545.76, 33.76], ["TopMetal1", 1621.36, 33.76], ["TopMetal1", 1696.96, 33.76], ["TopMetal1", 1772.56, 33.76],
+    ["TopMetal1", 1848.16, 33.76], ["TopMetal1", 1923.76, 33.76], ["TopMetal1", 1999.36, 33.76], ["TopMetal1", 2074.96, 33.76],
+    ["TopMetal1", 2150.56, 33.76], ["TopMetal1", 2226.16, 33.76], ["TopMetal1", 2301.76, 33.76], ["TopMetal1", 2377.36, 33.76],
+    ["TopMetal1", 2452.96, 33.76], ["TopMetal1", 2528.56, 33.76], ["TopMetal1", 2604.16, 33.76], ["TopMetal1", 2679.76, 33.76],
+    ["TopMetal1", 33.76, 336.16], ["TopMetal1", 109.36, 336.16], ["TopMetal1", 184.96, 336.16], ["TopMetal1", 260.56, 336.16],
+    ["TopMetal1", 336.16, 336.16], ["TopMetal1", 411.76, 336.16], ["TopMetal1", 487.36, 336.16], ["TopMetal1", 562.96, 336.16],
+    ["TopMetal1", 638.56, 336.16], ["TopMetal1", 714.16, 336.16], ["TopMetal1", 789.76, 336.16], ["TopMetal1", 865.36, 336.16],
+    ["TopMetal1", 940.96, 336.16], ["TopMetal1", 1016.56, 336.16], ["TopMetal1", 1092.16, 336.16], ["TopMetal1", 1167.76, 336.16],
+    ["TopMetal1", 1243.36, 336.16], ["TopMetal1", 1318.96, 336.16], ["TopMetal1", 1394.56, 336.16], ["TopMetal1", 1470.16, 336.16],
+    ["TopMetal1", 1545.76, 336.16], ["TopMetal1", 1621.36, 336.16], ["TopMetal1", 1696.96, 336.16], ["TopMetal1", 1772.56, 336.16],
+    ["TopMetal1", 1848.16, 336.16], ["TopMetal1", 1923.76, 336.16], ["TopMetal1", 1999.36, 336.16], ["TopMetal1", 2074.96, 336.16],
+    ["TopMetal1", 2150.56, 336.16], ["TopMetal1", 2226.16, 336.16], ["TopMetal1", 2301.76, 336.16], ["TopMetal1", 2377.36, 336.16],
+    ["TopMetal1", 2452.96, 336.16], ["TopMetal1", 2528.56, 336.16], ["TopMetal1", 2604.16, 336.16], ["TopMetal1", 2679.76, 336.16],
+    ["TopMetal1", 33.76, 638.56], ["TopMetal1", 109.36, 638.56], ["TopMetal1", 184.96, 638.56], ["TopMetal1", 260.56, 638.56],
+    ["TopMetal1", 336.16, 638.56], ["TopMetal1", 411.76, 638.56], ["TopMetal1", 487.36, 638.56], ["TopMetal1", 562.96, 638.56],
+    ["TopMetal1", 638.56, 638.56], ["TopMetal1", 714.16, 638.56], ["TopMetal1", 789.76, 638.56], ["TopMetal1", 865.36, 638.56],
+    ["TopMetal1", 940.96, 638.56], ["TopMetal1", 1016.56, 638.56], ["TopMetal1", 1092.16, 638.56], ["TopMetal1", 1167.76, 638.56],
+    ["TopMetal1", 1243.36, 638.56], ["TopMetal1", 1318.96, 638.56], ["TopMetal1", 1394.56, 638.56], ["TopMetal1", 1470.16, 638.56],
+    ["TopMetal1", 1545.76, 638.56], ["TopMetal1", 1621.36, 638.56], ["TopMetal1", 1696.96, 638.56], ["TopMetal1", 1772.56, 638.56],
+    ["TopMetal1", 1848.16, 638.56], ["TopMetal1", 1923.76, 638.56], ["TopMetal1", 1999.36, 638.56], ["TopMetal1", 2074.96, 638.56],
+    ["TopMetal1", 2150.56, 638.56], ["TopMetal1", 2226.16, 638.56], ["TopMetal1", 2301.76, 638.56], ["TopMetal1", 2377.36, 638.56],
+    ["TopMetal1", 2452.96, 638.56], ["TopMetal1", 2528.56, 638.56], ["TopMetal1", 2604.16, 638.56], ["TopMetal1", 2679.76, 638.56],
+    ["TopMetal1", 33.76, 940.96], ["TopMetal1", 109.36, 940.96], ["TopMetal1", 184.96, 940.96], ["TopMetal1", 260.56, 940.96],
+    ["TopMetal1", 336.16, 940.96], ["TopMetal1", 411.76, 940.96], ["TopMetal1", 487.36, 940.96], ["TopMetal1", 562.96, 940.96],
+    ["TopMetal1", 638.56, 940.96], ["TopMetal1", 714.16, 940.96], ["TopMetal1", 789.76, 940.96], ["TopMetal1", 865.36, 940.96],
+    ["TopMetal1", 940.96, 940.96], ["TopMetal1", 1016.56, 940.96], ["TopMetal1", 1092.16, 940.96], ["TopMetal1", 1167.76, 940.96],
+    ["TopMetal1", 1243.36, 940.96], ["TopMetal1", 1318.96, 940.96], ["TopMetal1", 1394.56, 940.96], ["TopMetal1", 1470.16, 940.96],
+    ["TopMetal1", 1545.76, 940.96], ["TopMetal1", 1621.36, 940.96], ["TopMetal1", 1696.96, 940.96], ["TopMetal1", 1772.56, 940.96],
+    ["TopMetal1", 1848.16, 940.96], ["TopMetal1", 1923.76, 940.96], ["TopMetal1", 1999.36, 940.96], ["TopMetal1", 2074.96, 940.96],
+    ["TopMetal1", 2150.56, 940.96], ["TopMetal1", 2226.16, 940.96], ["TopMetal1", 2301.76, 940.96], ["TopMetal1", 2377.36, 940.96],
+    ["TopMetal1", 2452.96, 940.96], ["TopMetal1", 2528.56, 940.96], ["TopMetal1", 2604.16, 940.96], ["TopMetal1", 2679.76, 940.96],
+    ["TopMetal1", 33.76, 1243.36], ["TopMetal1", 109.36, 1243.36], ["TopMetal1", 184.96, 1243.36], ["TopMetal1", 260.56, 1243.36],
+    ["TopMetal1", 336.16, 1243.36], ["TopMetal1", 411.76, 1243.36], ["TopMetal1", 487.36, 1243.36], ["TopMetal1", 562.96, 1243.36],
+    ["TopMetal1", 638.56, 1243.36], ["TopMetal1", 714.16, 1243.36], ["TopMetal1", 789.76, 1243.36], ["TopMetal1", 865.36, 1243.36],
+    ["TopMetal1", 940.96, 1243.36], ["TopMetal1", 1016.56, 1243.36], ["TopMetal1", 1092.16, 1243.36], ["TopMetal1", 1167.76, 1243.36],
+    ["TopMetal1", 1243.36, 1243.36], ["TopMetal1", 1318.96, 1243.36], ["TopMetal1", 1394.56, 1243.36], ["TopMetal1", 1470.16, 1243.36],
+    ["TopMetal1", 1545.76, 1243.36], ["TopMetal1", 1621.36, 1243.36], ["TopMetal1", 1696.96, 1243.36], ["TopMetal1", 1772.56, 1243.36],
+    ["TopMetal1", 1848.16, 1243.36], ["TopMetal1", 1923.76, 1243.36], ["TopMetal1", 1999.36, 1243.36], ["TopMetal1", 2074.96, 1243.36],
+    ["TopMetal1", 2150.56, 1243.36], ["TopMetal1", 2226.16, 1243.36], ["TopMetal1", 2301.76, 1243.36], ["TopMetal1", 2377.36, 1243.36],
+    ["TopMetal1", 2452.96, 1243.36], ["TopMetal1", 2528.56, 1243.36], ["TopMetal1", 2604.16, 1243.36], ["TopMetal1", 2679.76, 1243.36],
+    ["TopMetal1", 33.76, 1545.76], ["TopMetal1", 109.36, 1545.76], ["TopMetal1", 184.96, 1545.76], ["TopMetal1", 260.56, 1545.76],
+    ["TopMetal1", 336.16, 1545.76], ["TopMetal1", 411.76, 1545.76], ["TopMetal1", 487.36, 1545.76], ["TopMetal1", 562.96, 1545.76],
+    ["TopMetal1", 638.56, 1545.76], ["TopMetal1", 714.16, 1545.76], ["TopMetal1", 789.76, 1545.76], ["TopMetal1", 865.36, 1545.76],
+    ["TopMetal1", 940.96, 1545.76], ["TopMetal1", 1016.56, 1545.76], ["TopMetal1", 1092.16, 1545.76], ["TopMetal1", 1167.76, 1545.76],
+    ["TopMetal1", 1243.36, 1545.76], ["TopMetal1", 1318.96, 1545.76], ["TopMetal1", 1394.56, 1545.76], ["TopMetal1", 1470.16, 1545.76],
+    ["TopMetal1", 1545.76, 1545.76], ["TopMetal1", 1621.36, 1545.76], ["TopMetal1", 1696.96, 1545.76], ["TopMetal1", 1772.56, 1545.76],
+    ["TopMetal1", 1848.16, 1545.76], ["TopMetal1", 1923.76, 1545.76], ["TopMetal1", 1999.36, 1545.76], ["TopMetal1", 2074.96, 1545.76],
+    ["TopMetal1", 2150.56, 1545.76], ["TopMetal1", 2226.16, 1545.76], ["TopMetal1", 2301.76, 1545.76], ["TopMetal1", 2377.36, 1545.76],
+    ["TopMetal1", 2452.96, 1545.76], ["TopMetal1", 2528.56, 1545.76], ["TopMetal1", 2604.16, 1545.76], ["TopMetal1", 2679.76, 1545.76],
 ]
