@@ -568,11 +568,13 @@ requirements and the plan, before release 2.0.
        spots lie at the geometry SRAM's corners and in the corridor between
        the weight columns.
      - serious
-     - The phasor unit moves into the front-end column and the corridors
-       widen to 90 um, which clears the geometry SRAM's north-east corner.
-       Edges one track over the reserve stay at a few places along the
-       channels' inner halves, and four more floorplan changes made them
-       worse, so the allowance of 8 stays with its reason.
+     - The phasor unit moves into the front-end column, which takes its
+       broadcast off the geometry SRAM's north-east corner, and the
+       corridors widen to 90 um. Five edges stay one track over the
+       reserve, four of them above the geometry SRAM's face near that
+       corner where its own pin escape meets the channel's bands, and four
+       more floorplan changes made the count worse, so the allowance of 8
+       stays with its reason. Not met as asked.
      - trials a1 to h1 at global route (design plan, Floorplan at eight
        lanes) and the release run's congestion map
    * - F3

@@ -1416,9 +1416,13 @@ stage and no setup margin (runs in the derivative's closure record):
      - gcell edges over the adjusted capacity
    * - a1
      - first-pass floorplan
-     - 5, four at the geometry SRAM's north-east corner
+     - 9, six at the geometry SRAM's north-east corner
+   * - b1
+     - a1 with core_clk's pin level with the macro block's middle
+     - 8, five at that corner
    * - b2
-     - the phasor unit held in the front-end column beside the middle rows
+     - b1 with the phasor unit held in the front-end column beside the
+       middle rows
      - 9, none at that corner; at the geometry SRAM's north-west corner,
        the sine SRAM's south-east corner and in the corridor between the
        weight columns
@@ -1431,27 +1435,32 @@ stage and no setup margin (runs in the derivative's closure record):
    * - d1
      - c1 with every SRAM pin face held to 40% density over 40 um
      - 12
+   * - f1
+     - c1 with the memory read word registered and a trunk of ``buf_16``
+       cells, the release floorplan
+     - 5, four above the geometry SRAM's north face 40 to 80 um west of
+       its corner
    * - e1
      - c1 with the square at the north-east corner 240 um wide
      - 10
    * - e2
      - b2 with corridors of 110 um
-     - 42
+     - 35
    * - h1
-     - c1 with the geometry SRAM 100 um into the front-end column
-     - 22
+     - f1 with the geometry SRAM 100 um into the front-end column
+     - 21
 
 The release floorplan takes the corridors of 90 um and the phasor unit in
-the front-end column. Its congestion map shows no single crossing left:
-the load is spread along the inner half of both channels, where the
-weight words, the phasor broadcast and the refill bus run east and west
-between the weight columns and lanes 0, 1, 4 and 5, at 70 to 90% of the
-free tracks. A handful of edges, from one run to the next in different
-places along those bands, keep one track over the reserve with free
-tracks beside them. Lower density at the pin faces, a larger corner square,
-wider corridors and a wider pocket each made it worse, so the allowance
-of 8 stays for the derivative, and the detailed route is held to no
-violation.
+the front-end column. Its congestion map shows the load spread along the
+inner half of both channels, where the weight words, the phasor broadcast
+and the refill bus run east and west between the weight columns and lanes
+0, 1, 4 and 5, at 70 to 90% of the free tracks. Four edges stay one track
+over the reserve above the geometry SRAM's north face, 40 to 80 um west of
+its corner, where its own pin escape and the clock leaves of its wrapper
+meet those bands, and one in lane 2's region, all with free tracks beside
+them. Lower density at the pin faces, a larger corner square, wider
+corridors and a wider pocket each made it worse, so the allowance of 8
+stays for the derivative, and the detailed route is held to no violation.
 
 Clock tree plan at eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

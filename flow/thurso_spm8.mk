@@ -16,10 +16,10 @@ export CORE_AREA = 20.16 22.68 2695.20 1670.76
 
 # MACRO AND PIN PLACEMENT
 # The four-lane macro rows and pins, and a region for each lane in its
-# channel under its waveform SRAM. Corridors of 90 um and the phasor unit
-# in the front-end column beside the middle rows take the wires between
-# the channels off the geometry SRAM's north-east corner, where the global
-# route ran over its reserve (design plan, Floorplan at eight lanes).
+# channel under its waveform SRAM. The phasor unit stands in the front-end
+# column beside the middle rows, so its broadcast no longer turns north
+# round the geometry SRAM's north-east corner, and the corridors are 90 um
+# wide (design plan, Floorplan at eight lanes).
 # core_clk stands after the gradient pins, level with the middle of the
 # macro block, where its trunk to the tree's root is shortest (design plan,
 # Clock tree plan at eight lanes).
@@ -46,9 +46,11 @@ export FLOW_MAX_TRANSITION = 1.0
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 
 # GLOBAL ROUTING
-# The first pass leaves eight gcell edges one track over the adjusted
-# capacity, all with free tracks, by the geometry SRAM's north-east corner
-# (runs p8a to p8h).
+# Five gcell edges stay one track over the adjusted capacity, all with free
+# tracks, four of them above the geometry SRAM's north face near its
+# north-east corner. Four floorplan changes tried against them made the
+# count worse (design plan, Floorplan at eight lanes). The four-lane block
+# keeps 0.
 export GRT_OVERFLOW_ALLOWED = 8
 
 # SPARE CELLS
