@@ -572,7 +572,7 @@ requirements and the plan, before release 2.0.
        broadcast off the geometry SRAM's north-east corner, and the
        corridors widen to 90 um. Five edges stay one track over the
        reserve, four of them above the geometry SRAM's face near that
-       corner where its own pin escape meets the channel's bands, and four
+       corner where its own pin escape meets the channel's bands, and six
        more floorplan changes made the count worse, so the allowance of 8
        stays with its reason. Not met as asked.
      - trials a1 to h1 at global route (design plan, Floorplan at eight

@@ -1449,6 +1449,12 @@ stage and no setup margin (runs in the derivative's closure record):
    * - h1
      - f1 with the geometry SRAM 100 um into the front-end column
      - 21
+   * - g1
+     - f1 without the square at the geometry SRAM's north-east corner
+     - 21, all round that corner
+   * - g2
+     - f1 with that square at 40% density instead of 12%
+     - 26
 
 The release floorplan takes the corridors of 90 um and the phasor unit in
 the front-end column. Its congestion map shows the load spread along the
@@ -1458,8 +1464,8 @@ and the refill bus run east and west between the weight columns and lanes
 over the reserve above the geometry SRAM's north face, 40 to 80 um west of
 its corner, where its own pin escape and the clock leaves of its wrapper
 meet those bands, and one in lane 2's region, all with free tracks beside
-them. Lower density at the pin faces, a larger corner square, wider
-corridors and a wider pocket each made it worse, so the allowance of 8
+them. Lower density at the pin faces, a larger corner square or none, a
+denser one, wider corridors and a wider pocket each made it worse, so the allowance of 8
 stays for the derivative, and the detailed route is held to no violation.
 
 Clock tree plan at eight lanes

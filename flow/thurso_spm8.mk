@@ -48,7 +48,7 @@ export CLOCK_TRUNK_CELL = sg13g2_buf_16
 # GLOBAL ROUTING
 # Five gcell edges stay one track over the adjusted capacity, all with free
 # tracks, four of them above the geometry SRAM's north face near its
-# north-east corner. Four floorplan changes tried against them made the
+# north-east corner. Six floorplan changes tried against them made the
 # count worse (design plan, Floorplan at eight lanes). The four-lane block
 # keeps 0.
 export GRT_OVERFLOW_ALLOWED = 8
