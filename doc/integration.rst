@@ -116,8 +116,10 @@ outline is frozen with the RTL.
 Outline and pins of the eight-lane derivative
 ---------------------------------------------
 
-The derivative ``thurso_spm8`` keeps the pin edges, layers and order of
-the table above on its own outline. Its outline is fixed at its RTL freeze.
+The derivative ``thurso_spm8`` keeps the pin edges and layers of the
+table above on its own outline, which is fixed at its RTL freeze. Its views
+are committed under ``views/thurso_spm8`` and ``views/thurso_spm8_eco``
+(release 2.0, run r28, not yet signed off: README, Status).
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +130,32 @@ the table above on its own outline. Its outline is fixed at its RTL freeze.
      - 2715.36 x 1693.44 um (1.603:1), origin at the lower left
    * - core
      - 2675.04 x 1648.08 um, 20.16 um and 22.68 um inside the die
-   * - core_clk
-     - 406.56 um from the bottom of the west edge
-
-Its pin order is written by ``make handoff DESIGN=thurso_spm8`` as
-``build/thurso_spm8/flow/handoff/pin_order.tcl``, in the form above. Its
-views are not committed until its release, and none of its figures is
-signed off yet (README, Status).
+   * - west edge order
+     - as above, but core_clk follows the gradient pins, 879.90 um from
+       the bottom, level with the middle of the macro block
+   * - pin order
+     - ``views/thurso_spm8/pin_order.tcl``, the same for both revisions
+       (691 pins)
+   * - clock arrivals, slow / fast (mean over the registers, flow's final
+       report of r28)
+     - core_clk 2.359 / 0.943 ns, skew 0.234 / 0.094 ns, the SRAM clock
+       pins 0.698 / 0.259 ns ahead. rx_clk 1.047 / 0.425 ns, ring_clk
+       0.569 / 0.212 ns
+   * - static IR drop
+     - 0.080% (0.961 mV) at the workload's 40.80 mW, with 210 VDD and 216
+       VSS feed points on the TopMetal1 straps, chosen as for the
+       four-lane block (``signoff/thurso_spm8_feeds.toml``)
+   * - crosstalk bound (coupling doubled, slow setup)
+     - +0.277 ns base, +0.279 ns ECO. Hold with the coupling left out,
+       fast: +0.069 ns on both
+   * - current
+     - electromigration (``make em``) not run on the derivative
+   * - density (not filled)
+     - base GDS: Activ 31.2%, GatPoly 21.4%, Metal1 26.2%, Metal2 14.1%,
+       Metal3 17.2%, Metal4 17.6%, Metal5 11.2%, TopMetal1 6.4%. The chip's
+       fill must bring them within the ranges of Fill and density
+   * - strict antenna deck at the SRAM pins
+     - 0 markers in 31 rules on both GDS
 
 Power
 -----

@@ -1555,16 +1555,20 @@ skew is over the builder's aim by 0.086 ns, as at four lanes. Setup keeps
 Levels and skew
 ^^^^^^^^^^^^^^^
 
-We counted the levels of the built trees. The trunk holds three buffers
-from the port, the root stands at level 4, and the gates stand at levels
-6 to 11, most at 8 and 9. Between the root and the gates the builder
-places branch levels for distance as well as for fanout: a branch buffer
-drives eight pins at most, and a leaf cluster of the 2.7 by 1.6 mm core is
-reached only through four to five levels of branches. Below a gate one or
-two levels reach its registers. A gated register therefore lies about 11
-cells from the port (trunk 3, branches 4 to 5, the gate, 1 to 2 levels),
-not the 9 of the first plan, and that count is the plan from release 2.0
-on. The latency follows from it. Over the twelve trial builds of the
+We counted the levels of the built trees (``scripts/clock_tree.py`` on
+the final DEFs). The trunk holds three buffers from the port and the root
+stands at level 4. In r26 the gates stood at levels 6 to 11, most at 8
+and 9, and a register lay 11.15 cells from the port on average. In the
+release floorplan's build r27 they stand at levels 7 to 12, most at 10
+and 11, a register lies 12.54 cells from the port (8 to 14), and the tree
+holds 2,154 buffers, 1.70 times the least count and over the aim of
+2,030. Between the root and the gates the builder places branch levels
+for distance as well as for fanout: a branch buffer drives eight pins at
+most, and a leaf cluster of the 2.7 by 1.6 mm core is reached only
+through four to seven levels of branches. Below a gate one or two levels
+reach its registers. A gated register therefore lies 11 to 13 cells from
+the port (trunk 3, branches 4 to 7, the gate, 1 to 2 levels), not the 9
+of the first plan, and that count is the plan from release 2.0 on. The latency follows from it. Over the twelve trial builds of the
 derivative's closure, with nearly the same sinks, the mean latency after
 the tree ranged from 1.95 to 2.73 ns, because the builder sizes the branches below
 the root differently from one placement to the next. We aim at 2.3 ns and
@@ -1618,6 +1622,15 @@ core_clk tree of run r26:
 
 .. include:: clock_tree_r26.rst
 
+core_clk tree of the release 2.0 run r28, with r26's beside it (sign-off:
+latency 2.239 ns, skew 0.218 ns, clock slew 96.0 ps at the typical
+corner):
+
+.. image:: ../runs/clock_tree_r28.png
+   :width: 640
+
+.. include:: clock_tree_r28.rst
+
 Spares at eight lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1661,6 +1674,19 @@ whole-design margins) and by clock gate, come from the sign-off's power
 report:
 
 .. include:: power_r26.rst
+
+The release 2.0 run took 40.80 mW (run r28): 9.19 mW in the clock network,
+17.93 mW in the registers, 12.14 mW in the logic and 1.53 mW in the SRAMs.
+Without the whole-design setup margin the setup rebuffering fell from
+11,714 cells and 5.35 mW to 9,275 cells and 3.62 mW, and the slew repair
+from 1,516 cells to 385. The clock network took 1.0 mW more. Its tree
+holds 143 more buffers (2,154), and the rest of the rise was not traced. The run's own workload
+lasted 338,533 ns, 1,202 frames in all, under the floor of 339,000 ns: the
+bench's workload ended after random ring traffic, so its length varied
+between runs (runs in the release record). Its tables, with the cells by
+reason against r26:
+
+.. include:: power_r28.rst
 
 RTL freeze of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

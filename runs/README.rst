@@ -670,3 +670,190 @@ Records of the runs that decided something are linked in the last column.
      - 
      - 
      - `t8 <t8_coupling.rst>`_
+   * - a1
+     - 8
+     - trial to GDS, memory access stage, no margin, limit 1.0 ns: doubled coupling -0.428
+     - +0.618
+     - 0
+     - +0.097
+     - 9
+     - 0
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - a2
+     - 8
+     - trial to GDS, a1 with the kit's 2.5 ns limit alone: doubled coupling -2.243
+     - +0.458
+     - 0
+     - +0.085
+     - 14
+     - 0
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - b1
+     - 8
+     - global route, core_clk pin level with the macro block's middle
+     - +0.68
+     - 0
+     - 
+     - 8
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - b2
+     - 8
+     - global route, b1 with the phasor unit in the front-end column
+     - +0.76
+     - 0
+     - 
+     - 9
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - c1
+     - 8
+     - global route, b2 with 90 um corridors
+     - +0.45
+     - 0
+     - 
+     - 4
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - c2
+     - 8
+     - global route, 90 um corridors alone
+     - +0.78
+     - 0
+     - 
+     - 7
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - d1
+     - 8
+     - global route, c1 with every SRAM pin face at 40%
+     - +0.59
+     - 0
+     - 
+     - 12
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - d2
+     - 8
+     - global route, b2 with every SRAM pin face at 40%
+     - +0.47
+     - 0
+     - 
+     - 16
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - e1
+     - 8
+     - global route, c1 with a corner square 240 um wide
+     - +0.41
+     - 0
+     - 
+     - 10
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - e2
+     - 8
+     - global route, b2 with 110 um corridors
+     - +0.67
+     - 0
+     - 
+     - 35
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - f1
+     - 8
+     - trial to GDS, registered read word, trunk of buf_16, release floorplan: doubled coupling +0.277
+     - +0.542
+     - 0
+     - +0.103
+     - 5
+     - 0
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - h1
+     - 8
+     - global route, f1 with the geometry SRAM 100 um into the front end
+     - +0.54
+     - 0
+     - 
+     - 21
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - g1
+     - 8
+     - global route, f1 without the geometry corner square
+     - +0.69
+     - 0
+     - 
+     - 21
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - g2
+     - 8
+     - global route, f1 with the corner square at 40%
+     - +0.73
+     - 0
+     - 
+     - 26
+     - 
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - r27
+     - 8
+     - pre-release build of the committed flow, both revisions to views; ECO 163 spares, 0 cells moved
+     - +0.62
+     - 0
+     - 
+     - 5
+     - 0
+     - 
+     - 
+     - `r27 <r27_derivative_closure.rst>`_
+   * - r28
+     - 8
+     - release 2.0 run, make signoff8, base: sign-off FAIL in goals alone (workload_ns 338,533 under 339,000), 40.80 mW, doubled coupling +0.277
+     - +0.542
+     - 0
+     - +0.103
+     - 5
+     - 0
+     - 93,998
+     - 1,391,799
+     - `r28 <r28_release20_run.rst>`_
+   * - r28
+     - 8
+     - release 2.0 run, ECO: sign-off FAIL in goals alone (workload_ns), 40.81 mW, doubled coupling +0.279
+     - +0.542
+     - 0
+     - +0.103
+     - 
+     - 0
+     - 93,998
+     - 1,391,799
+     - `r28 <r28_release20_run.rst>`_
