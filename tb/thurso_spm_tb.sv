@@ -1516,6 +1516,7 @@ module thurso_spm_tb;
     logic [7:0] address;
     longint low;
     longint high;
+    longint stop_frame;
 
     for (int index = 0; index < 3; index++) wl_meta[index] = '0;
     $readmemh({CASES, "workload_meta.hex"}, wl_meta);
@@ -1606,10 +1607,28 @@ module thurso_spm_tb;
       end
     end
 
+    // At eight lanes the run stops at a fixed frame, as the power figure and the run's length limit are taken over it.
+    // The longest operation above, a four-word memory read-back whose reads each take a second and an extra fetch,
+    // lasts at most 170 ring_clk cycles (8,500 ns), which is at most 42 frames of 204.24 ns.
+    if (LANES == 8) begin
+      stop_frame = wl_frames + 43;
+      if (frames_total >= stop_frame)
+        fail($sformatf("the activity while playing ended at frame %0d, not before frame %0d", frames_total, stop_frame));
+      else
+        wait_frames(int'(stop_frame - frames_total));
+    end
+
     // stop after the last file frame, then the counters
     reg_write_ok(CONTROL, {14'h0, reg_val[CONTROL][1], 1'b0});
     core_wait(ARRIVAL + 2 * FRAME + RF_DELAY + 8);
-    reg_check(FRAME_COUNT, 16'(frames_in_start));
+    // no extra fetch at eight lanes, so that the run's end does not move
+    if (LANES == 8) begin
+      reg_read(FRAME_COUNT, 0, value, status);
+      if (status != DONE || value !== 16'(frames_in_start))
+        fail($sformatf("FRAME_COUNT reads %h with status %0d, expected %h", value, status, 16'(frames_in_start)));
+    end else begin
+      reg_check(FRAME_COUNT, 16'(frames_in_start));
+    end
     if (wl_compared != wl_frames) fail($sformatf("only %0d of %0d workload frames were compared", wl_compared, wl_frames));
     if (rx_passed == 0) fail("no pass-through traffic");
     $display("workload: %0d frames, %0d compared with workload_rf.hex, %0d refill words, %0d ring bytes, %0d rx samples",
