@@ -1683,8 +1683,10 @@ from 1,516 cells to 385. The clock network took 1.0 mW more. Its tree
 holds 143 more buffers (2,154), and the rest of the rise was not traced. The run's own workload
 lasted 338,533 ns, 1,202 frames in all, under the floor of 339,000 ns: the
 bench's workload ended after random ring traffic, so its length varied
-between runs (runs in the release record). Its tables, with the cells by
-reason against r26:
+between runs (runs in the release record). The bench now plays on to frame
+1,243 at eight lanes, and the run lasts 347,086 ns on every draw, at
+40.99 mW on the same layout (run r28p). The tables of r28, with the cells
+by reason against r26:
 
 .. include:: power_r28.rst
 

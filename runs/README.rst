@@ -857,3 +857,14 @@ Records of the runs that decided something are linked in the last column.
      - 93,998
      - 1,391,799
      - `r28 <r28_release20_run.rst>`_
+   * - r28p
+     - 8
+     - bench, power and goals on r28's layout with the fixed workload end: workload_ns 347,086 passes its floor, 40.99 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r28 <r28_release20_run.rst>`_

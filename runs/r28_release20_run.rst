@@ -32,9 +32,24 @@ so its length depends on the draw. Runs of the same workload gave 1,202 to
 1,224 frames: 338,533 ns in this run's power simulation and 342,838 ns in
 its bench run, 341,733 and 339,885 ns in r26's. The derivative's locked
 floor of 339,000 ns lies inside that spread. Fix: at eight lanes the bench
-plays the frames on to a fixed frame after the random traffic and then
-stops (commit after this record), so the run's length no longer depends
-on the draw. The whole sign-off was not run again with the fix.
+plays the frames on to frame 1,243 after the random traffic and then stops
+(commit 5f23ce9), so the run's length no longer depends on the draw: it
+ended at 347,085.716 ns with eight seeds of the bench. Run r28p,
+``signoff run signoff/thurso_spm8.toml --only bench,power,goals`` in the
+project checkout on r27's layout (byte-equal to r28's) with the fixed
+bench::
+
+   PASS  bench        12 of 12 items passed
+   ERROR goals        4 of 6 items passed
+           error macro_area_um2: this run measured no figure macro_area_um2; ...
+           error die_area_um2: this run measured no figure die_area_um2; ...
+   workload_ns: 3.4709e+05 (at least 3.39e+05)   pass
+   figures: power_mw=40.986
+
+The two errors are figures that only a whole run measures (r28 passed
+both). The power over the longer run is 40.99 mW (clock 9.20, registers
+18.01, logic 12.22, SRAMs 1.55). The ECO bench with the fix passed 16 of 16.
+The whole sign-off was not run again with the fix.
 
 The lock check was not applicable in the clone. In the project checkout,
 beside the locked limits, ``signoff run ... --only lock`` passed for
