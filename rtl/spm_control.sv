@@ -37,6 +37,7 @@ module spm_control #(
 
   logic        core_rst_n_sync;
   logic        ring_rst_n_sync;
+  logic        core_rst_n_ring;
 
   logic        request_toggle;
   logic        request_write;
@@ -77,12 +78,24 @@ module spm_control #(
     .rst_n_sync(ring_rst_n_sync)
   );
 
+  // The ring node refuses requests from the moment core_rst_n falls, so it
+  // takes its own copy of the core reset, asserted asynchronously.
+  spm_reset_sync #(
+    .ASYNC_ASSERT(1)
+  ) u_core_reset_ring_sync (
+    .clk(ring_clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_sync(core_rst_n_ring)
+  );
+
   // RING
   spm_ring #(
     .NODE(NODE)
   ) u_ring (
     .clk(ring_clk),
     .rst_n(ring_rst_n_sync),
+    .core_rst_n(core_rst_n_ring),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),

@@ -4,6 +4,7 @@ module spm_ring #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,             // core reset, asserted at once, released on clk
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
   output logic        ring_out_valid,
@@ -41,6 +42,7 @@ module spm_ring #(
   logic         core_flag_late;
   logic         ring_flag_ack_sync;
   logic [2:0]   settle;
+  logic         core_clear;
   logic         handshake_open;
   logic         busy;
 
@@ -86,7 +88,9 @@ module spm_ring #(
 
   // RESET FLAGS
   // After the core acknowledges our flag we wait a few more cycles, because
-  // the reply toggle it reloaded can still be one or two flops behind.
+  // the reply toggle it reloaded can still be one or two flops behind. The
+  // same wait follows the core's reset, because the core's flag reaches us
+  // up to three cycles after that reset was asserted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_flag <= 1'b1;
@@ -96,7 +100,7 @@ module spm_ring #(
     end else begin
       if (ring_flag_ack_sync)
         ring_flag <= 1'b0;
-      if (ring_flag)
+      if (ring_flag || !core_rst_n)
         settle <= SETTLE_CYCLES;
       else if (settle != '0)
         settle <= settle - 3'd1;
@@ -106,7 +110,10 @@ module spm_ring #(
   end
 
   // handshake state
-  assign handshake_open = !ring_flag && settle == '0 && !core_flag_sync;
+  // core_rst_n closes the handshake the moment it falls, ahead of the core's
+  // own flag, so no request is answered done that the core then drops.
+  assign core_clear = core_rst_n && settle == '0 && !core_flag_sync;
+  assign handshake_open = !ring_flag && core_clear;
   assign busy = request_toggle != reply_late;
   assign accept = handshake_open && !busy;
 
@@ -166,14 +173,14 @@ module spm_ring #(
         reply_state <= reply_error ? REPLY_NONE : REPLY_READY;
 
       if (armed && ring_in_valid && position == 3'd3 && is_fetch) begin
-        fetch_hit <= reply_state == REPLY_READY && !core_flag_sync;
-        if (reply_state == REPLY_WAIT && !core_flag_sync)
+        fetch_hit <= reply_state == REPLY_READY && core_clear;
+        if (reply_state == REPLY_WAIT && core_clear)
           status <= STATUS_NOT_READY;
-        else if (reply_state == REPLY_READY && !core_flag_sync)
+        else if (reply_state == REPLY_READY && core_clear)
           status <= STATUS_DONE;
         else
           status <= STATUS_ERROR;
-        if (reply_state != REPLY_WAIT || core_flag_sync)
+        if (reply_state != REPLY_WAIT || !core_clear)
           reply_state <= REPLY_NONE;
       end
 
@@ -205,7 +212,7 @@ module spm_ring #(
   // OUTPUT BYTE
   always_comb begin
     out_byte = ring_in_data;
-    if (position == 3'd3 && is_fetch && reply_state == REPLY_READY && !core_flag_sync)
+    if (position == 3'd3 && is_fetch && reply_state == REPLY_READY && core_clear)
       out_byte = reply_value[15:8];
     if (position == 3'd4 && is_fetch && fetch_hit)
       out_byte = reply_value[7:0];

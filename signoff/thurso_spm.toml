@@ -36,7 +36,7 @@ reason = "scan_mode routes each reset port around its synchroniser in shift, and
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
-reason = "asynchronous reset inputs, each taken by its own two-flop synchroniser"
+reason = "asynchronous reset inputs, each taken only by two-flop synchronisers, core_rst_n by one in the core domain and one in the ring node"
 
 [[crossing]]
 scheme = "synchroniser"
