@@ -90,7 +90,7 @@ Ports
 
 All three clocks are asynchronous to each other. A transfer on a valid/ready
 interface happens in a core_clk cycle in which both are high. Valid must not
-wait for ready.
+wait for ready. An offer may be withdrawn or changed until it is taken.
 
 Resets
 ------
@@ -110,16 +110,20 @@ core_rst_n
    phase accumulators, LFSR, registers and group return to their reset
    values, and playback stops (CONTROL.run = 0). A refill word that was
    accepted before the reset took effect is either written whole or not at
-   all. Ring packets for this node that arrive while the core is in reset
-   complete with the error flag.
+   all. Write, read and fetch packets for this node that arrive while the
+   core is in reset complete with the error flag. The ring node takes
+   core_rst_n through a synchroniser of its own on ring_clk (asynchronous
+   assertion, two flip-flops), so it refuses them from the moment
+   core_rst_n falls.
 
 ring_rst_n
-   Asynchronous assertion, release synchronised to ring_clk. The ring
-   receiver and the ring side of the register handshake are cleared and
-   ``ring_out_valid`` is low. The core keeps running on its registers. After
-   release the receiver discards bytes and keeps ``ring_out_valid`` low until
-   it has seen ``ring_in_valid`` low for one ring_clk cycle, so a packet that
-   was cut by the reset is dropped whole and never parsed from its middle.
+   Asynchronous assertion, release synchronised to ring_clk (two
+   flip-flops). The ring receiver and the ring side of the register
+   handshake are cleared and ``ring_out_valid`` is low. The core keeps
+   running on its registers. After release the receiver discards bytes and
+   keeps ``ring_out_valid`` low until it has seen ``ring_in_valid`` low for
+   one ring_clk cycle, so a packet that was cut by the reset is dropped
+   whole and never parsed from its middle.
 
 rx_rst_n
    Asynchronous assertion, release synchronised to rx_clk. Both valid stages
@@ -141,11 +145,13 @@ Frame schedule
 The core runs a fixed frame of ``F = 24 * 8 / LANES`` core_clk cycles. The
 block is built with LANES = 4 (48 cycles a frame, each lane serving channels
 2l and 2l + 1); LANES = 8 (24 cycles, a lane a channel) is kept as a
-parameter setting. The slot counter counts 0 to F - 1 from
-reset and never stops. Cycle n of a frame below means slot n, counted from
-the frame's intake slot 0. Work for one frame extends into the next, so every
-frame carries a tag taken at its intake: its group G, its reload flag R, its
-waveform address W and whether it runs.
+parameter setting. The slot counter counts 0 to F - 1 and never stops. The
+first cycle after the core leaves reset is slot 0. Cycle n of a frame below
+means slot n, counted from the frame's intake slot 0. Work for one frame
+extends into the next, so every frame carries a tag taken at its intake: its
+group G, its reload flag R, its waveform address W and whether it runs.
+FREQ_SCALE, ALPHA, AMP and CONTROL.dither are not in the tag, so a write
+during playback can take effect part way through a frame's bands or terms.
 
 A frame runs when CONTROL.run is 1 in its intake slot. Only running frames
 take a gradient, update the eddy states, the phase accumulators and the LFSR,
@@ -197,7 +203,9 @@ Output samples
 
 ``rf_valid`` is high for one cycle per running frame. ``rf_data`` carries that
 frame's eight complex samples in that cycle and keeps them until the next
-strobe.
+strobe. A core reset can change ``rf_data`` without a strobe. If a strobe is
+due in the cycle in which the reset takes effect, ``rf_data`` loads that
+frame's samples while ``rf_valid`` stays low.
 
 Datapath
 --------
@@ -288,9 +296,10 @@ Waveform and weight words are {I, Q}, sine words {sin, cos}. The geometry
 word is {x, y, z, p0} (bits 63..48, 47..32, 31..16, 15..0). Its low half
 (target 12, address ignored) is taken into a staging register at its
 acceptance, with no memory access, and a core reset clears it. The high half
-(target 13) writes the whole 64-bit word, {high, staged low}, at its
-address in one access, so a read sees the old word or the new one and never
-a mix. The staging register is not cleared by the write.
+(target 13) writes the whole 64-bit word at its address in one access, as
+{high, staged low}, with the low half accepted before the high half. A read
+sees the old word or the new one and never a mix. The staging register is
+not cleared by the write.
 
 An accepted word is written in the first cycle after its acceptance that is
 neither a read slot of its target memory (see Frame schedule; the slots stay
@@ -303,11 +312,11 @@ accepted (eight weight reads stand in a row).
 
 Playback and refill pacing: CONTROL.run resets to 0. While it is 0 no frame
 runs, ``grad_ready`` and ``rf_valid`` stay low and the waveform address is
-held at 0, so all memories can be loaded first (8 x 512 + 4 x 512 + 256 + 256
-= 6,912 words, two refill words for each geometry word). The sequencer paces
-the waveform buffers by counting ``grad_ready`` pulses: the word for running
-frame j (address j mod 512) must be accepted before the intake of frame j
-and not before the intake of frame j - 511.
+held at 0, so all memories can be loaded first (8 x 512 + 4 x 512 +
+2 x 256 + 256 = 6,912 refill words, two for each geometry word). The
+sequencer paces the waveform buffers by counting ``grad_ready`` pulses: the
+word for running frame j (address j mod 512) must be accepted before the
+intake of frame j and not before the intake of frame j - 511.
 
 Register ring
 -------------
@@ -342,16 +351,22 @@ handed to the core when its byte 4 arrives, and its status says done when the
 handshake was free and no reset of either side was seen, otherwise error
 (the write is then dropped). Done means handed over: a core reset that
 follows clears the written register with all the others. A read request
-does the same and starts the read, and discards a reply that was never
-fetched. The read data is fetched by a later fetch packet. If the reply has
-arrived when its byte 3 passes, bytes 3 and 4 are replaced by the data and
-the status is done. If the read is still outstanding, the bytes pass
-unchanged with status 0 (not ready) and the master fetches again. With no
-read outstanding (none was asked, the reply was delivered already, or a
-reset dropped the read) the status is error. A reply is delivered to one
-fetch only. A fetch sent 16 ring_clk cycles or
-more after the read request's last byte finds the reply ready while both
-sides are out of reset.
+is answered the same way and, when done, starts the read. A read request
+discards an unfetched reply, whether it is answered done or error. The read
+data is fetched by a later fetch packet. If the reply has arrived when its
+byte 3 passes, bytes 3 and 4 are replaced by the data and the status is
+done. If the read is still outstanding, the bytes pass unchanged with status
+0 (not ready) and the master fetches again. With no read outstanding (none
+was asked, the reply was delivered already, or a reset dropped the read) the
+status is error. A reply is delivered to one fetch only. A fetch sent 16
+ring_clk cycles or more after the read request's last byte finds the reply
+ready while both sides are out of reset.
+
+A reply that reached the node before a core reset may be delivered to a
+later fetch or lost with the error flag. A fetch whose byte 3 arrives from
+the moment core_rst_n falls until the handshake has recovered (see Register
+handshake) gets the error flag, and the reply is lost. A fetch after that
+gets the reply.
 
 Register handshake
 ------------------
@@ -364,7 +379,10 @@ is outstanding, and a write or read request that arrives while one is
 outstanding is answered with the error flag. Each side's reset is held in a
 flag that is synchronised to the other side and stays set until that side
 has reloaded its last-seen toggle. While the other side's flag is set, a
-side ignores toggle edges and errors its own requests. A request that is
+side ignores toggle edges and errors its own requests. The core's flag
+reaches the ring side up to three ring_clk cycles after core_rst_n falls,
+so the ring side also closes the handshake from the fall until four
+ring_clk cycles after its own copy of core_rst_n is released. A request that is
 outstanding when either side resets ends with the error flag. Requests are
 answered with the error flag until both flags have crossed back, at most 12
 ring_clk cycles after the later reset ends, and the master retries them.
@@ -416,12 +434,14 @@ ignored. All reset to 0.
    * - 0x05
      - MEM_SELECT
      - rw
-     - bits 12..9 target (as in Refill), 8..0 address; a write reads that
-       word into MEM_DATA0..3 in a free cycle of its memory
+     - bits 12..9 target (as in Refill), 8..0 address (bit 8 ignored for
+       geometry and sine). A write reads that word into MEM_DATA0..3 in a
+       free cycle of its memory.
    * - 0x06 - 0x09
      - MEM_DATA0..3
      - ro
-     - word bits 15..0, 31..16, 47..32, 63..48 of the last MEM_SELECT read
+     - word bits 15..0, 31..16, 47..32 and 63..48 (0 for a 32-bit memory)
+       of the last MEM_SELECT read
    * - 0x10 + 16a + j
      - ALPHA (a = 0..2 for x, y, z; j = 0..5)
      - rw

@@ -163,7 +163,9 @@ Clocks and resets
 The three clocks are asynchronous. The only crossings are the register
 handshake between ring and core (toggles, reset flags and held data behind
 them) and the reset inputs, all through synchronisers and bounded by one
-core period. core_clk and ring_clk enter on the west edge, rx_clk on the
+core period. core_rst_n has one synchroniser in the core and one in the
+ring node, which refuses requests from the moment the core's reset is
+asserted. core_clk and ring_clk enter on the west edge, rx_clk on the
 south edge. The core tree uses leaf clusters of at most eight (the library's
 fanout limit).
 
@@ -1105,7 +1107,7 @@ targets. A weight word that lands behind the weight reads stops the port
 for up to 8 cycles, 9 behind a MEM_SELECT read. The sequencer covers that
 by sending waveform words ahead, which the pacing rule allows up to 511
 frames early. Loading every
-memory while no frame runs (7,168 refill words) takes about 8,300 cycles
+memory while no frame runs (6,912 refill words) takes about 8,300 cycles
 memory by memory at these rates, against about 7,500 at four lanes.
 
 The eddy model runs in the frame of its intake:
