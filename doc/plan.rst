@@ -468,9 +468,12 @@ takes 106 gates and 6 flops (run r20):
      - 1 each
 
 - The two locus islands together hold at least twice what the patch
-  takes of every type. The first is a band 450 x 34 um under the geometry
-  SRAM's halo, next to the frame tag, the reload term and the group
-  register that feeds the weight and geometry address selects. The second
+  takes of every type. The first is a band of 200 x 76 um centred on the
+  frame unit and the group register as global placement leaves them, next
+  to the frame tag, the reload term and the group register that feeds the
+  weight and geometry address selects. A band of 450 x 34 um below the
+  geometry SRAM's west end is held to 30% density, because the wires that
+  turn round the SRAM's south-west corner need that room. The second
   fills the room in front of the geometry SRAM's control pins (150 x
   30 um), which the cell-adding ECO of release 1.0 never needed and which
   no longer holds a partial blockage.
@@ -1462,12 +1465,47 @@ The release floorplan takes the corridors of 90 um and the phasor unit in
 the front-end column. Its congestion map shows the load spread along the
 inner half of both channels, where the weight words, the phasor broadcast
 and the refill bus run east and west between the weight columns and lanes
-0, 1, 4 and 5, at 70 to 90% of the free tracks. Four edges stay one track
-over the reserve above the geometry SRAM's north face, 40 to 80 um west of
-its corner, where its own pin escape and the clock leaves of its wrapper
-meet those bands, and one in lane 2's region, all with free tracks beside
-them. Lower density at the pin faces, a larger corner square or none, a
-denser one, wider corridors and a wider pocket each made it worse, so the allowance of 8
+0, 1, 4 and 5, at 70 to 90% of the free tracks.
+
+The ring node's own core reset synchroniser (two flops and a mux) moved
+the placement enough to leave 18 edges over the reserve on f1's floorplan
+(run r29's first build). In it and in every trial below, the hot edges lay
+in a column along the west edge of the low-density square at the north-east
+corner, whose north half covered lane 1's region, so lane 1's cells piled
+up against that edge. Each trial is the flow to the whole global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change to f1's floorplan
+     - gcell edges over the adjusted capacity
+   * - k1
+     - lane regions 50 um from the middle rows' pin faces instead of 30
+     - 26
+   * - k2
+     - the square moved onto the SRAM's face, 240 um wide and 160 um high
+     - 12, along its west edge
+   * - k3
+     - k1 and k2
+     - 21
+   * - k4
+     - a ring of 80 um at 40% round the square
+     - 26, along the ring's west edge
+   * - k5
+     - that ring at 25%
+     - 18
+   * - k6
+     - the square cut to the pin escape band, 40 um north of the face
+     - 32
+   * - k7
+     - the band 240 um west of the corner, 40 um north of the face and
+       80 um into the corridor, short of lane 1's region
+     - 8, six at the corner
+
+The release floorplan takes k7 (``CORNER_BOX``). Eight edges stay one
+track over the reserve, all with free tracks, six of them at the corner
+itself, one in lane 1's and one in lane 2's region. The allowance of 8
 stays for the derivative, and the detailed route is held to no violation.
 
 Clock tree plan at eight lanes
@@ -1643,13 +1681,13 @@ island at each point of a 300 x 250 um grid (Spare cells, Drive-2 spares).
 At eight lanes the front end is 180 um wider, and global placement puts
 the frame unit and the group register some 250 um west of the geometry
 SRAM, beside the sine SRAM (about x = 600 to 790 um, y = 540 to 760 um).
-The four-lane band under the geometry SRAM then lies on the far side of
+A band under the geometry SRAM then lies on the far side of
 the patch's logic, and the first ECO on the derivative's routed base
 (trial e8a) strung the GROUP read's new logic through six grid islands to
-the band and back, and missed setup by 1.022 ns. The derivative's locus
-island is therefore centred on the frame unit's and the group register's
-cells as global placement leaves them (``SPARE_LOCUS_NEAR``), 200 x 76 um,
-the band's area in a squarer shape.
+the band and back, and missed setup by 1.022 ns. The locus island is
+therefore centred on the frame unit's and the group register's cells as
+global placement leaves them (``SPARE_LOCUS_NEAR``), 200 x 76 um, at both
+lane counts.
 
 Power measurement at eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -46,6 +46,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export CORRIDOR_WIDTH ?= 70
 export POCKET_DENSITY ?= 12
 export MACRO_PLACE_HALO ?= 10 10
+# The row below the geometry SRAM's west end held the spare band until
+# release 1.2, and the wires that turn round the SRAM's south-west corner
+# relied on it: filled with logic, it left one gcell edge a track short
+# there. It keeps about the spare band's density (width, height, percent).
+export GEOMETRY_SOUTH_BAND ?= 450 34 30
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER ?= $(WORK_HOME)/pin_order.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -88,9 +93,14 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 # Islands at the group switch's locus hold twice what its patch takes when
 # mapped to these types, and the band also holds a drive-2 spare for each
 # gate of the patch, for its long nets; the grid's islands hold a small set
-# each. The sizes are derived in doc/plan.rst.
+# each (design plan, Spare cells). The band is centred on the frame unit and the
+# group register as global placement leaves them. Under the geometry SRAM,
+# where it stood until release 1.2, the frame's registers came 250 to
+# 310 um away, the patch's gates went to grid islands and its reset input
+# hung a 400 um branch on the core reset synchroniser's mux.
 export SPARE_LIST ?= $(WORK_HOME)/spares.txt
-export SPARE_LOCUS_BAND = 450 34
+export SPARE_LOCUS_NEAR = u_frame.* u_control.u_regs.group*
+export SPARE_LOCUS_BAND = 200 76
 export SPARE_LOCUS_CELLS = sg13g2_inv_1 50 sg13g2_nand2_1 66 sg13g2_nand3_1 16 sg13g2_nor2_1 26 \
   sg13g2_nor3_1 8 sg13g2_a21oi_1 8 sg13g2_o21ai_1 28 sg13g2_mux2_1 12 sg13g2_xor2_1 8 sg13g2_buf_2 12 \
   sg13g2_inv_2 22 sg13g2_nand2_2 35 sg13g2_nor2_2 14 sg13g2_nor3_2 4 sg13g2_a21oi_2 4 sg13g2_mux2_2 6 \

@@ -183,8 +183,9 @@ foreach inst [$block getInsts] {
 }
 set corner_x [expr { double([[$geometry getBBox] xMax]) / $dbu }]
 set corner_y [expr { double([[$geometry getBBox] yMax]) / $dbu }]
-create_blockage -region [list [expr { $corner_x - 80 }] [expr { $corner_y - 80 }] \
-  [expr { $corner_x + 80 }] [expr { $corner_y + 80 }]] -max_density $::env(POCKET_DENSITY)
+lassign $::env(CORNER_BOX) west south east north
+create_blockage -region [list [expr { $corner_x - $west }] [expr { $corner_y - $south }] \
+  [expr { $corner_x + $east }] [expr { $corner_y + $north }]] -max_density $::env(POCKET_DENSITY)
 
 # PHASOR UNIT
 # With PHASOR_REGION set (um), the phasor unit's registers are held in a

@@ -138,6 +138,15 @@ set corner_y [expr { double([[$geometry getBBox] yMax]) / $dbu }]
 create_blockage -region [list [expr { $corner_x - 80 }] [expr { $corner_y - 80 }] \
   [expr { $corner_x + 80 }] [expr { $corner_y + 80 }]] -max_density $::env(POCKET_DENSITY)
 
+# GEOMETRY SOUTH BAND
+if { $::env(GEOMETRY_SOUTH_BAND) != "" } {
+  lassign $::env(GEOMETRY_SOUTH_BAND) band_width band_height band_density
+  set band_top [expr { double([[$geometry getBBox] yMin]) / $dbu - $halo_y }]
+  create_blockage -region [list $corner_x [expr { $band_top - $band_height }] \
+    [expr { $corner_x + $band_width }] $band_top] -max_density $band_density
+  utl::report [format "Band below the geometry SRAM held to %s%% density" $band_density]
+}
+
 # ECO ROOM
 # The address-select registers of the weight SRAMs sit in front of their
 # control pins. Keep the density low there, so that a functional ECO finds

@@ -30,6 +30,14 @@ export LANE_PIN_ESCAPE = 30
 export GAP_DENSITY = 30
 export PHASOR_REGION = 190
 export CLOCK_PIN_AFTER = grad_*
+# The square of low density at the geometry SRAM's north-east corner
+# reaches 240 um west along the SRAM's pin escape band and 40 um north of
+# its face, short of lane 1's region (west, south, east and north of the
+# corner, um). A square of 80 um about the corner pushed lane 1's cells to
+# its west edge, and the overflow followed that edge in every trial.
+export CORNER_BOX = 240 80 80 40
+# The four-lane block's band below the geometry SRAM does not apply here.
+export GEOMETRY_SOUTH_BAND =
 
 # TIMING REPAIR
 # The memory accesses and the debug read word are registered in the front
@@ -46,17 +54,9 @@ export FLOW_MAX_TRANSITION = 1.0
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 
 # GLOBAL ROUTING
-# Five gcell edges stay one track over the adjusted capacity, all with free
-# tracks, four of them above the geometry SRAM's north face near its
-# north-east corner. Six floorplan changes tried against them made the
-# count worse (design plan, Floorplan at eight lanes). The four-lane block
-# keeps 0.
+# Eight gcell edges stay one track over the adjusted capacity, all with
+# free tracks, six of them at the geometry SRAM's north-east corner. The
+# floorplan changes tried against them moved them but never cleared them
+# (design plan, Floorplan at eight lanes). The four-lane block keeps 0.
 export GRT_OVERFLOW_ALLOWED = 8
 
-# SPARE CELLS
-# The front end is wider at eight lanes, and the frame unit and the
-# register file stand 250 to 600 um west of the geometry SRAM, so the locus
-# band is centred on the frame unit and the group register, in a squarer
-# island of the same area (design plan, Spares at eight lanes).
-export SPARE_LOCUS_NEAR = u_frame.* u_control.u_regs.group*
-export SPARE_LOCUS_BAND = 200 76
