@@ -47,7 +47,7 @@ set_output_delay {*}$outside -max 4.3 $rf_outputs
 set_output_delay {*}$outside -min 0.0 $rf_outputs
 
 # CORE_CLK: RESET
-# core_rst_n is sampled by its two-flop synchroniser alone here, so it is bounded by one core period rather than timed.
+# core_rst_n is sampled by the core's two-flop synchroniser and asserts the ring node's copy asynchronously, so every path from it is bounded by one core period rather than timed.
 set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchroniser takes core_rst_n at any time, so its hold check has no meaning.
