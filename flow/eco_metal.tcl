@@ -717,10 +717,68 @@ utl::report "Fanout: [llength $buffers] spare buffers on layout nets that the pa
 # A layout net whose driver lies far from every pin that the patch hangs
 # on it would carry the whole branch to the spares on its own driver. The
 # first build of release 1.1 took 0.5 ns of setup so, on the core reset
-# synchroniser's output (84 fF on a mux2_1, up from 3 fF). Such a net gives
-# the patch's pins to the free spare buffer nearest its driver, where that
-# buffer lies at most half as far from the driver.
+# synchroniser's output (84 fF on a mux2_1, up from 3 fF). Such a net
+# first gives the patch's pins to a copy of itself behind its buffer tree
+# (through buffers and pairs of inverters) that has a pin within reach of
+# all of them. Otherwise it gives them to the free spare buffer nearest its
+# driver, where that buffer lies at most half as far from the driver.
 set reach [expr { round(150 * $dbu) }]
+
+proc tree_copies { net } {
+  set copies {}
+  set frontier [list [list $net 0]]
+  set seen [dict create [$net getName] 1]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry current parity
+      foreach iterm [$current getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if { [regexp {^sg13g2_buf_\d+$} $master] } {
+          set output [[$iterm getInst] findITerm X]
+          set flip 0
+        } elseif { [regexp {^sg13g2_inv_\d+$} $master] } {
+          set output [[$iterm getInst] findITerm Y]
+          set flip 1
+        } else {
+          continue
+        }
+        set copy [$output getNet]
+        if { $copy == "NULL" || [dict exists $seen [$copy getName]] || [$copy getSigType] == "CLOCK" } {
+          continue
+        }
+        dict set seen [$copy getName] 1
+        set copy_parity [expr { $parity ^ $flip }]
+        if { $copy_parity == 0 } {
+          lappend copies $copy
+        }
+        lappend next [list $copy $copy_parity]
+      }
+    }
+    set frontier $next
+  }
+  return $copies
+}
+
+# The farthest of the patch's pins from the nearest pin of a net.
+proc branch_gap { net pins } {
+  set places [lmap iterm [$net getITerms] { center [$iterm getInst] }]
+  set gap 0
+  foreach iterm $pins {
+    set here [center [$iterm getInst]]
+    set nearest 1e18
+    foreach place $places {
+      set nearest [expr { min($nearest, [distance $here $place]) }]
+    }
+    set gap [expr { max($gap, $nearest) }]
+  }
+  return $gap
+}
+
+set copied 0
 set branches {}
 dict for {net_name pins} $patch_pins {
   set net [$block findNet $net_name]
@@ -738,6 +796,22 @@ dict for {net_name pins} $patch_pins {
   }
   set nearest [tcl::mathfunc::min {*}[lmap iterm $here { distance $source [center [$iterm getInst]] }]]
   if { $nearest <= $reach } {
+    continue
+  }
+  set best "NULL"
+  set best_gap $reach
+  foreach copy [tree_copies $net] {
+    set gap [branch_gap $copy $here]
+    if { $gap <= $best_gap } {
+      set best $copy
+      set best_gap $gap
+    }
+  }
+  if { $best != "NULL" } {
+    foreach iterm $here {
+      join_pin $iterm $best
+    }
+    incr copied
     continue
   }
   set closest 1e18
@@ -758,7 +832,7 @@ dict for {net_name pins} $patch_pins {
   }
   lappend branches $buffer
 }
-utl::report "Long branches: [llength $branches] spare buffers near the drivers of layout nets."
+utl::report "Long branches: $copied to copies behind buffer trees, [llength $branches] spare buffers near the drivers of layout nets."
 
 # BUFFERS AFTER WEAK GATES
 # A long net whose gate found no drive-2 spare is driven by a free buffer
