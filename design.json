@@ -71,6 +71,7 @@
       "+test=reset_ring",
       "+test=reset_core",
       "+test=refill_reset",
+      "+test=reset_window",
       "+test=passthrough,ring_timing,freq,registers,scan"
     ]
   },

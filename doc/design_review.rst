@@ -570,13 +570,13 @@ requirements and the plan, before release 2.0.
      - serious
      - The phasor unit moves into the front-end column, which takes its
        broadcast off the geometry SRAM's north-east corner, and the
-       corridors widen to 90 um. Five edges stay one track over the
-       reserve, four of them above the geometry SRAM's face near that
-       corner where its own pin escape meets the channel's bands, and six
-       more floorplan changes made the count worse, so the allowance of 8
-       stays with its reason. Not met as asked.
-     - trials a1 to h1 at global route (design plan, Floorplan at eight
-       lanes) and the release run's congestion map
+       corridors widen to 90 um, and the low-density band at the geometry
+       SRAM's north-east corner stops short of lane 1's region. Eight edges
+       stay one track over the reserve, six of them at that corner, and
+       the other floorplan changes tried made the count worse, so the
+       allowance of 8 stays with its reason. Not met as asked.
+     - trials a1 to h1 and k1 to k7 at global route (design plan,
+       Floorplan at eight lanes) and the release run's congestion map
    * - F3
      - The core_clk tree lies two cells deeper than its plan, with a
        latency of 2.542 ns against 2.3 ns and a sign-off skew of 0.236 ns
@@ -608,3 +608,35 @@ requirements and the plan, before release 2.0.
      - ``make signoff`` builds both revisions first and then runs their
        sign-offs side by side on 7 cores each.
      - the release run's time
+
+Register handshake across a core reset
+--------------------------------------
+
+A probe of the RTL after release 2.0 drove ring packets in the first ring_clk
+cycles after core_rst_n falls. The finding reached the interface note, the
+RTL and the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - H1
+     - core_rst_n falls 0.25 to 0.5 ring_clk cycles before an edge and
+       rises 3 to 5 core_clk cycles later. A write of FREQ_SCALE = 0x5000
+       whose byte 4 is taken one or two edges later is answered done and
+       FREQ_SCALE reads 0x0000 afterwards: the ring side learned of the
+       core reset only through the core's flag, up to about 2.4 ring_clk
+       cycles after the fall, and the core absorbed the request with the
+       error flag, which the ring drops for a write. A fetch in that window
+       could return a waiting reply with done.
+     - serious
+     - The ring node takes core_rst_n through a synchroniser of its own on
+       ring_clk with asynchronous assertion, which closes the handshake and
+       the fetch's done path from the fall until four ring_clk cycles after
+       its release (interface note, Resets and Register handshake).
+     - ``+test=reset_window``, which fails on the RTL before the change

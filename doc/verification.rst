@@ -39,6 +39,12 @@ synthesized netlist and on the routed netlist.
        with an access in the first cycle after each
    * - ``+test=refill_reset``
      - core resets at 12 phases of refill streams, then every word read back
+   * - ``+test=reset_window``
+     - a write, a read request and a fetch taken at each of the first three
+       ring_clk edges after core_rst_n falls, for core resets of 3 to 11 and
+       40 core cycles at eight phases of ring_clk; each must end with the
+       error flag or be carried out in full, and no fetch is answered while
+       the core is in reset
    * - ``+test=passthrough,ring_timing,freq,registers,scan``
      - the pass-through and its reset, ring reads at every phase of the core
        clock, the frequency scale, the register map, and scan mode holding

@@ -2247,6 +2247,163 @@ module thurso_spm_tb;
              core_resets, frames_checked, recover_cycles, not_ready);
   endtask
 
+  // TEST: REQUESTS AT THE FALL OF CORE_RST_N
+  realtime core_entered = 0;                 // core edges at which the core model last entered and left reset
+  realtime core_left = 0;
+  bit core_was_in_reset = 0;
+  int window_sent = 0;
+  int window_done = 0;
+  int window_error = 0;
+
+  // core_in_reset changes only at rising edges, so it is read at the falling ones
+  always @(negedge core_clk) begin
+    if (core_in_reset && !core_was_in_reset) core_entered = $realtime - core_half;
+    if (!core_in_reset && core_was_in_reset) core_left = $realtime - core_half;
+    core_was_in_reset = core_in_reset;
+  end
+
+  function automatic bit core_reset_at(input realtime when);
+    return core_entered < when && (core_left < core_entered || when < core_left);
+  endfunction
+
+  // core_rst_n falls the lead ahead of ring edge edge_number and is held low for the given core cycles
+  task automatic core_reset_ahead(input longint edge_number, input real lead, input int cycles, output realtime fell);
+    real period;
+    real phase;
+    realtime due;
+    while (rcyc < edge_number - 2) @(negedge ring_clk);
+    if (rcyc != edge_number - 2) fail("the bench missed the ring edge ahead of a core reset");
+    period = 2.0 * core_half;
+    due = ring_edge_time + 100.0 - lead;
+
+    // The fall is moved 1 ns earlier when it comes within 0.5 ns of a core_clk edge, so that
+    // the bench's core model and the synchroniser see the pulse at the same edges.
+    phase = (due - core_first) / period;
+    phase = (phase - $floor(phase)) * period;
+    if (phase < 0.5 || phase > period - 0.5) due -= 1.0;
+
+    #(due - $realtime);
+    core_rst_n = 0;
+    fell = $realtime;
+    #(cycles * period);
+    core_rst_n = 1;
+  endtask
+
+  // one packet whose byte 4, or a fetch's byte 3, is taken at edge step (0 to 2) after core_rst_n falls
+  task automatic window_case(input logic [7:0] command, input int step, input int cycles, input real lead, input int number);
+    packet_t bytes;
+    int id;
+    int fetch;
+    int answer;
+    int status;
+    longint edge_number;
+    longint released;
+    realtime fell;
+    realtime taken;
+    logic [15:0] earlier;
+    logic [15:0] value;
+    logic [15:0] got;
+    string name;
+    string where;
+
+    earlier = 16'hA500 + 16'(number);
+    value = 16'h5000 + 16'(number);
+    name = command == WRITE ? "write" : command == READ ? "read request" : "fetch";
+    where = $sformatf("at ring edge %0d after core_rst_n fell (%.1f ns ahead, %0d-cycle reset)", step + 1, lead, cycles);
+
+    // FREQ_SCALE not at its reset value, and for a fetch a reply waiting at the node
+    if (command != WRITE) reg_write_ok(FREQ_SCALE, earlier);
+    if (command == FETCH) begin
+      bytes = {NODE, READ, FREQ_SCALE, 8'h00, 8'h00, 8'h00};
+      ring_packet(bytes, 1, last_request_r4 + 5, id);
+      if (status_of(id) != DONE) fail("read request refused");
+      last_request_r4 = txn_r4[id];
+      ring_idle(16);
+    end
+
+    // packet and reset
+    bytes = {NODE, command, FREQ_SCALE, 8'h00, 8'h00, 8'h00};
+    if (command == WRITE) bytes = {NODE, WRITE, FREQ_SCALE, value[15:8], value[7:0], 8'h00};
+    if (command == FETCH) bytes = {NODE, FETCH, FREQ_SCALE, 8'h96, 8'h69, 8'h00};
+    // A request 12 ring cycles after the last one cannot meet the busy error.
+    edge_number = rcyc + 7;
+    if (edge_number < last_request_r4 + 12) edge_number = last_request_r4 + 12;
+    ring_submit(bytes, 6, 1, edge_number + step - (command == FETCH ? 4 : 5), 0, id);
+    core_reset_ahead(edge_number, lead, cycles, fell);
+    ring_wait(id);
+    while (core_in_reset || !core_rst_n) @(negedge core_clk);
+    released = rcyc;
+
+    taken = command == FETCH ? txn_t4[id] - 50.0 : txn_t4[id];
+    if (txn_r4[id] - (command == FETCH ? 1 : 0) != edge_number + step || taken - 50.0 * step - fell <= 0.0 ||
+        taken - 50.0 * step - fell >= 50.0)
+      fail("the bench missed the packet's place after the fall of core_rst_n");
+
+    answer = status_of(id);
+    window_sent++;
+    if (answer == DONE) window_done++;
+    else if (answer == ERROR) window_error++;
+    else fail($sformatf("a %s %s ended with status %0d", name, where, answer));
+
+    // the read asked for, or none left
+    if (command == READ && answer == DONE) begin
+      last_request_r4 = txn_r4[id];
+      fetch_final(FREQ_SCALE, status, got);
+      if (status != DONE) fail($sformatf("a read request answered done %s was fetched with status %0d", where, status));
+      else if (got !== 16'h0000) fail($sformatf("a read request answered done %s returned %h, expected 0000", where, got));
+    end
+    if (command == FETCH) begin
+      if (answer == DONE && core_reset_at(taken))
+        fail($sformatf("a fetch %s was answered done with the core in reset", where));
+      else if (answer == DONE && {txn_out[id][3], txn_out[id][4]} !== earlier)
+        fail($sformatf("a fetch %s returned %h, expected %h", where, {txn_out[id][3], txn_out[id][4]}, earlier));
+      if (answer != DONE && (txn_out[id][3] !== 8'h96 || txn_out[id][4] !== 8'h69))
+        fail("a fetch that was not answered changed its data bytes");
+    end
+    if ((command == READ && answer != DONE) || command == FETCH) begin
+      bytes = {NODE, FETCH, FREQ_SCALE, 8'h00, 8'h00, 8'h00};
+      ring_packet(bytes, 1, 0, fetch);
+      if (status_of(fetch) != ERROR)
+        fail($sformatf("a fetch after the %s %s ended with status %0d", name, where, status_of(fetch)));
+    end
+
+    // The read's byte 4 is taken 12 to 13 ring cycles after the core left reset, when the
+    // handshake must be open again.
+    while (rcyc < released + 6) @(negedge ring_clk);
+    reg_read(FREQ_SCALE, 0, got, status);
+    if (status != DONE) begin
+      fail($sformatf("a read request 12 ring cycles after a %0d-cycle core reset ended with status %0d", cycles, status));
+    end else if (command == WRITE && answer == DONE && got !== value) begin
+      fail($sformatf("a write answered done %s, but FREQ_SCALE reads %h, expected %h", where, got, value));
+    end else if (got !== 16'h0000 && !(command == WRITE && answer == DONE)) begin
+      fail($sformatf("FREQ_SCALE reads %h after a core reset, expected 0000", got));
+    end
+    reg_val[FREQ_SCALE] = got;
+  endtask
+
+  task automatic test_reset_window();
+    real leads [8];
+    logic [7:0] commands [3];
+    int errors_before;
+    int cycles;
+    int number;
+    leads = '{4.0, 10.5, 15.0, 19.5, 23.0, 29.0, 36.5, 44.0};
+    commands = '{WRITE, READ, FETCH};
+    errors_before = errors;
+    number = 0;
+    for (int pulse = 0; pulse < 10; pulse++) begin
+      cycles = pulse < 9 ? 3 + pulse : 40;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int step = 0; step < 3; step++) begin
+          window_case(commands[kind], step, cycles, leads[(pulse + 3 * kind + step) % 8], number);
+          number++;
+        end
+      end
+    end
+    $display("reset_window: %0d packets sent at the fall of core_rst_n, %0d answered done, %0d answered error, %0d failures",
+             window_sent, window_done, window_error, errors - errors_before);
+  endtask
+
   // TEST: CORE RESET DURING A REFILL STREAM
   task automatic test_refill_reset();
     int keys [$];
@@ -2549,6 +2706,7 @@ module thurso_spm_tb;
         else if (name == "reset_ring") test_reset_ring();
         else if (name == "reset_core") test_reset_core();
         else if (name == "refill_reset") test_refill_reset();
+        else if (name == "reset_window") test_reset_window();
         else if (name == "passthrough") test_passthrough();
         else if (name == "ring_timing") test_ring_timing();
         else if (name == "freq") test_freq();
