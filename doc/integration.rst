@@ -12,10 +12,12 @@ revision). Only one of the two is placed on the chip, and the choice waits
 for the clinical partner's approval of the new sequence timing. Since
 release 1.1 the ECO revision differs from the base in metal alone: it is
 wired onto spare cells that the base carries, so both revisions share one
-set of base layers. Figures below come from run r24, one whole
-``make signoff`` of both revisions of release 1.2's design, unless another
-run is named. The release run r25 (commit 52f6b66) rebuilt the same
-layouts, equal byte for byte, and gave the same sign-off figures.
+set of base layers. The clock, scan and reset figures below come from
+release 1.3 (run r29, rebuilt equal by the release runs), the others from
+run r24, one whole ``make signoff`` of both revisions of release 1.2's
+design, unless another run is named. Release 1.3 adds the ring node's own
+synchroniser on core_rst_n and moves the spare band to the frame unit, and
+its sign-off figures are in the README.
 
 Views
 -----
@@ -119,7 +121,7 @@ Outline and pins of the eight-lane derivative
 The derivative ``thurso_spm8`` keeps the pin edges and layers of the
 table above on its own outline, which is fixed at its RTL freeze. Its views
 are committed under ``views/thurso_spm8`` and ``views/thurso_spm8_eco``
-(release 2.0, run r28, not yet signed off: README, Status).
+(release 2.1, run r31).
 
 .. list-table::
    :header-rows: 1
@@ -137,25 +139,27 @@ are committed under ``views/thurso_spm8`` and ``views/thurso_spm8_eco``
      - ``views/thurso_spm8/pin_order.tcl``, the same for both revisions
        (691 pins)
    * - clock arrivals, slow / fast (mean over the registers, flow's final
-       report of r28)
-     - core_clk 2.359 / 0.943 ns, skew 0.234 / 0.094 ns, the SRAM clock
-       pins 0.698 / 0.259 ns ahead. rx_clk 1.047 / 0.425 ns, ring_clk
-       0.569 / 0.212 ns
+       report of the release layout)
+     - core_clk 2.233 / 0.895 ns, skew 0.307 / 0.098 ns, the SRAM clock
+       pins 0.703 / 0.265 ns ahead. rx_clk 1.294 / 0.502 ns, ring_clk
+       0.597 / 0.228 ns
    * - static IR drop
-     - 0.080% (0.961 mV) at the workload's 40.80 mW, with 210 VDD and 216
+     - 0.136% (1.63 mV) at the workload's 40.10 mW, with 210 VDD and 216
        VSS feed points on the TopMetal1 straps, chosen as for the
        four-lane block (``signoff/thurso_spm8_feeds.toml``)
    * - crosstalk bound (coupling doubled, slow setup)
-     - +0.277 ns base, +0.279 ns ECO. Hold with the coupling left out,
-       fast: +0.069 ns on both
+     - +0.016 ns base, +0.016 ns ECO. Hold with the coupling left out,
+       fast: +0.064 ns on both
    * - current
      - electromigration (``make em``) not run on the derivative
-   * - density (not filled)
+   * - density (not filled), on release 2.0's layout (run r27), not run
+       on release 2.1's
      - base GDS: Activ 31.2%, GatPoly 21.4%, Metal1 26.2%, Metal2 14.1%,
        Metal3 17.2%, Metal4 17.6%, Metal5 11.2%, TopMetal1 6.4%. The chip's
        fill must bring them within the ranges of Fill and density
    * - strict antenna deck at the SRAM pins
-     - 0 markers in 31 rules on both GDS
+     - 0 markers in 31 rules on both GDS of release 2.0 (run r27), not run
+       on release 2.1's
 
 Power
 -----
@@ -182,7 +186,7 @@ measured drop as margin for a sparser strap pitch.
 Clocks and timing
 -----------------
 
-Clock arrivals are the flow's, on its extracted base layout (run r24). The
+Clock arrivals are the flow's, on its extracted base layout (run r29). The
 ECO revision keeps the base's tree as it is: its new registers are spare
 flops that were sinks of the tree from the start.
 
@@ -195,16 +199,16 @@ flops that were sinks of the tree from the start.
      - skew, slow / fast (ns)
    * - core_clk
      - 8.51 ns
-     - 2.430 / 0.953
-     - 0.235 / 0.116
+     - 2.700 / 1.010
+     - 0.225 / 0.123
    * - rx_clk
      - 10 ns
-     - 0.887 / 0.378
-     - 0.032 / 0.012
+     - 1.074 / 0.400
+     - 0.022 / 0.009
    * - ring_clk
      - 50 ns
-     - 0.710 / 0.264
-     - 0.015 / 0.009
+     - 0.628 / 0.263
+     - 0.006 / 0.006
 
 The three clocks are asynchronous to each other, and the chip's constraints
 must not time paths between them. Port budgets are counted from the mean
@@ -214,23 +218,24 @@ pass-through 4.5 ns in and 5.0 ns out, ring 20 ns). Inputs are expected to
 be driven by a cell as strong as sg13g2_buf_4 and outputs see 10 fF each in
 our constraints.
 
-The SRAM clock pins are clocked 0.711 ns ahead of the block's registers at
-the slow corner and 0.261 ns at the fast one, as means over the 14 macros,
+The SRAM clock pins are clocked 0.731 ns ahead of the block's registers at
+the slow corner and 0.266 ns at the fast one, as means over the 14 macros,
 which the Liberty views contain.
 
 Resets and modes
 ----------------
 
 - core_rst_n is sampled by two flops on both edges of its pulse, so it must
-  stay low for at least three core_clk cycles. The other resets assert at
-  once and are released on their own clock.
+  stay low for at least three core_clk cycles. It also asserts the ring
+  node's own synchroniser at once, which is released on ring_clk. The other
+  resets assert at once and are released on their own clock.
 - Each reset clears its own domain only (the interface note gives what each
   one does). The SRAMs keep their contents through every reset.
 - In scan shift (scan_mode = 1, scan_en = 1) every clock runs at 20 MHz and
   the 16 chains run from scan_in[i] to scan_out[i]: chains 0 to 13 on
-  core_clk (534 flops each in the base; the ECO revision adds its six
-  flops to chain 8, which then holds 540), chain 14 on rx_clk (260) and
-  chain 15 on ring_clk (95). The 42 spare flops stand outside the chains
+  core_clk (535 or 536 flops each in the base; the ECO revision adds its
+  six flops to chain 8, which then holds 542), chain 14 on rx_clk (260) and
+  chain 15 on ring_clk (97). The 42 spare flops stand outside the chains
   until an ECO takes them. After shift every domain must be reset before functional
   use. scan_out is 0 while scan_mode is 0.
 

@@ -868,3 +868,190 @@ Records of the runs that decided something are linked in the last column.
      - 
      - 
      - `r28 <r28_release20_run.rst>`_
+   * - m1
+     - 4
+     - first build with the ring node's reset synchroniser, ECO: +0.019 ns on the flow's extraction at refill_ready (reset branch on the synchroniser's mux)
+     - +0.766
+     - 0
+     - +0.109
+     - 0
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - m1
+     - 8
+     - first build with the ring node's reset synchroniser, stopped at global route
+     - 
+     - 
+     - 
+     - 18
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - k1
+     - 8
+     - lane regions 50 um from the middle rows' pin faces
+     - 
+     - 
+     - 
+     - 26
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - k2
+     - 8
+     - corner square moved onto the geometry SRAM's face, 240 x 160 um
+     - 
+     - 
+     - 
+     - 12
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - k3
+     - 8
+     - k1 and k2
+     - 
+     - 
+     - 
+     - 21
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - k4
+     - 8
+     - ring of 80 um at 40% round the corner square
+     - 
+     - 
+     - 
+     - 26
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - k5
+     - 8
+     - that ring at 25%
+     - 
+     - 
+     - 
+     - 18
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - k6
+     - 8
+     - corner square cut to 40 um north of the face
+     - 
+     - 
+     - 
+     - 32
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - k7
+     - 8
+     - band 240 um west of the corner, 40 um north of the face, off lane 1's region (release floorplan)
+     - +0.410
+     - 0
+     - +0.080
+     - 8
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - l1
+     - 4
+     - spare band centred on the frame unit; ECO +1.018, change +2.560 (routed with an allowance of 1)
+     - +1.018
+     - 0
+     - +0.117
+     - 1
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - l2
+     - 4
+     - l1 and a square at the geometry SRAM's south-west corner
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - l3a
+     - 4
+     - l1 and the old band's row at 12%; ECO change +2.990
+     - +0.971
+     - 0
+     - +0.081
+     - 0
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - l3b
+     - 4
+     - l1 and the old band's row at 30% (release flow); ECO change +2.821
+     - +0.775
+     - 0
+     - +0.091
+     - 0
+     - 
+     - 
+     - 
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - r30
+     - 4
+     - release 1.3 run on bb3a0c5, base: SIGNOFF PASS, 28.23 mW, doubled coupling +0.052
+     - +0.780
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 69,997
+     - 1,082,799
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - r30
+     - 4
+     - ECO: SIGNOFF FAIL in rebuilt alone (ECO views committed before the script change), doubled coupling +0.051
+     - +0.780
+     - 0
+     - +0.089
+     - 
+     - 0
+     - 69,997
+     - 1,082,799
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - r31
+     - 8
+     - release 2.1 run, base: SIGNOFF PASS, 40.10 mW, doubled coupling +0.016
+     - +0.501
+     - 0
+     - +0.077
+     - 8
+     - 0
+     - 93,102
+     - 1,385,017
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - r31
+     - 8
+     - release 2.1 run, ECO: SIGNOFF PASS, 40.11 mW, doubled coupling +0.016
+     - +0.501
+     - 0
+     - +0.077
+     - 
+     - 0
+     - 93,102
+     - 1,385,017
+     - `r29 <r29_ring_reset_release.rst>`_

@@ -19,36 +19,36 @@ thurso_spm,wire_length_um,4.06166e+06
 thurso_spm8,bench_grad_latency_cycles,39
 thurso_spm8,bench_lanes,8
 thurso_spm8,bench_sample_cycles,24
-thurso_spm8,cell_area_um2,1.3918e+06
+thurso_spm8,cell_area_um2,1.38502e+06
 thurso_spm8,core_area_um2,4.40868e+06
 thurso_spm8,die_area_um2,4.5983e+06
-thurso_spm8,excepted_endpoints,133
+thurso_spm8,excepted_endpoints,140
 thurso_spm8,exceptions,15
-thurso_spm8,hold_slack_ns,0.102999
+thurso_spm8,hold_slack_ns,0.076929
 thurso_spm8,max_delays_ns,8.51
 thurso_spm8,period_ns,8.51
-thurso_spm8,power_mw,40.7972
-thurso_spm8,setup_slack_ns,0.542495
-thurso_spm8,synth_cells,71673
-thurso_spm8,timed_endpoints,40041
-thurso_spm8,wire_length_um,5.55636e+06
+thurso_spm8,power_mw,40.0983
+thurso_spm8,setup_slack_ns,0.501275
+thurso_spm8,synth_cells,71753
+thurso_spm8,timed_endpoints,40050
+thurso_spm8,wire_length_um,5.56313e+06
 thurso_spm8_eco,bench_grad_latency_cycles,39
 thurso_spm8_eco,bench_lanes,8
 thurso_spm8_eco,bench_sample_cycles,24
-thurso_spm8_eco,cell_area_um2,1.3918e+06
+thurso_spm8_eco,cell_area_um2,1.38502e+06
 thurso_spm8_eco,core_area_um2,4.40868e+06
 thurso_spm8_eco,die_area_um2,4.5983e+06
 thurso_spm8_eco,eco_cells,0
-thurso_spm8_eco,excepted_endpoints,133
+thurso_spm8_eco,excepted_endpoints,140
 thurso_spm8_eco,exceptions,15
-thurso_spm8_eco,hold_slack_ns,0.102999
+thurso_spm8_eco,hold_slack_ns,0.076929
 thurso_spm8_eco,max_delays_ns,8.51
 thurso_spm8_eco,period_ns,8.51
-thurso_spm8_eco,power_mw,40.8078
-thurso_spm8_eco,setup_slack_ns,0.542496
-thurso_spm8_eco,synth_cells,71705
-thurso_spm8_eco,timed_endpoints,40065
-thurso_spm8_eco,wire_length_um,5.58968e+06
+thurso_spm8_eco,power_mw,40.1054
+thurso_spm8_eco,setup_slack_ns,0.501275
+thurso_spm8_eco,synth_cells,71699
+thurso_spm8_eco,timed_endpoints,40074
+thurso_spm8_eco,wire_length_um,5.59078e+06
 thurso_spm_eco,bench_grad_latency_cycles,47
 thurso_spm_eco,bench_lanes,4
 thurso_spm_eco,bench_sample_cycles,48
