@@ -1055,3 +1055,25 @@ Records of the runs that decided something are linked in the last column.
      - 93,102
      - 1,385,017
      - `r29 <r29_ring_reset_release.rst>`_
+   * - r32
+     - 4
+     - release 1.3 run on e59ea03, base: SIGNOFF PASS, 28.23 mW, doubled coupling +0.052
+     - +0.780
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 69,997
+     - 1,082,799
+     - `r29 <r29_ring_reset_release.rst>`_
+   * - r32
+     - 4
+     - release 1.3 run, ECO: SIGNOFF PASS, 28.23 mW, doubled coupling +0.051
+     - +0.780
+     - 0
+     - +0.089
+     - 
+     - 0
+     - 69,997
+     - 1,082,799
+     - `r29 <r29_ring_reset_release.rst>`_

@@ -141,7 +141,12 @@ one whole sign-off at a time.
   checkout's build byte for byte. Build 18 minutes, checks and sign-offs
   73 minutes, DRC 2,973 s and 3,004 s.
 - r32, four lanes, commit e59ea03, in r30's clone: every stage was made
-  again, since the bench list in design.json had changed.
+  again, since the bench list in design.json had changed, and the final
+  DEFs came out byte-equal to r30's. SIGNOFF PASS for thurso_spm (29
+  passed) and thurso_spm_eco (30 passed), with the figures of r30, the
+  crosstalk bound passed on both, view-pins 691 pins and pin order equal
+  to release 1.1's. DRC 2,384 s and 2,674 s, bench 13 of 13 and 17 of 17
+  with ``reset_window``.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +210,8 @@ Not run on these layouts: the strict antenna deck at the SRAM pins, the
 density deck, electromigration (``make em``) and the power and tree tables
 of the plan. The derivative's sign-off skew of 0.290 ns is over the plan's
 aim of 0.25 ns, and its crosstalk bound holds by 0.016 ns.
+
+Pictures of the release layouts: the derivative's placement by unit
+(``units_r29.png``), its congestion map (``congestion_r29.png``) and its
+core_clk tree (``clock_tree_r29.png``), and the four-lane placement by unit
+(``units4_r29.png``).

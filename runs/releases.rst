@@ -1,10 +1,10 @@
 Releases
 ========
 
-The four-lane block ``thurso_spm`` has had three releases. Each was signed
-off in both revisions by one clean run that rebuilt them from the RTL to
-GDS, and each is named by its commit alone. The eight-lane derivative
-``thurso_spm8`` has had one full pass and is not a release.
+The four-lane block ``thurso_spm`` has had four releases and the
+eight-lane derivative ``thurso_spm8`` two. Each is named by its commit
+alone, and each signed-off release was judged in both revisions by whole
+runs that rebuilt them from the RTL to GDS.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,21 @@ GDS, and each is named by its commit alone. The eight-lane derivative
      - r26
      - ``make signoff8``
      - SIGNOFF PASS for the base, SIGNOFF FAIL for the ECO revision
+   * - 2.0 (derivative)
+     - 7ec7b75
+     - r28
+     - ``make signoff8``
+     - SIGNOFF FAIL for both revisions, in the workload run's length alone
+   * - 1.3
+     - e59ea03
+     - r30, r32
+     - ``make signoff``
+     - SIGNOFF PASS for both revisions (r32; r30 failed the ECO revision's rebuilt check alone)
+   * - 2.1 (derivative)
+     - e59ea03
+     - r31
+     - ``make signoff8``
+     - SIGNOFF PASS for both revisions
 
 Releases 1.0 and 1.1 were signed off against the limits as they stood at
 their commits. The power goal, the locked workload window and the locked
@@ -469,3 +484,61 @@ check but the floor on the workload run's length, so release 2.0 is not
 signed off. Its figures, the failing item and its cause are in
 ``r28_release20_run.rst``, and the closure trials before it in
 ``r27_derivative_closure.rst``.
+
+Releases 1.3 and 2.1 (commit e59ea03, runs r30 to r32)
+------------------------------------------------------
+
+Both carry the ring node's own synchroniser on core_rst_n (design review,
+H1), a new layout of every revision, the spare band centred on the frame
+unit at four lanes and the ECO script's branches on buffer-tree copies. The
+runs and their figures are in ``r29_ring_reset_release.rst``. Release 1.2
+and release 2.0, in that order, gave the README's columns before them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 base
+     - 1.2 ECO
+     - 2.0 base
+     - 2.0 ECO
+   * - setup, hold (ns)
+     - +0.979, +0.104
+     - +0.929, +0.104
+     - +0.542, +0.103
+     - +0.542, +0.103
+   * - doubled coupling (ns)
+     - +0.299
+     - +0.327
+     - +0.277
+     - +0.279
+   * - static IR drop
+     - 0.120% (1.45 mV)
+     - 0.120% (1.45 mV)
+     - 0.080% (0.96 mV)
+     - 0.080% (0.96 mV)
+   * - power (mW)
+     - 28.74
+     - 28.76
+     - 40.80
+     - 40.81
+   * - cells at synthesis, placed
+     - 48,882, 70,763
+     - 48,715, 70,763
+     - 71,673, 93,998
+     - 71,705, 93,998
+   * - cell area (um2)
+     - 1,088,733
+     - 1,088,733
+     - 1,391,799
+     - 1,391,799
+   * - ECO spares wired
+     -
+     - 105 gates, 26 buffers, 6 flops
+     -
+     - 141 gates, 16 buffers, 6 flops
+   * - strict antenna deck at the SRAM pins
+     - not run
+     - not run
+     - 0 markers
+     - 0 markers

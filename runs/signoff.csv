@@ -2,20 +2,20 @@ name,figure,value
 thurso_spm,bench_grad_latency_cycles,47
 thurso_spm,bench_lanes,4
 thurso_spm,bench_sample_cycles,48
-thurso_spm,cell_area_um2,1.08873e+06
+thurso_spm,cell_area_um2,1.0828e+06
 thurso_spm,core_area_um2,3.83778e+06
 thurso_spm,die_area_um2,4.01479e+06
-thurso_spm,excepted_endpoints,131
+thurso_spm,excepted_endpoints,140
 thurso_spm,exceptions,15
-thurso_spm,hold_slack_ns,0.10359
+thurso_spm,hold_slack_ns,0.089371
 thurso_spm,lane_sample_cycles,192
 thurso_spm,max_delays_ns,8.51
 thurso_spm,period_ns,8.51
-thurso_spm,power_mw,28.737
-thurso_spm,setup_slack_ns,0.979287
-thurso_spm,synth_cells,48882
-thurso_spm,timed_endpoints,33268
-thurso_spm,wire_length_um,4.06166e+06
+thurso_spm,power_mw,28.2251
+thurso_spm,setup_slack_ns,0.780178
+thurso_spm,synth_cells,48748
+thurso_spm,timed_endpoints,33278
+thurso_spm,wire_length_um,4.06815e+06
 thurso_spm8,bench_grad_latency_cycles,39
 thurso_spm8,bench_lanes,8
 thurso_spm8,bench_sample_cycles,24
@@ -52,18 +52,18 @@ thurso_spm8_eco,wire_length_um,5.59078e+06
 thurso_spm_eco,bench_grad_latency_cycles,47
 thurso_spm_eco,bench_lanes,4
 thurso_spm_eco,bench_sample_cycles,48
-thurso_spm_eco,cell_area_um2,1.08873e+06
+thurso_spm_eco,cell_area_um2,1.0828e+06
 thurso_spm_eco,core_area_um2,3.83778e+06
 thurso_spm_eco,die_area_um2,4.01479e+06
 thurso_spm_eco,eco_cells,0
-thurso_spm_eco,excepted_endpoints,131
+thurso_spm_eco,excepted_endpoints,140
 thurso_spm_eco,exceptions,15
-thurso_spm_eco,hold_slack_ns,0.103737
+thurso_spm_eco,hold_slack_ns,0.08936
 thurso_spm_eco,lane_sample_cycles,192
 thurso_spm_eco,max_delays_ns,8.51
 thurso_spm_eco,period_ns,8.51
-thurso_spm_eco,power_mw,28.7657
-thurso_spm_eco,setup_slack_ns,0.929067
-thurso_spm_eco,synth_cells,48715
-thurso_spm_eco,timed_endpoints,33292
-thurso_spm_eco,wire_length_um,4.12414e+06
+thurso_spm_eco,power_mw,28.2293
+thurso_spm_eco,setup_slack_ns,0.779676
+thurso_spm_eco,synth_cells,48710
+thurso_spm_eco,timed_endpoints,33302
+thurso_spm_eco,wire_length_um,4.08458e+06
