@@ -111,10 +111,12 @@ core_rst_n
    values, and playback stops (CONTROL.run = 0). A refill word that was
    accepted before the reset took effect is either written whole or not at
    all. Write, read and fetch packets for this node that arrive while the
-   core is in reset complete with the error flag. The ring node takes
-   core_rst_n through a synchroniser of its own on ring_clk (asynchronous
-   assertion, two flip-flops), so it refuses them from the moment
-   core_rst_n falls.
+   core is in reset complete with the error flag. The ring node keeps a
+   copy of core_rst_n of its own (asynchronous assertion, released at the
+   second ring_clk edge after core_rst_n rises) and samples it in one
+   flip-flop at every ring_clk edge. Every decision of the node reads that
+   sample, so it refuses these packets from the first ring_clk edge after
+   core_rst_n falls (see Register handshake).
 
 ring_rst_n
    Asynchronous assertion, release synchronised to ring_clk (two
@@ -362,11 +364,14 @@ status is error. A reply is delivered to one fetch only. A fetch sent 16
 ring_clk cycles or more after the read request's last byte finds the reply
 ready while both sides are out of reset.
 
-A reply that reached the node before a core reset may be delivered to a
-later fetch or lost with the error flag. A fetch whose byte 3 arrives from
-the moment core_rst_n falls until the handshake has recovered (see Register
-handshake) gets the error flag, and the reply is lost. A fetch after that
-gets the reply.
+A core reset ends any read at the node, and a reply that has reached the
+node when core_rst_n falls is lost. Every status byte that leaves from the
+second ring_clk edge after the fall reads error, and requests are refused
+until the handshake has recovered (see Register handshake). A fetch whose
+byte 3 is taken at the last edge before the fall or the first edge after it
+can still carry the lost reply in bytes 3 and 4, because those bytes leave
+ahead of its status. Every other fetch answered not ready or error passes
+bytes 3 and 4 unchanged.
 
 Register handshake
 ------------------
@@ -381,8 +386,16 @@ flag that is synchronised to the other side and stays set until that side
 has reloaded its last-seen toggle. While the other side's flag is set, a
 side ignores toggle edges and errors its own requests. The core's flag
 reaches the ring side up to three ring_clk cycles after core_rst_n falls,
-so the ring side also closes the handshake from the fall until four
-ring_clk cycles after its own copy of core_rst_n is released. A request that is
+so the ring side also closes the handshake on its sample of core_rst_n,
+from the first ring_clk edge after the fall until the seventh edge after
+core_rst_n rises. A change of core_rst_n within a flip-flop's setup or hold
+time of an edge may count from the next edge instead.
+
+A request whose byte 4 is taken at the first edge after the fall is
+handed to the core, and its status byte, which leaves at the next edge, is
+turned to error. The core drops it, because its own reset is asserted
+before the toggle has crossed. Every later request until the handshake has
+recovered is refused. A request that is
 outstanding when either side resets ends with the error flag. Requests are
 answered with the error flag until both flags have crossed back, at most 12
 ring_clk cycles after the later reset ends, and the master retries them.

@@ -78,8 +78,9 @@ module spm_control #(
     .rst_n_sync(ring_rst_n_sync)
   );
 
-  // The ring node refuses requests from the moment core_rst_n falls, so it
-  // takes its own copy of the core reset, asserted asynchronously.
+  // The ring node samples the core reset at each of its own edges. Its copy
+  // is asserted asynchronously, so a reset shorter than a ring_clk cycle is
+  // still seen.
   spm_reset_sync #(
     .ASYNC_ASSERT(1)
   ) u_core_reset_ring_sync (

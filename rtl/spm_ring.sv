@@ -41,6 +41,7 @@ module spm_ring #(
   logic         core_flag_sync;
   logic         core_flag_late;
   logic         ring_flag_ack_sync;
+  logic         core_running;
   logic [2:0]   settle;
   logic         core_clear;
   logic         handshake_open;
@@ -86,6 +87,17 @@ module spm_ring #(
     .q(ring_flag_ack_sync)
   );
 
+  // CORE RESET SAMPLE
+  // core_rst_n is asserted between our edges, so this one flop samples it
+  // and every decision below reads the sample. No other register may see
+  // core_rst_n through logic, or one fall can reach them at different edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      core_running <= 1'b0;
+    else
+      core_running <= core_rst_n;
+  end
+
   // RESET FLAGS
   // After the core acknowledges our flag we wait a few more cycles, because
   // the reply toggle it reloaded can still be one or two flops behind. The
@@ -100,7 +112,7 @@ module spm_ring #(
     end else begin
       if (ring_flag_ack_sync)
         ring_flag <= 1'b0;
-      if (ring_flag || !core_rst_n)
+      if (ring_flag || !core_running)
         settle <= SETTLE_CYCLES;
       else if (settle != '0)
         settle <= settle - 3'd1;
@@ -110,9 +122,12 @@ module spm_ring #(
   end
 
   // handshake state
-  // core_rst_n closes the handshake the moment it falls, ahead of the core's
-  // own flag, so no request is answered done that the core then drops.
-  assign core_clear = core_rst_n && settle == '0 && !core_flag_sync;
+  // The sample closes the handshake one edge after core_rst_n falls, ahead
+  // of the core's own flag. A request taken at that edge is still handed
+  // over, and its status byte, one edge later, is turned to error (see
+  // OUTPUT BYTE). The core drops it, because its own reset is asserted
+  // before the toggle crosses.
+  assign core_clear = core_running && settle == '0 && !core_flag_sync;
   assign handshake_open = !ring_flag && core_clear;
   assign busy = request_toggle != reply_late;
   assign accept = handshake_open && !busy;
@@ -191,6 +206,10 @@ module spm_ring #(
         if (is_read)
           reply_state <= accept ? REPLY_WAIT : REPLY_NONE;
       end
+
+      // a core reset ends any read
+      if (!core_running)
+        reply_state <= REPLY_NONE;
     end
   end
 
@@ -217,7 +236,7 @@ module spm_ring #(
     if (position == 3'd4 && is_fetch && fetch_hit)
       out_byte = reply_value[7:0];
     if (position == 3'd5 && (is_write || is_read || is_fetch))
-      out_byte = {6'd0, status};
+      out_byte = {6'd0, core_running ? status : STATUS_ERROR};
   end
 
   always_ff @(posedge clk) begin
