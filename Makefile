@@ -55,7 +55,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
-  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco ci-derivative antenna-strict density equiv scan-sim scan-sim-final reset-sim verif floorplan-final signoff release
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco ci-derivative antenna-strict density equiv scan-sim scan-sim-final reset-sim reset-paths reset-paths-final verif floorplan-final signoff release
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -191,7 +191,23 @@ scan-sim-final: final
 reset-sim: synth
 	tools/reset_sim.sh $(abspath $(WORK)/synth/$(DESIGN).v)
 
-verif: equiv scan-sim reset-sim
+# The outputs of the reset synchronisers that assert asynchronously may reach
+# registers only at their clear pins. The ring node's sample of the core
+# reset is the one register that takes such an output at its data input.
+STDCELL_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS    := $(foreach size,512x32 256x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+RESET_PATHS   = python3 scripts/reset_paths.py $(addprefix --liberty ,$(STDCELL_LIB) $(SRAM_LIBS)) \
+  --source u_control.u_core_reset_ring_sync.u_bypass --source u_control.u_ring_reset_sync.u_bypass \
+  --source u_passthrough.u_reset_sync.u_bypass --allow u_control.u_ring.core_running
+
+reset-paths: synth
+	python3 scripts/reset_paths.py --selftest --liberty $(STDCELL_LIB)
+	$(RESET_PATHS) --netlist $(WORK)/synth/$(DESIGN).v
+
+reset-paths-final: final
+	$(RESET_PATHS) --netlist $(RESULTS)/6_final.v
+
+verif: equiv scan-sim reset-sim reset-paths
 
 # STRICT ANTENNA RULES
 # The kit's antenna deck counts a driver that only a higher metal joins, so
@@ -283,7 +299,7 @@ SIGNOFF_JOBS  ?= 7
 SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 
-signoff: handoff verif scan-sim-final floorplan-final eco-handoff eco-verif
+signoff: handoff verif scan-sim-final reset-paths-final floorplan-final eco-handoff eco-verif
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	( status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory crosstalk SI_SIGNOFF=build/signoff/$(DESIGN) SI_WORK=build/si/$(DESIGN) || status=1; \
