@@ -55,7 +55,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/
 ROUTE_FLOW = $(FLOW) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts grt route final handoff ci-flow image clean \
-  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco ci-derivative antenna-strict density equiv scan-sim scan-sim-final reset-sim reset-paths reset-paths-final verif floorplan-final signoff release
+  ci ci-signoff ci-model ci-netlist ci-early ci-floorplan ci-eco ci-derivative antenna-strict density equiv scan-sim scan-sim-final reset-sim reset-paths reset-paths-final race-sim verif floorplan-final signoff release
 
 # STAGE STAMPS
 # A stage is made again when the content of its inputs changes, and never
@@ -207,7 +207,14 @@ reset-paths: synth
 reset-paths-final: final
 	$(RESET_PATHS) --netlist $(RESULTS)/6_final.v
 
-verif: equiv scan-sim reset-sim reset-paths
+# The ring node and its reset synchronisers alone, synthesized onto the slow
+# corner's cells and simulated with their delays, while core_rst_n falls in
+# 10 ps steps up to 4 ns ahead of the ring_clk edge that takes a fetch's
+# byte 3 or a reply.
+race-sim:
+	tools/race_sim.sh $(abspath $(BUILD)/race)
+
+verif: equiv scan-sim reset-sim reset-paths race-sim
 
 # STRICT ANTENNA RULES
 # The kit's antenna deck counts a driver that only a higher metal joins, so
