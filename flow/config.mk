@@ -51,6 +51,9 @@ export MACRO_PLACE_HALO ?= 10 10
 # relied on it: filled with logic, it left one gcell edge a track short
 # there. It keeps about the spare band's density (width, height, percent).
 export GEOMETRY_SOUTH_BAND ?= 450 34 30
+# Reach (um) of a low-density box round the geometry SRAM's north-east
+# corner, where a vertical gcell edge came one track short in run r33.
+export GEOMETRY_EAST_CORNER ?= 80
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER ?= $(WORK_HOME)/pin_order.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

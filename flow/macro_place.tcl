@@ -138,6 +138,18 @@ set corner_y [expr { double([[$geometry getBBox] yMax]) / $dbu }]
 create_blockage -region [list [expr { $corner_x - 80 }] [expr { $corner_y - 80 }] \
   [expr { $corner_x + 80 }] [expr { $corner_y + 80 }]] -max_density $::env(POCKET_DENSITY)
 
+# The north-east corner, where the north channel's wires to the middle band
+# turn round the SRAM beside its last data pins, gets the same box where
+# GEOMETRY_EAST_CORNER is set.
+if { $::env(GEOMETRY_EAST_CORNER) != "" } {
+  set east_x [expr { double([[$geometry getBBox] xMax]) / $dbu }]
+  set east_reach $::env(GEOMETRY_EAST_CORNER)
+  create_blockage -region [list [expr { $east_x - $east_reach }] [expr { $corner_y - $east_reach }] \
+    [expr { $east_x + $east_reach }] [expr { $corner_y + $east_reach }]] -max_density $::env(POCKET_DENSITY)
+  utl::report [format "Geometry SRAM's north-east corner held to %s%% density within %s um" \
+    $::env(POCKET_DENSITY) $east_reach]
+}
+
 # GEOMETRY SOUTH BAND
 if { $::env(GEOMETRY_SOUTH_BAND) != "" } {
   lassign $::env(GEOMETRY_SOUTH_BAND) band_width band_height band_density

@@ -28,6 +28,11 @@ export SRAM_HALO = $(MACRO_PLACE_HALO)
 # Gcell edges over the adjusted capacity that the whole route after repair
 # may leave (flow/route_again.tcl).
 export GRT_OVERFLOW_ALLOWED ?= 0
+# Metal2 reserve of the routes alone (flow/pre_global_route.tcl). At four
+# lanes 0.55 cleared the one edge that the floorplan's 0.60 left at the
+# geometry SRAM's north-west corner in run r33; on the derivative's layout
+# it gave 6 and 7 edges against 1, so it keeps the floorplan's.
+export GRT_METAL2_RESERVE ?= 0.55
 
 # COUPLING TREATMENT
 # Off by default. COUPLING_NDR_LENGTH (um) and COUPLING_SLACK (ns) choose

@@ -197,10 +197,41 @@ if { [info exists ::env(SPARE_LOCUS_NEAR)] && $::env(SPARE_LOCUS_NEAR) != "" } {
   set center_y [expr { round($sum_y / $found) }]
   set half_width [expr { round($band_width * $::spare_dbu / 2) }]
   set half_height [expr { round($band_height * $::spare_dbu / 2) }]
-  dict set ::spare_islands locus [list [expr { $center_x - $half_width }] [expr { $center_y - $half_height }] \
-    [expr { $center_x + $half_width }] [expr { $center_y + $half_height }]]
   utl::report [format "Spare locus band centred on %d cells at (%.1f, %.1f) um" $found \
     [expr { double($center_x) / $::spare_dbu }] [expr { double($center_y) / $::spare_dbu }]]
+
+  # The cells' centre can fall on an SRAM, when the unit sits on both sides
+  # of it. The band then moves to the nearest place, in 2 um steps and up
+  # or down first, where it meets no SRAM, halo or blockage and stays in
+  # the core.
+  set core [$::spare_block getCoreArea]
+  set step [expr { 2 * $::spare_dbu }]
+  set placed 0
+  for {set distance 0} {$distance <= 400 * $::spare_dbu && !$placed} {incr distance $step} {
+    foreach {dx dy} [list 0 [expr { -$distance }] 0 $distance [expr { -$distance }] 0 $distance 0] {
+      set x0 [expr { $center_x + $dx - $half_width }]
+      set y0 [expr { $center_y + $dy - $half_height }]
+      set x1 [expr { $center_x + $dx + $half_width }]
+      set y1 [expr { $center_y + $dy + $half_height }]
+      if { $x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax] } {
+        continue
+      }
+      if { [spare_free $x0 $y0 $x1 $y1] } {
+        set placed 1
+        break
+      }
+      if { $distance == 0 } {
+        break
+      }
+    }
+  }
+  if { !$placed } {
+    utl::error FLW 994 "No free place for the spare locus band within 400 um of its cells."
+  }
+  dict set ::spare_islands locus [list $x0 $y0 $x1 $y1]
+  utl::report [format "Spare locus band at (%.1f, %.1f) to (%.1f, %.1f) um" \
+    [expr { double($x0) / $::spare_dbu }] [expr { double($y0) / $::spare_dbu }] \
+    [expr { double($x1) / $::spare_dbu }] [expr { double($y1) / $::spare_dbu }]]
 }
 lassign $::env(SPARE_PINS_ROOM) room_width room_height
 dict set ::spare_islands pins [list [expr { $x_mid - round($room_width * $::spare_dbu / 2) }] [expr { [$box yMax] + $halo }] \

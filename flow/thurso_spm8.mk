@@ -36,8 +36,10 @@ export CLOCK_PIN_AFTER = grad_*
 # corner, um). A square of 80 um about the corner pushed lane 1's cells to
 # its west edge, and the overflow followed that edge in every trial.
 export CORNER_BOX = 240 80 80 40
-# The four-lane block's band below the geometry SRAM does not apply here.
+# The four-lane block's band below the geometry SRAM and its box at the
+# north-east corner, which CORNER_BOX replaces, do not apply here.
 export GEOMETRY_SOUTH_BAND =
+export GEOMETRY_EAST_CORNER =
 
 # TIMING REPAIR
 # The memory accesses and the debug read word are registered in the front
@@ -59,4 +61,5 @@ export CLOCK_TRUNK_CELL = sg13g2_buf_16
 # floorplan changes tried against them moved them but never cleared them
 # (design plan, Floorplan at eight lanes). The four-lane block keeps 0.
 export GRT_OVERFLOW_ALLOWED = 8
+export GRT_METAL2_RESERVE =
 
