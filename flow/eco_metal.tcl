@@ -801,6 +801,10 @@ dict for {net_name pins} $patch_pins {
   set best "NULL"
   set best_gap $reach
   foreach copy [tree_copies $net] {
+    # the copy must stay within the library's fanout limit
+    if { [loads_of $copy] + [llength $here] > 8 } {
+      continue
+    }
     set gap [branch_gap $copy $here]
     if { $gap <= $best_gap } {
       set best $copy
