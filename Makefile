@@ -356,7 +356,7 @@ ECO_HANDOFF := $(ECO_HOME)/handoff
 ECO_RESULTS := $(ECO_HOME)/flow/results/ihp-sg13g2/$(DESIGN)/base
 ECO_FLOW     = $(ROUTE_FLOW) WORK_HOME=$(ECO_HOME)/flow
 
-.PHONY: eco-source eco-synth eco eco-handoff eco-scan-sim eco-reset-sim eco-floorplan eco-verif eco-signoff
+.PHONY: eco-source eco-synth eco eco-handoff eco-scan-sim eco-reset-sim eco-reset-paths eco-floorplan eco-verif eco-signoff
 
 eco-source:
 	$(call stage,eco_source,,$(ECO_PATCHES) eco/bench_plusargs.txt $(shell find rtl tb tests/cases -type f -not -path '*/__pycache__/*' | sort) $(DESIGN_JSON) scripts/eco_source.py, \
@@ -431,7 +431,10 @@ eco-floorplan: eco
 	python3 scripts/check_floorplan.py $(ECO_FINAL)/$(DESIGN).def --floorplan $(WORK_HOME)/floorplan/$(DESIGN).def \
 	  --config $(FLOW_CONFIG)
 
-eco-verif: eco-scan-sim eco-reset-sim eco-floorplan
+eco-reset-paths: eco
+	$(RESET_PATHS) --netlist $(ECO_RESULTS)/6_final.v
+
+eco-verif: eco-scan-sim eco-reset-sim eco-reset-paths eco-floorplan
 
 # The ECO's whole sign-off, after its hand-off views and its scan and reset
 # simulations.
