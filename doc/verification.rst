@@ -41,10 +41,17 @@ synthesized netlist and on the routed netlist.
      - core resets at 12 phases of refill streams, then every word read back
    * - ``+test=reset_window``
      - a write, a read request and a fetch taken at each of the first three
-       ring_clk edges after core_rst_n falls, for core resets of 3 to 11 and
-       40 core cycles at eight phases of ring_clk; each must end with the
-       error flag or be carried out in full, and no fetch is answered while
-       the core is in reset
+       ring_clk edges after core_rst_n falls, and a fetch at the last edge
+       before it, for core resets of 3 to 11 and 40 core cycles at eight
+       phases of ring_clk. Reads whose reply is on its way or waiting at the
+       node when core_rst_n falls are driven in the same resets. Each packet
+       at the fall must end with the error flag, and a refused write never
+       lands. Only a fetch at the last edge before or the first edge after
+       the fall may carry the waiting reply in its data bytes, and every
+       other fetch that is not answered passes them unchanged. A read cut
+       by the reset is never answered to a fetch after the handshake has
+       recovered, and a read request 12 ring_clk cycles after the core
+       leaves reset is answered done
    * - ``+test=passthrough,ring_timing,freq,registers,scan``
      - the pass-through and its reset, ring reads at every phase of the core
        clock, the frequency scale, the register map, and scan mode holding

@@ -2254,6 +2254,8 @@ module thurso_spm_tb;
   int window_sent = 0;
   int window_done = 0;
   int window_error = 0;
+  int window_carried = 0;
+  int window_cut = 0;
 
   // core_in_reset changes only at rising edges, so it is read at the falling ones
   always @(negedge core_clk) begin
@@ -2289,7 +2291,8 @@ module thurso_spm_tb;
     core_rst_n = 1;
   endtask
 
-  // one packet whose byte 4, or a fetch's byte 3, is taken at edge step (0 to 2) after core_rst_n falls
+  // one packet whose byte 4, or a fetch's byte 3, is taken at edge step after core_rst_n falls
+  // (step -1 is the last edge before the fall, 0 the first after it)
   task automatic window_case(input logic [7:0] command, input int step, input int cycles, input real lead, input int number);
     packet_t bytes;
     int id;
@@ -2303,13 +2306,15 @@ module thurso_spm_tb;
     logic [15:0] earlier;
     logic [15:0] value;
     logic [15:0] got;
+    logic [15:0] carried;
     string name;
     string where;
 
     earlier = 16'hA500 + 16'(number);
     value = 16'h5000 + 16'(number);
     name = command == WRITE ? "write" : command == READ ? "read request" : "fetch";
-    where = $sformatf("at ring edge %0d after core_rst_n fell (%.1f ns ahead, %0d-cycle reset)", step + 1, lead, cycles);
+    if (step < 0) where = $sformatf("at the last ring edge before core_rst_n fell (%.1f ns ahead, %0d-cycle reset)", lead, cycles);
+    else where = $sformatf("at ring edge %0d after core_rst_n fell (%.1f ns ahead, %0d-cycle reset)", step + 1, lead, cycles);
 
     // FREQ_SCALE not at its reset value, and for a fetch a reply waiting at the node
     if (command != WRITE) reg_write_ok(FREQ_SCALE, earlier);
@@ -2339,32 +2344,44 @@ module thurso_spm_tb;
         taken - 50.0 * step - fell >= 50.0)
       fail("the bench missed the packet's place after the fall of core_rst_n");
 
+    // a status byte that leaves from the second edge after the fall reads error
     answer = status_of(id);
     window_sent++;
     if (answer == DONE) window_done++;
     else if (answer == ERROR) window_error++;
     else fail($sformatf("a %s %s ended with status %0d", name, where, answer));
+    if (answer == DONE && txn_rlast[id] > edge_number)
+      fail($sformatf("a %s %s was answered done, though its status byte left at ring edge %0d after the fall",
+                     name, where, txn_rlast[id] - edge_number + 1));
 
-    // the read asked for, or none left
-    if (command == READ && answer == DONE) begin
-      last_request_r4 = txn_r4[id];
-      fetch_final(FREQ_SCALE, status, got);
-      if (status != DONE) fail($sformatf("a read request answered done %s was fetched with status %0d", where, status));
-      else if (got !== 16'h0000) fail($sformatf("a read request answered done %s returned %h, expected 0000", where, got));
-    end
+    if (command == READ && answer == DONE) last_request_r4 = txn_r4[id];
     if (command == FETCH) begin
+      carried = {txn_out[id][3], txn_out[id][4]};
       if (answer == DONE && core_reset_at(taken))
         fail($sformatf("a fetch %s was answered done with the core in reset", where));
-      else if (answer == DONE && {txn_out[id][3], txn_out[id][4]} !== earlier)
-        fail($sformatf("a fetch %s returned %h, expected %h", where, {txn_out[id][3], txn_out[id][4]}, earlier));
-      if (answer != DONE && (txn_out[id][3] !== 8'h96 || txn_out[id][4] !== 8'h69))
-        fail("a fetch that was not answered changed its data bytes");
+      else if (answer == DONE && carried !== earlier)
+        fail($sformatf("a fetch %s returned %h, expected %h", where, carried, earlier));
+
+      // Bytes 3 and 4 leave ahead of the status, so a fetch at the fall may carry the lost reply.
+      if (answer != DONE && carried !== 16'h9669) begin
+        if (txn_r4[id] - 1 < edge_number - 1 || txn_r4[id] - 1 > edge_number)
+          fail($sformatf("a fetch %s that was not answered changed its data bytes to %h", where, carried));
+        else if (carried !== earlier)
+          fail($sformatf("a fetch %s that was not answered carried %h, neither its own bytes 9669 nor the waiting reply %h",
+                         where, carried, earlier));
+        else
+          window_carried++;
+      end
     end
-    if ((command == READ && answer != DONE) || command == FETCH) begin
+
+    // a core reset ends any read
+    if (command == READ || command == FETCH) begin
       bytes = {NODE, FETCH, FREQ_SCALE, 8'h00, 8'h00, 8'h00};
       ring_packet(bytes, 1, 0, fetch);
       if (status_of(fetch) != ERROR)
         fail($sformatf("a fetch after the %s %s ended with status %0d", name, where, status_of(fetch)));
+      if (txn_out[fetch][3] !== 8'h00 || txn_out[fetch][4] !== 8'h00)
+        fail($sformatf("a fetch after the %s %s changed its data bytes", name, where));
     end
 
     // The read's byte 4 is taken 12 to 13 ring cycles after the core left reset, when the
@@ -2381,27 +2398,91 @@ module thurso_spm_tb;
     reg_val[FREQ_SCALE] = got;
   endtask
 
+  // a read answered done whose reply is still on its way (ahead 2) or waits at the node
+  // (ahead 11 or more) when core_rst_n falls ahead ring edges after the read's byte 4
+  task automatic held_reply_case(input int ahead, input int cycles, input real lead, input int number);
+    packet_t bytes;
+    int id;
+    int fetch;
+    int status;
+    int late;
+    longint edge_number;
+    longint released;
+    realtime fell;
+    logic [15:0] earlier;
+    logic [15:0] got;
+    string where;
+
+    earlier = 16'hC300 + 16'(number);
+    where = $sformatf("%0d ring edges after its byte 4 (%.1f ns ahead, %0d-cycle reset)", ahead, lead, cycles);
+    reg_write_ok(FREQ_SCALE, earlier);
+
+    // read, then the reset
+    bytes = {NODE, READ, FREQ_SCALE, 8'h00, 8'h00, 8'h00};
+    ring_submit(bytes, 6, 1, last_request_r4 + 5, 0, id);
+    while (txn_r4[id] < 0) @(negedge ring_clk);
+    edge_number = txn_r4[id] + ahead;
+    core_reset_ahead(edge_number, lead, cycles, fell);
+    ring_wait(id);
+    if (status_of(id) != DONE) fail($sformatf("a read request ended with status %0d before a core reset", status_of(id)));
+    last_request_r4 = txn_r4[id];
+    while (core_in_reset || !core_rst_n) @(negedge core_clk);
+    released = rcyc;
+    window_cut++;
+
+    // The first fetch after the fall comes once the handshake has recovered.
+    late = 13 + number % 4;
+    bytes = {NODE, FETCH, FREQ_SCALE, 8'hE1, 8'h1E, 8'h00};
+    ring_submit(bytes, 6, 1, released + late - 4, 0, fetch);
+    ring_wait(fetch);
+    if (txn_r4[fetch] - 1 != released + late) fail("the bench missed the fetch's place after the core reset");
+    status = status_of(fetch);
+    if (status == DONE)
+      fail($sformatf("a read cut by a core reset %s was delivered to a fetch %0d ring cycles after the reset", where, late));
+    else if (status != ERROR)
+      fail($sformatf("a fetch %0d ring cycles after a core reset that cut a read %s ended with status %0d",
+                     late, where, status));
+    if (status != DONE && (txn_out[fetch][3] !== 8'hE1 || txn_out[fetch][4] !== 8'h1E))
+      fail($sformatf("a fetch after a core reset that cut a read %s changed its data bytes", where));
+
+    // the handshake is open again
+    reg_read(FREQ_SCALE, 0, got, status);
+    if (status != DONE)
+      fail($sformatf("a read request after a core reset that cut a read %s ended with status %0d", where, status));
+    else if (got !== 16'h0000)
+      fail($sformatf("FREQ_SCALE reads %h after a core reset that cut a read %s, expected 0000", got, where));
+    reg_val[FREQ_SCALE] = got;
+  endtask
+
   task automatic test_reset_window();
     real leads [8];
     logic [7:0] commands [3];
+    int aheads [3];
     int errors_before;
     int cycles;
     int number;
     leads = '{4.0, 10.5, 15.0, 19.5, 23.0, 29.0, 36.5, 44.0};
     commands = '{WRITE, READ, FETCH};
+    aheads = '{2, 11, 24};
     errors_before = errors;
     number = 0;
     for (int pulse = 0; pulse < 10; pulse++) begin
       cycles = pulse < 9 ? 3 + pulse : 40;
       for (int kind = 0; kind < 3; kind++) begin
-        for (int step = 0; step < 3; step++) begin
-          window_case(commands[kind], step, cycles, leads[(pulse + 3 * kind + step) % 8], number);
+        for (int step = commands[kind] == FETCH ? -1 : 0; step < 3; step++) begin
+          window_case(commands[kind], step, cycles, leads[(pulse + 3 * kind + step + 8) % 8], number);
           number++;
         end
+      end
+      for (int index = 0; index < 3; index++) begin
+        held_reply_case(aheads[index], cycles, leads[(pulse + 5 * index + 1) % 8], number);
+        number++;
       end
     end
     $display("reset_window: %0d packets sent at the fall of core_rst_n, %0d answered done, %0d answered error, %0d failures",
              window_sent, window_done, window_error, errors - errors_before);
+    $display("reset_window: %0d fetches at the fall carried the lost reply, %0d reads cut by a core reset were fetched after it",
+             window_carried, window_cut);
   endtask
 
   // TEST: CORE RESET DURING A REFILL STREAM
