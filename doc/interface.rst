@@ -365,13 +365,15 @@ ring_clk cycles or more after the read request's last byte finds the reply
 ready while both sides are out of reset.
 
 A core reset ends any read at the node, and a reply that has reached the
-node when core_rst_n falls is lost. Every status byte that leaves from the
-second ring_clk edge after the fall reads error, and requests are refused
-until the handshake has recovered (see Register handshake). A fetch whose
-byte 3 is taken at the last edge before the fall or the first edge after it
-can still carry the lost reply in bytes 3 and 4, because those bytes leave
-ahead of its status. Every other fetch answered not ready or error passes
-bytes 3 and 4 unchanged.
+node when core_rst_n falls is lost. Every status byte that the node drives
+onto ring_out_data from the second ring_clk edge after the fall reads
+error, and requests are refused until the handshake has recovered (see
+Register handshake). A fetch whose byte 3 is taken at the last edge before
+the fall or the first edge after it can still carry the reply in bytes 3
+and 4, because those bytes leave ahead of its status. A fetch whose byte 3
+is taken two edges or more before the fall is answered as if no reset came.
+Every other fetch answered not ready or error passes bytes 3 and 4
+unchanged.
 
 Register handshake
 ------------------
@@ -386,16 +388,15 @@ flag that is synchronised to the other side and stays set until that side
 has reloaded its last-seen toggle. While the other side's flag is set, a
 side ignores toggle edges and errors its own requests. The core's flag
 reaches the ring side up to three ring_clk cycles after core_rst_n falls,
-so the ring side also closes the handshake on its sample of core_rst_n,
-from the first ring_clk edge after the fall until the seventh edge after
-core_rst_n rises. A change of core_rst_n within a flip-flop's setup or hold
-time of an edge may count from the next edge instead.
-
-A request whose byte 4 is taken at the first edge after the fall is
-handed to the core, and its status byte, which leaves at the next edge, is
-turned to error. The core drops it, because its own reset is asserted
-before the toggle has crossed. Every later request until the handshake has
-recovered is refused. A request that is
+so the ring side also closes the handshake on its sample of core_rst_n.
+A request whose byte 4 is taken at the first ring_clk edge after the fall
+is handed to the core, and its status byte, which leaves at the next edge,
+is turned to error. The core drops it, because its own reset is asserted
+before the toggle has crossed. A request whose byte 4 is taken from the
+second edge after the fall to the sixth edge after core_rst_n rises is
+refused, and from the seventh edge on a request waits only for the core's
+flag. A change of core_rst_n within a flip-flop's setup or hold time of an
+edge may count from the next edge instead. A request that is
 outstanding when either side resets ends with the error flag. Requests are
 answered with the error flag until both flags have crossed back, at most 12
 ring_clk cycles after the later reset ends, and the master retries them.
