@@ -613,8 +613,10 @@ Register handshake across a core reset
 --------------------------------------
 
 A probe of the RTL after release 2.0 drove ring packets in the first ring_clk
-cycles after core_rst_n falls. The finding reached the interface note, the
-RTL and the bench.
+cycles after core_rst_n falls (H1). A timed simulation of the ring node's
+netlist after release 1.3 swept the fall of core_rst_n in picoseconds across
+a ring_clk edge (H2). Both findings reached the interface note, the RTL and
+the checks.
 
 .. list-table::
    :header-rows: 1
@@ -640,3 +642,23 @@ RTL and the bench.
        the fetch's done path from the fall until four ring_clk cycles after
        its release (interface note, Resets and Register handshake).
      - ``+test=reset_window``, which fails on the RTL before the change
+   * - H2
+     - The node's copy of core_rst_n, asserted asynchronously, fed the
+       settle count, core_clear and through them the handshake, the reply
+       capture, the fetch's status and the output byte, so a fall reached
+       58 register inputs of the node through logic of unequal delay. With
+       the cells' slow-corner delays, a fall 1.32 to 1.60 ns ahead of the
+       edge that takes a fetch's byte 3, with the reply 0xFFFF waiting,
+       sent status 3 or a wrong data byte, and a fall ahead of the edge
+       that loads a reply left a mix of two replies (0x7B7F). RTL
+       simulation cannot show it.
+     - serious
+     - One flop samples the copy and every decision of the node reads the
+       sample. The status byte of a request taken at the first edge after
+       the fall is turned to error, and the sample ends any read at the
+       node (interface note, Register ring and Register handshake).
+     - ``make reset-paths`` on the synthesized and the final netlist (no
+       register but the sample sees an asynchronously asserted reset at a
+       data input), ``make race-sim`` (the node's netlist with slow-corner
+       delays, the fall swept in 10 ps steps over 4 ns), and
+       ``+test=reset_window``. All three fail on the RTL of release 1.3.

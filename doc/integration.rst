@@ -227,8 +227,9 @@ Resets and modes
 
 - core_rst_n is sampled by two flops on both edges of its pulse, so it must
   stay low for at least three core_clk cycles. It also asserts the ring
-  node's own synchroniser at once, which is released on ring_clk. The other
-  resets assert at once and are released on their own clock.
+  node's own synchroniser at once, which is released on ring_clk and
+  sampled by one ring_clk flop. The other resets assert at once and are
+  released on their own clock.
 - Each reset clears its own domain only (the interface note gives what each
   one does). The SRAMs keep their contents through every reset.
 - In scan shift (scan_mode = 1, scan_en = 1) every clock runs at 20 MHz and

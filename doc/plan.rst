@@ -164,8 +164,10 @@ The three clocks are asynchronous. The only crossings are the register
 handshake between ring and core (toggles, reset flags and held data behind
 them) and the reset inputs, all through synchronisers and bounded by one
 core period. core_rst_n has one synchroniser in the core and one in the
-ring node, which refuses requests from the moment the core's reset is
-asserted. core_clk and ring_clk enter on the west edge, rx_clk on the
+ring node, which is asserted at once and sampled by a single ring_clk flop.
+Every decision of the node reads that sample, and no other register sees an
+asynchronously asserted reset except at its clear pin (``make
+reset-paths``). core_clk and ring_clk enter on the west edge, rx_clk on the
 south edge. The core tree uses leaf clusters of at most eight (the library's
 fanout limit).
 
@@ -336,6 +338,12 @@ traffic uses the corridors between macro columns.
 - The address selects of the weight and geometry SRAMs are placed beside
   their pins with local density kept low, and the clock leaves there keep
   fanout headroom for the ECO's new flops.
+- Every wire between the two channels crosses row B at one of the geometry
+  SRAM's ends, in gcells that the SRAM's edge cuts in two. Both of its
+  north corners are held to 12% density within 80 um, and the routes take
+  a Metal2 reserve of 0.55 where the floorplan and placement use 0.60.
+  Each of these cleared a single gcell edge one track over the reserve in
+  run r33.
 
 Power and scan
 --------------
@@ -1687,7 +1695,10 @@ the patch's logic, and the first ECO on the derivative's routed base
 the band and back, and missed setup by 1.022 ns. The locus island is
 therefore centred on the frame unit's and the group register's cells as
 global placement leaves them (``SPARE_LOCUS_NEAR``), 200 x 76 um, at both
-lane counts.
+lane counts. Those cells lie on both sides of the sine SRAM, so their
+centre can fall on it, and the band then moves to the nearest place clear
+of SRAMs, halos and blockages, up or down first (just below the sine SRAM
+at both lane counts in run r33).
 
 Power measurement at eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
