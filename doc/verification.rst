@@ -55,7 +55,14 @@ synthesized netlist and on the routed netlist.
    * - ``+test=passthrough,ring_timing,freq,registers,scan``
      - the pass-through and its reset, ring reads at every phase of the core
        clock, the frequency scale, the register map, and scan mode holding
-       every macro and routing each reset around its synchroniser
+       every macro and routing each reset around its synchroniser. At each
+       of eight phases a read request is followed by three fetches with one
+       idle cycle between packets. A fetch before the reply must read not
+       ready with its data bytes unchanged, exactly one fetch must carry
+       the register's value (the third at the latest, 16 ring_clk cycles
+       after the request), and every fetch after it must read error. At the
+       specified clocks the reply is always back before the first fetch's
+       byte 3, so the not ready case is not met
 
 ECO bench runs
 --------------

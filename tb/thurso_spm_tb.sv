@@ -2553,6 +2553,10 @@ module thurso_spm_tb;
     int ready_early;
     bit [7:0] phases;
     logic [15:0] value;
+    int chain [4];
+    int answered;
+    int not_ready;
+    int seen;
     reg_write_ok(FREQ_SCALE, 16'hC35A);
     reg_write_ok(amp_address(2, 5), 16'h8001);
     ready_early = 0;
@@ -2595,6 +2599,56 @@ module thurso_spm_tb;
     end
     if (phases != '1) fail($sformatf("read requests met only core clock phases %b", phases));
 
+    // read and three fetches in one burst
+    // The fetches leave one idle cycle each, so the third is sent exactly 16
+    // cycles after the read's last byte and must find the reply if the first
+    // two did not. Whatever fetch takes the reply, every later one reads error.
+    // At the specified clocks the reply is back before the first fetch's byte 3,
+    // so the not ready branch is met only with a slower reply path.
+    not_ready = 0;
+    phases = '0;
+    for (int round = 0; round < 8; round++) begin
+      while (rcyc < last_request_r4 + 5) @(posedge ring_clk);
+      while (int'($floor(($realtime + 6 * 50.0 - core_first) / (2.0 * core_half) * 8.0)) % 8 != round)
+        @(posedge ring_clk);
+      bytes = {NODE, READ, round % 2 ? FREQ_SCALE : amp_address(2, 5), 8'h00, 8'h00, 8'h00};
+      ring_submit(bytes, 6, 1, 0, 0, chain[0]);
+      for (int index = 1; index < 4; index++) begin
+        tail = {NODE, FETCH, bytes[2], 8'($urandom), 8'($urandom), 8'h00};
+        ring_submit(tail, 6, 1, 0, 0, chain[index]);
+      end
+      ring_wait(chain[3]);
+
+      if (status_of(chain[0]) != DONE) fail("read request of a burst refused");
+      last_request_r4 = txn_r4[chain[0]];
+      phases[int'($floor((txn_t4[chain[0]] - core_first) / (2.0 * core_half) * 8.0)) % 8] = 1'b1;
+      for (int index = 1; index < 4; index++) begin
+        if (txn_r0[chain[index]] != txn_rlast[chain[index - 1]] + 2)
+          fail("the bench left more than one idle cycle inside a read burst");
+      end
+
+      answered = 0;
+      for (int index = 1; index < 4; index++) begin
+        seen = status_of(chain[index]);
+        tail = txn_bytes[chain[index]];
+        value = {txn_out[chain[index]][3], txn_out[chain[index]][4]};
+        if (answered == 0 && seen == 0) begin
+          not_ready++;
+          if (value !== {tail[3], tail[4]}) fail("a fetch answered not ready changed its data bytes");
+        end else if (answered == 0 && seen == DONE) begin
+          answered = index;
+          if (value !== reg_val[bytes[2]])
+            fail($sformatf("burst read of %h returned %h, expected %h", bytes[2], value, reg_val[bytes[2]]));
+        end else if (answered != 0 && seen == ERROR) begin
+          if (value !== {tail[3], tail[4]}) fail("a fetch after the reply changed its data bytes");
+        end else begin
+          fail($sformatf("fetch %0d of a burst has status %0d, reply taken by fetch %0d", index, seen, answered));
+        end
+      end
+      if (answered == 0) fail("no fetch of a burst found the reply, the last one 16 ring cycles after the read");
+    end
+    if (phases != '1) fail($sformatf("read bursts met only core clock phases %b", phases));
+
     // two packets for other nodes with no idle cycle between them pass unchanged
     for (int pos = 0; pos < 6; pos++) begin
       bytes[pos] = 8'($urandom);
@@ -2613,7 +2667,8 @@ module thurso_spm_tb;
         fail("a byte of a twelve-byte burst was changed or dropped");
     end
     reg_check(FREQ_SCALE, reg_val[FREQ_SCALE]);
-    $display("ring_timing: %0d of 8 immediate fetches found the reply ready, core clock eighths covered %b", ready_early, phases);
+    $display("ring_timing: %0d of 8 immediate fetches found the reply ready, %0d burst fetches found the read outstanding",
+             ready_early, not_ready);
   endtask
 
   // TEST: REGISTER MAP
