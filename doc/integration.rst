@@ -13,11 +13,11 @@ for the clinical partner's approval of the new sequence timing. Since
 release 1.1 the ECO revision differs from the base in metal alone: it is
 wired onto spare cells that the base carries, so both revisions share one
 set of base layers. The clock, scan and reset figures below come from
-release 1.3 (run r29, rebuilt equal by the release runs), the others from
+release 1.4 (run r33, rebuilt equal by the release run r34), the others from
 run r24, one whole ``make signoff`` of both revisions of release 1.2's
-design, unless another run is named. Release 1.3 adds the ring node's own
-synchroniser on core_rst_n and moves the spare band to the frame unit, and
-its sign-off figures are in the README.
+design, unless another run is named. Release 1.4 adds the ring node's
+single sample of core_rst_n and lays every revision out again, and its
+sign-off figures are in the README.
 
 Views
 -----
@@ -121,7 +121,7 @@ Outline and pins of the eight-lane derivative
 The derivative ``thurso_spm8`` keeps the pin edges and layers of the
 table above on its own outline, which is fixed at its RTL freeze. Its views
 are committed under ``views/thurso_spm8`` and ``views/thurso_spm8_eco``
-(release 2.1, run r31).
+(release 2.2, run r35).
 
 .. list-table::
    :header-rows: 1
@@ -140,26 +140,28 @@ are committed under ``views/thurso_spm8`` and ``views/thurso_spm8_eco``
        (691 pins)
    * - clock arrivals, slow / fast (mean over the registers, flow's final
        report of the release layout)
-     - core_clk 2.233 / 0.895 ns, skew 0.307 / 0.098 ns, the SRAM clock
-       pins 0.703 / 0.265 ns ahead. rx_clk 1.294 / 0.502 ns, ring_clk
-       0.597 / 0.228 ns
+     - core_clk 2.093 / 0.844 ns, skew 0.385 / 0.245 ns, the SRAM clock
+       pins 0.677 / 0.247 ns ahead. rx_clk 1.064 / 0.421 ns, ring_clk
+       0.598 / 0.232 ns (run r33, which r35 rebuilt equal)
    * - static IR drop
-     - 0.136% (1.63 mV) at the workload's 40.10 mW, with 210 VDD and 216
+     - 0.177% (2.12 mV) at the workload's 40.61 mW, with 210 VDD and 216
        VSS feed points on the TopMetal1 straps, chosen as for the
        four-lane block (``signoff/thurso_spm8_feeds.toml``)
    * - crosstalk bound (coupling doubled, slow setup)
-     - +0.016 ns base, +0.016 ns ECO. Hold with the coupling left out,
-       fast: +0.064 ns on both
+     - +0.308 ns base, +0.309 ns ECO. Hold with the coupling left out,
+       fast: +0.049 ns on both
    * - current
-     - electromigration (``make em``) not run on the derivative
+     - ``make em`` passed on both revisions of release 2.2: margin 7.2 on
+       the grid's Metal1 rails, 3.3 on the worst clock net
+       (clknet_4_0__f_core_clk, 395 fF)
    * - density (not filled), on release 2.0's layout (run r27), not run
-       on release 2.1's
+       on the later releases'
      - base GDS: Activ 31.2%, GatPoly 21.4%, Metal1 26.2%, Metal2 14.1%,
        Metal3 17.2%, Metal4 17.6%, Metal5 11.2%, TopMetal1 6.4%. The chip's
        fill must bring them within the ranges of Fill and density
    * - strict antenna deck at the SRAM pins
-     - 0 markers in 31 rules on both GDS of release 2.0 (run r27), not run
-       on release 2.1's
+     - 0 markers in 31 rules on the base GDS of release 2.2 (run r33) and
+       on both GDS of release 2.0 (run r27)
 
 Power
 -----
@@ -186,7 +188,7 @@ measured drop as margin for a sparser strap pitch.
 Clocks and timing
 -----------------
 
-Clock arrivals are the flow's, on its extracted base layout (run r29). The
+Clock arrivals are the flow's, on its extracted base layout (run r33). The
 ECO revision keeps the base's tree as it is: its new registers are spare
 flops that were sinks of the tree from the start.
 
@@ -199,15 +201,15 @@ flops that were sinks of the tree from the start.
      - skew, slow / fast (ns)
    * - core_clk
      - 8.51 ns
-     - 2.700 / 1.010
-     - 0.225 / 0.123
+     - 2.570 / 0.975
+     - 0.223 / 0.157
    * - rx_clk
      - 10 ns
-     - 1.074 / 0.400
-     - 0.022 / 0.009
+     - 1.227 / 0.472
+     - 0.034 / 0.015
    * - ring_clk
      - 50 ns
-     - 0.628 / 0.263
+     - 0.657 / 0.275
      - 0.006 / 0.006
 
 The three clocks are asynchronous to each other, and the chip's constraints
@@ -218,7 +220,7 @@ pass-through 4.5 ns in and 5.0 ns out, ring 20 ns). Inputs are expected to
 be driven by a cell as strong as sg13g2_buf_4 and outputs see 10 fF each in
 our constraints.
 
-The SRAM clock pins are clocked 0.731 ns ahead of the block's registers at
+The SRAM clock pins are clocked 0.710 ns ahead of the block's registers at
 the slow corner and 0.266 ns at the fast one, as means over the 14 macros,
 which the Liberty views contain.
 
@@ -235,8 +237,8 @@ Resets and modes
 - In scan shift (scan_mode = 1, scan_en = 1) every clock runs at 20 MHz and
   the 16 chains run from scan_in[i] to scan_out[i]: chains 0 to 13 on
   core_clk (535 or 536 flops each in the base; the ECO revision adds its
-  six flops to chain 8, which then holds 542), chain 14 on rx_clk (260) and
-  chain 15 on ring_clk (97). The 42 spare flops stand outside the chains
+  six flops to chain 5, which then holds 542), chain 14 on rx_clk (260) and
+  chain 15 on ring_clk (98). The 42 spare flops stand outside the chains
   until an ECO takes them. After shift every domain must be reset before functional
   use. scan_out is 0 while scan_mode is 0.
 
@@ -248,7 +250,7 @@ islands at the group switch's locus and a grid of 27 small islands over
 the core (Thurso-SPM design plan, Spare cells). Every island holds
 drive-1 gates (``inv_1``, ``nand2_1``, ``nand3_1``, ``nor2_1``, ``nor3_1``,
 ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``), ``buf_2``, delay cells,
-scan flops, diodes and tie cells. The band under the geometry SRAM also
+scan flops, diodes and tie cells. The locus band beside the frame unit also
 holds drive-2 gates (``inv_2``, ``nand2_2``, ``nor2_2``, ``nor3_2``,
 ``a21oi_2``, ``mux2_2``, ``and2_2``, ``or2_2``) and ``buf_4``, for nets of
 a change that run over 100 um. ``thurso_spm_spares.txt``

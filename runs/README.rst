@@ -1077,3 +1077,102 @@ Records of the runs that decided something are linked in the last column.
      - 69,997
      - 1,082,799
      - `r29 <r29_ring_reset_release.rst>`_
+   * - r33a
+     - 4
+     - ring node reset sample: spare band on the sine SRAM, placement stops (FLW-0991)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r33 <r33_ring_reset_sample.rst>`_
+   * - r33b
+     - 4
+     - band moved off the SRAMs: one edge at the geometry SRAM north-east corner
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - 
+     - `r33 <r33_ring_reset_sample.rst>`_
+   * - r33c
+     - 4
+     - 12% box at that corner: one edge at the north-west corner
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - 
+     - `r33 <r33_ring_reset_sample.rst>`_
+   * - r33
+     - 4
+     - routes with a Metal2 reserve of 0.55 (release flow), slack and electrical of the sign-off, doubled coupling +0.374
+     - +1.055
+     - 0
+     - +0.077
+     - 0
+     - 
+     - 70,999
+     - 1,090,924
+     - `r33 <r33_ring_reset_sample.rst>`_
+   * - r33
+     - 8
+     - derivative with the sample; ECO fanout 9 at rebuffer8008, then bounded; doubled coupling +0.308
+     - +0.547
+     - 0
+     - +0.087
+     - 5
+     - 
+     - 94,079
+     - 1,395,268
+     - `r33 <r33_ring_reset_sample.rst>`_
+   * - r34
+     - 4
+     - release 1.4 run, base: SIGNOFF PASS, 29.09 mW, doubled coupling +0.374
+     - +1.055
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 70,999
+     - 1,090,924
+     - `r33 <r33_ring_reset_sample.rst>`_
+   * - r34
+     - 4
+     - release 1.4 run, ECO: SIGNOFF PASS, 29.09 mW, doubled coupling +0.375
+     - +1.054
+     - 0
+     - +0.077
+     - 
+     - 0
+     - 70,999
+     - 1,090,924
+     - `r33 <r33_ring_reset_sample.rst>`_
+   * - r35
+     - 8
+     - release 2.2 run, base: SIGNOFF PASS, 40.61 mW, doubled coupling +0.308
+     - +0.547
+     - 0
+     - +0.087
+     - 5
+     - 0
+     - 94,079
+     - 1,395,268
+     - `r33 <r33_ring_reset_sample.rst>`_
+   * - r35
+     - 8
+     - release 2.2 run, ECO: SIGNOFF PASS, 40.63 mW, doubled coupling +0.309
+     - +0.548
+     - 0
+     - +0.087
+     - 
+     - 0
+     - 94,079
+     - 1,395,268
+     - `r33 <r33_ring_reset_sample.rst>`_

@@ -133,3 +133,97 @@ thurso_spm8_eco     +0.548       +0.087       +0.309            pass
 ==================  ===========  ===========  ================  ==========
 
 The crosstalk bound had +0.052 and +0.016 ns at releases 1.3 and 2.1.
+
+Release run r35 (derivative, release 2.2)
+-----------------------------------------
+
+``make signoff8 SIGNOFF_FLAGS="-j 7 --record"`` in a clean clone with an
+empty build folder and an empty HOME. The clone was built at commit
+ada7119 and brought to commit 4137ade before the sign-off; the commits in
+between change the testbench, the Makefile's checks and documents, so
+``make signoff8`` made the ECO's stages again (the bench is an input of
+its patched sources) and ran every check. Both final DEFs equal run r33's.
+
+.. code-block:: text
+
+   SIGNOFF PASS thurso_spm8: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF PASS thurso_spm8_eco: 30 passed; not applicable: lock, levels, faults, record
+   crosstalk: pass (split slow setup +0.308 ns, both revisions +0.308 and +0.309)
+   view-pins: 691 pins and the pin order equal those of HEAD
+   real    75m17s
+
+=============================  ====================  ====================
+figure                         thurso_spm8           thurso_spm8_eco
+=============================  ====================  ====================
+setup, hold                    +0.547, +0.087 ns     +0.548, +0.087 ns
+doubled coupling               +0.308 ns             +0.309 ns
+static IR drop                 0.177% (2.12 mV)      0.177% (2.12 mV)
+power (workload, typical)      40.61 mW              40.63 mW
+cells at synthesis, placed     71,622, 94,079        71,538, 94,079
+cell area                      1,395,268 um2         1,395,268 um2
+core_clk latency, skew         1.985, 0.372 ns       the same
+mutants, lines, branches       29/30, 99.7%, 98.8%   the same
+DRC with extra rules           clean (3,276 s)       clean (3,361 s)
+ECO                                                  149 gates, 11 buffers,
+                                                     6 flops, 0 cells
+                                                     added or moved, 443
+                                                     nets rerouted
+=============================  ====================  ====================
+
+``make em`` on both sign-offs passed (the grid's worst margin 7.2 on
+Metal1, the clock nets' 3.3). The strict antenna deck found 0 markers on
+run r33's GDS of the base (1,282 s), whose final DEF r35 rebuilt
+byte-equal.
+
+The skew of 0.372 ns is further over the plan's aim of 0.25 ns than
+release 2.1's 0.290 ns. Coverage misses three statements of the ring node:
+a fetch that finds the read still outstanding (not ready), and a reply that
+comes back with the error flag. Release 1.3 reached them only through a
+read that waited across a core reset, which the sample now ends. At the
+specified clocks the reply is ready before any fetch's byte 3 can pass (a
+later bench run sent 24 fetches straight behind read requests at eight
+core_clk phases, and none found the read outstanding), and every error
+reply comes while the node's wait is already cleared or its handshake
+closed. They stay in the RTL for a slower core_clk and are listed as open.
+
+Release run r34 (four lanes, release 1.4)
+-----------------------------------------
+
+A clean clone of its own, empty build folder and HOME, built at commit
+ada7119 (``make handoff eco-handoff``), brought to commit 49f5dc3, whose
+stage inputs equal 4137ade's, then ``make signoff SIGNOFF_FLAGS="-j 7
+--record"``. All final DEFs equal run r33's.
+
+.. code-block:: text
+
+   SIGNOFF PASS thurso_spm: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF PASS thurso_spm_eco: 30 passed; not applicable: lock, levels, faults, record
+   crosstalk: pass (split slow setup +0.374 and +0.375 ns)
+   view-pins: 691 pins and the pin order equal those of ab4ce50
+   real    50m2s
+
+=============================  ====================  ====================
+figure                         thurso_spm            thurso_spm_eco
+=============================  ====================  ====================
+setup, hold                    +1.055, +0.077 ns     +1.054, +0.077 ns
+doubled coupling               +0.374 ns             +0.375 ns
+static IR drop                 0.115% (1.37 mV)      0.115% (1.37 mV)
+power (workload, typical)      29.09 mW              29.09 mW
+cells at synthesis, placed     48,613, 70,999        48,773, 70,999
+cell area                      1,090,924 um2         1,090,924 um2
+core_clk latency, skew         2.423, 0.209 ns       2.428, 0.208 ns
+mutants, lines, branches       29/30, 99.6%, 98.8%   29/30, 99.6%, 98.8%
+DRC with extra rules           clean (2,325 s)       clean (2,168 s)
+ECO                                                  120 gates, 10 buffers,
+                                                     6 flops, 0 cells
+                                                     added or moved, 338
+                                                     nets rerouted
+=============================  ====================  ====================
+
+Power is 0.86 mW above release 1.3's 28.23 mW (clock 6.75, registers
+12.70, logic 9.15, SRAMs 0.49 mW) and under the goal of 42.0 mW. ``make
+em`` passed on both sign-offs (Metal1 rails' margin 10.0, the worst clock
+net's 3.4). The strict antenna deck found 0 markers on run r33's base GDS
+(979 s). The density deck was not run. The lock check passed for all four
+configurations in the project checkout. ``make ci`` on a clean clone of
+commit a042581 passed 8 of 8 steps in 10 minutes.

@@ -1,8 +1,8 @@
 Releases
 ========
 
-The four-lane block ``thurso_spm`` has had four releases and the
-eight-lane derivative ``thurso_spm8`` two. Each is named by its commit
+The four-lane block ``thurso_spm`` has had five releases and the
+eight-lane derivative ``thurso_spm8`` three. Each is named by its commit
 alone, and each signed-off release was judged in both revisions by whole
 runs that rebuilt them from the RTL to GDS.
 
@@ -47,6 +47,16 @@ runs that rebuilt them from the RTL to GDS.
    * - 2.1 (derivative)
      - e59ea03
      - r31
+     - ``make signoff8``
+     - SIGNOFF PASS for both revisions
+   * - 1.4
+     - 4137ade
+     - r34
+     - ``make signoff``
+     - SIGNOFF PASS for both revisions
+   * - 2.2 (derivative)
+     - 4137ade
+     - r35
      - ``make signoff8``
      - SIGNOFF PASS for both revisions
 
@@ -542,3 +552,57 @@ and release 2.0, in that order, gave the README's columns before them:
      - not run
      - 0 markers
      - 0 markers
+
+Releases 1.4 and 2.2 (commit 4137ade, runs r33 to r35)
+------------------------------------------------------
+
+Both carry the ring node's single sample of core_rst_n (design review, H2),
+a new layout of every revision, the spare band moved off the SRAMs, the
+four-lane box at the geometry SRAM's north-east corner and Metal2 reserve
+of its routes, and the ECO script's fanout bound on buffer-tree copies.
+The runs and their figures are in ``r33_ring_reset_sample.rst``. Release
+1.3 and release 2.1, in that order, gave the README's columns before them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 base
+     - 1.3 ECO
+     - 2.1 base
+     - 2.1 ECO
+   * - setup, hold (ns)
+     - +0.780, +0.089
+     - +0.780, +0.089
+     - +0.501, +0.077
+     - +0.501, +0.077
+   * - doubled coupling (ns)
+     - +0.052
+     - +0.051
+     - +0.016
+     - +0.016
+   * - static IR drop
+     - 0.110% (1.32 mV)
+     - 0.110% (1.32 mV)
+     - 0.136% (1.63 mV)
+     - 0.136% (1.63 mV)
+   * - power (mW)
+     - 28.23
+     - 28.23
+     - 40.10
+     - 40.11
+   * - cells at synthesis, placed
+     - 48,748, 69,997
+     - 48,710, 69,997
+     - 71,753, 93,102
+     - 71,699, 93,102
+   * - cell area (um2)
+     - 1,082,799
+     - 1,082,799
+     - 1,385,017
+     - 1,385,017
+   * - ECO spares wired
+     -
+     - 107 gates, 15 buffers, 6 flops
+     -
+     - 149 gates, 11 buffers, 6 flops
