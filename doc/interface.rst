@@ -393,8 +393,8 @@ A request whose byte 4 is taken at the first ring_clk edge after the fall
 is handed to the core, and its status byte, which leaves at the next edge,
 is turned to error. The core drops it, because its own reset is asserted
 before the toggle has crossed. A request whose byte 4 is taken from the
-second edge after the fall to the sixth edge after core_rst_n rises is
-refused, and from the seventh edge on a request waits only for the core's
+second edge after the fall to the seventh edge after core_rst_n rises is
+refused, and from the eighth edge on a request waits only for the core's
 flag. A change of core_rst_n within a flip-flop's setup or hold time of an
 edge may count from the next edge instead. A request that is
 outstanding when either side resets ends with the error flag. Requests are

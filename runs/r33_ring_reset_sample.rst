@@ -54,11 +54,22 @@ decision of the node reads the sample. The sample closes the handshake one
 edge after the fall. A request taken at that edge is still handed to the
 core, which drops it because its own reset is asserted before the toggle
 crosses, and its status byte, one edge later, is turned to error from the
-sample. The sample also ends any read at the node. The handshake now stays
-closed until the seventh ring_clk edge after core_rst_n rises, one edge
-later than before, and the figures of 16 core_clk and 12 ring_clk cycles
-stand. The interface note states the new window and which fetch may carry
-a lost reply in its data bytes while answered error.
+sample. The sample also ends any read at the node. The handshake now
+refuses a request whose byte 4 is taken up to the seventh ring_clk edge
+after core_rst_n rises, one edge later than before, and the figures of 16
+core_clk and 12 ring_clk cycles stand. The interface note states the new
+window and which fetch may carry a lost reply in its data bytes while
+answered error.
+
+The interface note of commit 4137ade (releases 1.4 and 2.2) still gave
+release 1.3's window, refused up to the sixth edge after the rise. The copy
+is released at the second edge after the rise and the sample takes it at
+the third. At that edge the settle count still reads the old sample and is
+loaded with 4, so it reaches 0 at the seventh edge and the handshake opens
+for a byte 4 taken at the eighth. This count was read from the RTL (the
+settle count and core_clear in spm_ring.sv) and was not simulated as a
+test of its own. Only the note was corrected, because requests are still
+answered within the 12 ring_clk cycles after the later reset ends.
 
 .. code-block:: text
 
